@@ -1,0 +1,320 @@
+Albatross-FMR specification
+===========================
+
+Albatross-FMR registers a live 32x32 tile against a reference tile by the
+Fourier-Mellin method and reports the rotation, scale and shift between them.
+The magnitude spectrum of each tile is resampled onto a log-polar grid, where
+rotation and scale become a cyclic shift that phase correlation finds. The live
+tile is then warped by the recovered rotation and scale, and a second phase
+correlation gives the translation. One 32-point FFT does every transform, one
+point a cycle, in fourteen passes per tile pair.
+
+The block is one flat level, ``albatross``, on sky130hd at 75 MHz, with ten
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Ports, registers, resets and the
+record format are in the interface specification (doc/interface.rst). This
+document gives the arithmetic, the pass schedule, the memories, the floorplan
+and the clocking. The reference model (model/albatross_model.py) implements the
+arithmetic below bit for bit, and every number here that verification needs is
+given once.
+
+Notation
+--------
+
+All arithmetic is on two's-complement integers. ``a >> n`` is an arithmetic
+shift right, which rounds toward minus infinity. ``a mod m`` is the
+non-negative remainder. ``bitrev5(m)`` reverses the five bits of m. A complex
+value ``(re, im)`` has both parts W bits wide, where W is the FFT word width
+(a parameter of the RTL, 14 to 16; see "Word width" below).
+
+Tiles
+-----
+
+A tile is 32x32 unsigned 8-bit pixels ``p[y][x]``, y the row and x the column.
+It arrives as 256 beats of four pixels, row by row; beat b carries row
+``y = b >> 3`` and pixels ``x = 4*(b mod 8) + k`` in bits ``[8k+7:8k]``.
+
+Pass schedule
+-------------
+
+Each pass streams its points through the FFT one a cycle. The row passes read
+or compute one 32-point input row at a time (rows in order 0 to 31), the column
+passes one 32-point column at a time (columns in increasing kx).
+
+== ========================== ============================================================= ======
+#  Pass                       Source, transform, destination                                 Points
+== ========================== ============================================================= ======
+1  Reference forward rows     pixel store slot 0 (direct), FFT, transpose buffer             1,024
+2  Reference forward columns  transpose kx 0..16, FFT, CORDIC: magnitude buffer, ref1        544
+3  Reference log-polar rows   magnitude buffer through the resampler, FFT, transpose         1,024
+4  Reference log-polar cols   transpose kx 0..15, FFT, CORDIC: phase to ref0                 512
+5  Live forward rows          pixel store slot 1 (direct), FFT, transpose buffer             1,024
+6  Live forward columns       transpose kx 0..16, FFT, CORDIC: magnitude buffer              544
+7  Live log-polar rows        as pass 3                                                      1,024
+8  Live log-polar columns     transpose kx 0..15, FFT, CORDIC, correlator with ref0:         512
+                              phasors to the magnitude buffer
+9  Log-polar inverse columns  magnitude buffer phasors, inverse FFT, transpose buffer        512
+10 Log-polar inverse rows     transpose (Hermitian rebuild), inverse FFT, peak search         1,024
+11 Warped forward rows        pixel store slot 1 through the resampler (warp), FFT,          1,024
+                              transpose buffer
+12 Warped forward columns     transpose kx 0..15, FFT, CORDIC, correlator with ref1:         512
+                              phasors to the magnitude buffer
+13 Spatial inverse columns    magnitude buffer phasors, inverse FFT, transpose buffer        512
+14 Spatial inverse rows       transpose (Hermitian rebuild), inverse FFT, peak search,       1,024
+                              result record
+== ========================== ============================================================= ======
+
+The points add up to 10,816. Every pass reads what the one before it wrote, so
+a pass starts only after the last write of the previous pass. The exact cycle
+count of each pass and of a pair is given in "Cycle counts" below.
+
+Row passes write only kx 0..16 of each row spectrum to the transpose buffer,
+since no column pass reads kx 17..31.
+
+FFT
+---
+
+The FFT is a radix-2² single-path delay-feedback pipeline for N = 32 with
+five butterfly stages (feedback delays 16, 8, 4, 2 and 1) and two complex
+twiddle multipliers. Every butterfly halves its outputs, so the transform
+computes ``X[k] = (1/32) * sum x[n] * W32^(n*k)`` with ``W32 = exp(-2*pi*j/32)``,
+and no stage can overflow for inputs whose parts lie within plus or minus
+2^(W-2).
+
+The arithmetic is defined on an array ``x[0..31]`` in natural input order.
+The streaming pipeline performs exactly these operations on exactly these
+pairs, so its results are identical.
+
+Butterfly with halving, on complex a and b:
+``s = ((a.re + b.re) >> 1, (a.im + b.im) >> 1)`` and
+``d = ((a.re - b.re) >> 1, (a.im - b.im) >> 1)``.
+
+Multiplication by -j: ``-j*(re, im) = (im, -re)``, exact.
+
+Twiddle factor ``W32^e`` is the pair of integer constants
+``c_e = round(16384 * cos(2*pi*e/32))`` and ``s_e = round(16384 * sin(2*pi*e/32))``
+for e = 0..31 (no value lies on a rounding tie). The product of ``(a, b)`` and
+``W32^e`` is
+``((a*c_e + b*s_e + 8192) >> 14, (b*c_e - a*s_e + 8192) >> 14)``.
+
+Stages, with index bits written as ``m = 16*m4 + 8*m3 + 4*m2 + 2*m1 + m0``:
+
+A. Span 16. For n = 0..15: ``(u[n], u[n+16]) = butterfly(x[n], x[n+16])``.
+B. Span 8. For n in each block of 16 (base 0 and 16) and offset 0..7:
+   ``a = u[base+n]``, ``b = u[base+n+8]``; when base = 16, ``b = -j*b``;
+   ``(v[base+n], v[base+n+8]) = butterfly(a, b)``.
+C. Twiddle 1. ``v[m] = v[m] * W32^e`` with ``e = (m mod 8) * (m4 + 2*m3)``.
+D. Span 4. In each block of 8: ``(w[i], w[i+4]) = butterfly(v[i], v[i+4])``
+   for the first four i of the block.
+E. Span 2. In each block of 4 (first two i): ``a = w[i]``, ``b = w[i+2]``;
+   when bit 2 of i is 1, ``b = -j*b``; ``(y[i], y[i+2]) = butterfly(a, b)``.
+F. Twiddle 2. ``y[m] = y[m] * W32^e`` with ``e = 4 * m0 * (m2 + 2*m1)``.
+G. Span 1. ``(z[2t], z[2t+1]) = butterfly(y[2t], y[2t+1])`` for t = 0..15.
+
+The output is ``X[bitrev5(m)] = z[m]``, so the pipeline delivers each
+transform in bit-reversed order: the m-th output point of a transform is
+frequency ``bitrev5(m)``.
+
+The inverse transform conjugates its input and its output:
+``IFFT(x) = conj(FFT(conj(x)))``, which gives
+``(1/32) * sum X[k] * W32^(-n*k)``. The conjugations are part of the FFT
+unit, chosen per pass.
+
+CORDIC
+------
+
+The vectoring CORDIC turns a complex point (x, y), W bits each, into a
+magnitude M (16-bit unsigned) and a phase P (16-bit, a full turn is 65,536,
+so ``P = atan2(y, x) * 65536 / (2*pi) mod 65536`` to within the CORDIC's
+error). It runs 16 iterations, two a pipeline stage.
+
+1. Widen: ``X = x << 2``, ``Y = y << 2`` (W + 4 bits signed hold every
+   intermediate value).
+2. Pre-rotate: if ``X < 0`` then ``X = -X``, ``Y = -Y`` and ``Z = 32768``;
+   otherwise ``Z = 0``.
+3. For i = 0..15: if ``Y >= 0`` then
+   ``(X, Y, Z) = (X + (Y >> i), Y - (X >> i), Z + A_i)``, otherwise
+   ``(X, Y, Z) = (X - (Y >> i), Y + (X >> i), Z - A_i)``, with Z kept
+   modulo 65,536 and both updates computed from the values before the step.
+   ``A_i = round(atan(2^-i) * 65536 / (2*pi))``: 8192, 4836, 2555, 1297, 651,
+   326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+4. ``M = min(X >> 2, 65535)`` and ``P = Z mod 65536``.
+
+M carries the CORDIC gain of about 1.6468, which no later step removes. The
+phase of (0, 0) is 0.
+
+Sine table
+----------
+
+The correlator and the resampler share one quarter-wave table of 65 entries,
+``T[k] = round(16383 * sin(pi*k/128))`` for k = 0..64. An angle q in 256ths of
+a turn (0..255) gives
+``sinT(q)``: with ``h = (q >> 6) mod 4`` and ``r = q mod 64``, the value is
+``T[r]``, ``T[64-r]``, ``-T[r]`` or ``-T[64-r]`` for h = 0, 1, 2, 3; and
+``cosT(q) = sinT((q + 64) mod 256)``.
+
+Resampler
+---------
+
+The resampler produces the FFT input of every row pass as a real value
+(imaginary part 0), in one of three modes.
+
+Direct mode (passes 1 and 5) reads the pixel store and gives
+``re = (p[y][x] - 128) << (W - 9)`` for row y, column x.
+
+Bilinear sampling, shared by the other two modes, takes four neighbours
+``q00 = s(r0, c0)``, ``q01 = s(r0, c0+1)``, ``q10 = s(r0+1, c0)``,
+``q11 = s(r0+1, c0+1)`` and 6-bit fractions fr (along r) and fc (along c):
+``bil = (q00*(64-fc) + q01*fc) * (64-fr) + (q10*(64-fc) + q11*fc) * fr``.
+
+Log-polar mode (passes 3 and 7) samples the stored magnitudes M(ky, kx) of
+the half-plane (kx 0..16, ky 0..31, ky taken modulo 32) on a grid of 32 angles
+(output row i) by 32 log radii (output column j). The angle of row i is
+``-90 + 5.625*i`` degrees, as ``q_i = (192 + 4*i) mod 256``, and the radius of
+column j is ``R_j = round(256 * 2^(j/8))`` in units of 1/256 bin (256 to
+3,755, so the outer radius is 14.7 bins and stays below 16).
+
+1. ``KX = (R_j * cosT(q_i) + 8192) >> 14`` and
+   ``KY = (R_j * sinT(q_i) + 8192) >> 14``, both in 1/256 bin.
+2. ``c0 = KX >> 8``, ``fc = (KX >> 2) mod 64``, ``r0 = KY >> 8``,
+   ``fr = (KY >> 2) mod 64``; the neighbours are ``M(r0 mod 32, c0)`` and so
+   on. c0 + 1 never exceeds 15, so no unwritten word is read.
+3. ``m = bil >> 12`` (16 bits).
+4. Emphasis: ``E_j = R_j >> 4`` when emphasis is enabled (the EMPHASIS bit of
+   the configuration), else 16.
+5. ``re = min((m * E_j) >> (20 - W), 2^(W-2) - 1)``.
+
+Warp mode (pass 11) samples the live tile at rotated and scaled coordinates
+around the tile centre (15.5, 15.5). From the rotation bin d_r and scale bin
+d_s of pass 10 (see "Peak search"), at the start of the pass:
+
+1. ``q = (4 * d_r) mod 256`` and ``S = round(16384 * 2^(-d_s/8))`` from a
+   32-entry table indexed by d_s = -16..15 (4,467 to 65,535: the entry for
+   d_s = -16 would be 65,536 and is stored as 65,535).
+2. ``ac = (S * cosT(q) + 131072) >> 18`` and
+   ``as = (S * sinT(q) + 131072) >> 18``, in 1/1024 pixel.
+3. For output row y and column x:
+   ``SX = (31744 + ac*(2x-31) - as*(2y-31)) >> 1`` and
+   ``SY = (31744 + as*(2x-31) + ac*(2y-31)) >> 1``, in 1/1024 pixel.
+4. ``c0 = SX >> 10``, ``fc = (SX >> 4) mod 64``, ``r0 = SY >> 10``,
+   ``fr = (SY >> 4) mod 64``; the neighbours are pixels of the live tile, and
+   a neighbour outside rows or columns 0..31 reads as 128.
+5. ``re = (bil - 524288) >> (21 - W)``.
+
+Direct mode gives the same values as warp mode with no rotation and unit scale.
+
+Correlator
+----------
+
+Passes 8 and 12 form unit phasors of the phase difference between the stored
+reference phase ``P_ref(ky, kx)`` (ref0 in pass 8, ref1 in pass 12) and the
+phase P just computed by the CORDIC, for kx 0..15:
+
+1. ``D = (P_ref - P) mod 65536``.
+2. ``q = ((D + 128) >> 8) mod 256``.
+3. The phasor is ``(cosT(q) >> (16 - W), sinT(q) >> (16 - W))``.
+
+Column kx = 16 of the cross-power spectrum is taken as zero (see "Inverse
+passes").
+
+Inverse passes
+--------------
+
+Pass 9 (and 13) takes, for each kx = 0..15, the 32 phasors of that column in
+ky order 0..31 and writes the inverse transform ``G[i][kx]``, i = 0..31, to
+the transpose buffer. Pass 10 (and 14) takes row i and rebuilds the full row
+from the half-plane: the input is ``G[i][kx]`` for kx 0..15, zero for kx = 16
+and ``conj(G[i][32-kx])`` for kx 17..31. Its inverse transform gives the
+correlation surface ``c[i][j]``, the real part of output j of row i.
+
+Peak search
+-----------
+
+The peak search takes the largest ``c[i][j]`` over all 1,024 points of an
+inverse row pass. Of equal values, the one with the smaller ``32*i + j`` wins.
+Its position (i, j) is decoded to signed bins ``d(i) = i`` for i < 16 and
+``i - 32`` otherwise.
+
+After pass 10, row i is the angle shift and column j the log-radius shift:
+the rotation bin is ``d_r = d(i)`` (5.625 degrees a bin) and the scale bin
+``d_s = d(j)`` (a factor of ``2^(1/8)`` a bin). A peak on i = 16 stands for
+both -90 and +90 degrees: it sets the ambiguity flag of the record and is used
+as d_r = -16. The supported range is d_r = -15..15, about plus or minus 84
+degrees; a rotation beyond it is reported folded by 180 degrees.
+
+After pass 14, row i is the vertical shift ``dy = d(i)`` and column j the
+horizontal shift ``dx = d(j)``, in pixels.
+
+Both peak values (W bits, sign-extended to 16) go into the record.
+
+Memories
+--------
+
+All ten macros are ``sky130_sram_1kbyte_1rw1r_32x256_8``: 256 words of 32
+bits, byte write mask, port 0 read or write, port 1 read only. Both ports
+register their inputs on the rising clock edge and deliver read data after the
+falling edge, so read data is captured by a register at the macro's data pins
+on the next rising edge (one cycle of read latency). A complex value is stored
+as ``{re, im}`` with each part sign-extended to 16 bits (re in bits 31:16).
+The one-page map of the macros is doc/memory_map.rst.
+
+============ ================= ====================================================== ==========================
+Macros       Holds             Address                                                Ports
+============ ================= ====================================================== ==========================
+tb0..tb3     transpose buffer  macro ``row[4:3]``, word ``{row[2:0], col[4:0]}``      port 0 only
+mag0, mag1   magnitude buffer  magnitudes: macro ``ky[0]``, word ``{ky[4:1], kx[4:1]}``,  port 0 write and read,
+             then phasors      half ``kx[0]`` (bits 15:0 for even kx);               port 1 read
+                               phasors: macro ``ky[0]``, word ``{ky[4:1], kx[3:0]}``
+ref0, ref1   reference phases  word ``{ky[4:0], kx[3:1]}``, half ``kx[0]``            port 0 only
+pix0, pix1   pixel store       macro ``y[0]``, word ``{slot, y[4:1], x[4:2]}``,         port 0 write and warp read,
+                               byte ``x[1:0]``                                       port 1 read
+============ ================= ====================================================== ==========================
+
+In the transpose buffer, row passes write row = tile row (or log-polar angle,
+or correlation row i) and col = kx; column passes read the same layout by
+column. ref0 holds the log-polar reference phases and ref1 the spatial ones,
+kx 0..15 only: pass 2 writes no phase for kx = 16. The pixel store keeps the
+reference tile in slot 0 and the live tile in slot 1.
+
+The log-polar fetch reads, in one cycle, word ``c0 >> 1`` on port 0 and word
+``(c0 >> 1) + 1`` on port 1 of both magnitude macros, which gives all four
+neighbours whatever the parity of c0 and r0. The warp fetch does the same on
+the pixel store with words ``c0 >> 2`` and ``(c0 >> 2) + 1``. The unused port 1
+of the six single-port macros is tied off with its chip select inactive.
+
+Tile input and pairing
+----------------------
+
+The pixel store has one slot for the reference tile and one for the live tile.
+A tile is complete when its 256th beat carries ``s_tile_tlast``. The first
+beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
+
+- A tile whose ``tlast`` comes before its 256th beat is short, and one whose
+  256th beat has no ``tlast`` is long. Both are discarded and counted in
+  TILE_ERRORS; the beats of a long tile are accepted and dropped up to and
+  including the next ``tlast``. A discarded tile leaves its slot empty.
+- A reference tile is written into slot 0 whenever pass 1 is not reading it.
+  When it completes before the current pair has a complete live tile, it
+  replaces the stored reference and the pair restarts at pass 1 once the
+  reference pass in progress (1 to 4) has ended.
+- A live tile is written into slot 1 once pass 11 of the previous pair has
+  ended. It is held off while slot 1 is full.
+- A live tile that completes while no reference is stored (after a reset, a
+  DROP_REF command or a discarded reference) is discarded and counted in
+  TILE_ERRORS.
+- A live tile that completes while the last pair's reference is still stored
+  and no new reference has arrived is registered against it again, and the
+  record's reference-reused flag is set.
+- ``s_tile_tready`` comes from a register. It is low during pass 11 (the warp
+  reads port 0 of the pixel store), during a core reset, and for the beats of
+  a tile whose slot is not free. The first beat of a tile is taken into a
+  one-beat buffer, which tells the writer the tile's kind, and waits there
+  until its slot is free.
+- The DROP_REF command marks the stored reference invalid. A pair that is
+  waiting for its live tile is then abandoned; a pair that has started pass 5
+  finishes. ENABLE is looked at only when a pair starts.
+
+A pair starts (pass 1) when a reference is stored and the ENABLE bit is set,
+and copies the configuration (EMPHASIS, PEAK_MIN) into its shadow registers
+then. Passes 5 to 14 wait for a complete live tile. The record is sent at the
+end of pass 14; while an earlier record still waits for ``m_res_tready``, the
+end of pass 14 waits for it.
