@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model; runs under pytest or plain python3."""
+
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(REPO, "model"))
+
+import albatross_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+from synthetic import Texture, live_tile, reference_tile  # noqa: E402
+
+# Set by --wrong-sign to show that the checks can fail.
+SIGN = 1
+
+FFT_PART_ERROR = 3.0
+CORDIC_GAIN = 1.6467602581
+
+
+def random_points(rng, W, count=32):
+    limit = 1 << (W - 2)
+    return [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(count)]
+
+
+# FFT
+
+def test_fft_matches_numpy():
+    rng = random.Random(1)
+    for W in (14, 15, 16):
+        for trial in range(300):
+            points = random_points(rng, W)
+            if trial % 4 == 0:
+                limit = 1 << (W - 2)
+                points = [(rng.choice((-limit, limit)), rng.choice((-limit, limit)))
+                          for _ in range(32)]
+            result = model.fft32(points, False, W)
+            signal = np.array([re + 1j * im for re, im in points])
+            expect = np.fft.fft(signal) / 32 if SIGN > 0 else np.fft.ifft(signal)
+            for k in range(32):
+                assert abs(result[k][0] - expect[k].real) <= FFT_PART_ERROR, (W, k)
+                assert abs(result[k][1] - expect[k].imag) <= FFT_PART_ERROR, (W, k)
+            inverse = model.fft32(points, True, W)
+            expect = np.fft.ifft(signal)
+            for k in range(32):
+                assert abs(inverse[k][0] - expect[k].real) <= FFT_PART_ERROR, (W, k)
+                assert abs(inverse[k][1] - expect[k].imag) <= FFT_PART_ERROR, (W, k)
+
+
+def test_ifft_round_trip():
+    rng = random.Random(2)
+    for W in (14, 16):
+        for _ in range(200):
+            points = random_points(rng, W)
+            back = model.fft32(model.fft32(points, False, W), True, W)
+            for (re, im), (re0, im0) in zip(back, points):
+                assert abs(re - re0 / 32) <= FFT_PART_ERROR
+                assert abs(im - im0 / 32) <= FFT_PART_ERROR
+
+
+def test_hermitian_rebuild_is_real():
+    rng = random.Random(3)
+    W = 16
+    for _ in range(100):
+        row = model._hermitian_row(random_points(rng, W, 16) + [(0, 0)] * 16)
+        # only the DC term, which is not conjugated, can give an imaginary part
+        for _, im in model.fft32(row, True, W):
+            assert abs(im - row[0][1] / 32) <= FFT_PART_ERROR
+
+
+def test_stream_order():
+    points = [(n * 100, -n) for n in range(32)]
+    natural = model.fft32(points, False, 16)
+    stream = model.fft32_stream(points, False, 16)
+    for m in range(32):
+        assert stream[m] == natural[model.bitrev5(m)]
+
+
+def test_fft_overflow_is_caught():
+    W = 14
+    points = [(1 << (W - 1), 0)] + [(0, 0)] * 31
+    try:
+        model.fft32(points, False, W)
+    except OverflowError:
+        return
+    raise AssertionError("an input outside W bits was accepted")
+
+
+# CORDIC
+
+def test_cordic_against_atan2():
+    rng = random.Random(4)
+    for W in (14, 16):
+        limit = 1 << (W - 1)
+        for trial in range(20000):
+            divisor = (1, 1, 8, 128, 2048)[trial % 5]
+            x = rng.randint(-limit, limit - 1) // divisor
+            y = rng.randint(-limit, limit - 1) // divisor
+            if x == 0 and y == 0:
+                continue
+            magnitude, phase = model.cordic(x, y, W)
+            radius = math.hypot(x, y)
+            angle = (math.atan2(SIGN * y, x) * 65536 / (2 * math.pi)) % 65536
+            error = abs(phase - angle)
+            error = min(error, 65536 - error)
+            assert error <= 4 + 2 * 10430 / radius, (x, y, phase, angle)
+            if magnitude < 65535:
+                assert abs(magnitude - CORDIC_GAIN * radius) <= 4 + 1e-4 * radius, (x, y)
+    assert model.cordic(0, 0, 16) == (0, 0)
+
+
+# Sine table
+
+def test_sine_table():
+    assert model.SINE_TABLE[0] == 0 and model.SINE_TABLE[64] == 16383
+    for q in range(256):
+        value = model.sin_t(q)
+        assert abs(value - 16383 * math.sin(2 * math.pi * q / 256)) <= 0.5
+        assert model.sin_t((q + 128) % 256) == -value
+        assert model.sin_t((128 - q) % 256) == value
+        assert model.cos_t(q) == model.sin_t((q + 64) % 256)
+        assert model.cos_t((256 - q) % 256) == model.cos_t(q)
+
+
+# Resampler and correlator
+
+def test_direct_equals_unit_warp():
+    rng = np.random.default_rng(5)
+    tile = rng.integers(0, 256, (32, 32)).tolist()
+    for W in (14, 16):
+        for y in range(32):
+            for x in range(32):
+                assert model.resample_warp(tile, 0, 0, y, x, W) == \
+                    model.resample_direct(tile, y, x, W)
+
+
+def test_logpolar_fetch_below_kx_16():
+    largest = max(model.logpolar_coords(i, j)["c0"] + 1 for i in range(32) for j in range(32))
+    assert largest == 15
+    saved = model.LOG_RADII[31]
+    model.LOG_RADII[31] = 4200
+    try:
+        model.resample_logpolar(lambda ky, kx: 0, 16, 31, True, 16)
+    except AssertionError:
+        return
+    finally:
+        model.LOG_RADII[31] = saved
+    raise AssertionError("a fetch at kx 16 went unnoticed")
+
+
+def test_phasor_and_peak():
+    assert model.phasor(0, 0, 16) == (16383, 0)
+    assert model.phasor(16384, 0, 16) == (0, 16383)
+    assert model.phasor(0, 16384, 14) == (0, -16383 >> 2)
+    assert model.peak([3, 7, 7, -1]) == (7, 1)
+    assert model.peak([-5, -5]) == (-5, 0)
+
+
+# Registration
+
+SIGN_CASES = [
+    (0.0, 1.0, 0, 0), (11.25, 1.0, 0, 0), (-22.5, 1.0, 0, 0), (0.0, 2 ** 0.25, 0, 0),
+    (0.0, 1.0, 3, -5), (11.25, 2 ** 0.25, 0, 0), (-22.5, 2 ** 0.25, 3, -5),
+    (11.25, 1.0, 3, -5), (0.0, 2 ** -0.25, 0, 0),
+]
+
+
+def test_synthetic_registration():
+    for seed in (1, 2):
+        texture = Texture(seed, window=(10, 15), shortest=3, longest=8)
+        reference = reference_tile(texture)
+        for rotation, scale, dx, dy in SIGN_CASES:
+            result = model.run_pair(reference, live_tile(texture, rotation, scale, dx, dy),
+                                    1, 0, 16)
+            expect = (-SIGN * round(rotation / 5.625), SIGN * round(8 * math.log2(scale)),
+                      -dy, -dx)
+            got = (result["rot"], result["scale"], result["dy"], result["dx"])
+            assert got == expect, (seed, rotation, scale, dx, dy, got, expect)
+
+
+def test_dc_column_matters():
+    case = next(case for case in gen_cases.build_sets() if case.name == "dc_phase")
+    _, records = case.run(16)
+    original = model._polar
+
+    def overwritten(spectrum, columns, W):
+        magnitude, phase = original(spectrum, columns, W)
+        if columns == 17:
+            for row in phase:
+                row[0] = row[16]
+        return magnitude, phase
+
+    model._polar = overwritten
+    try:
+        _, broken = case.run(16)
+    finally:
+        model._polar = original
+    assert broken != records
+
+
+def test_zero_input_phase_matters():
+    case = next(case for case in gen_cases.build_sets() if case.name == "flat")
+    _, records = case.run(16)
+    original = model.cordic
+
+    def unforced(x, y, W):
+        if x == 0 and y == 0:
+            return 0, 18182
+        return original(x, y, W)
+
+    model.cordic = unforced
+    try:
+        _, changed = case.run(16)
+    finally:
+        model.cordic = original
+    assert changed[2] != records[2]
+
+
+# Stream
+
+def test_malformed_flags():
+    case = next(case for case in gen_cases.build_sets() if case.name == "malformed")
+    engine, records = case.run(16)
+    flags = [(fields["seq"], fields["reused"], fields["tile_error"])
+             for fields in map(model.unpack_record, records)]
+    assert flags == [(0, 0, 1), (1, 1, 0), (2, 0, 0), (3, 0, 1)], flags
+    assert engine.tile_errors == 6
+    assert engine.pair_count == 4
+
+
+def test_engine_commands():
+    texture = Texture(9, window=(10, 15), shortest=3, longest=8)
+    reference = model.tile_beats(reference_tile(texture))
+    live = model.tile_beats(live_tile(texture, dx=1))
+
+    def tile(words, kind):
+        return [("beat", word, kind, int(index == 255)) for index, word in enumerate(words)]
+
+    engine = model.Engine()
+    records = engine.run(tile(reference, 1) + [("cmd", 2)] + tile(live, 0))
+    assert records == [] and engine.tile_errors == 1
+    records = engine.run(tile(reference, 1) + [("ctrl", 0)] + tile(live, 0))
+    assert len(records) == 1
+    assert engine.pending_live is None
+    records = engine.run(tile(live, 0))
+    assert records == []
+    try:
+        engine.run(tile(reference, 1))
+    except model.StreamStall:
+        pass
+    else:
+        raise AssertionError("a tile behind a waiting live tile was taken")
+    records = engine.run([("ctrl", 1), ("cmd", 1)])
+    fields = model.unpack_record(records[0])
+    assert fields["reused"] == 1 and fields["seq"] == 1 and fields["tile_error"] == 0
+    assert engine.pair_count == 0 and engine.tile_errors == 0 and engine.seq == 2
+
+
+def test_committed_cases_match():
+    cases_dir = os.path.join(REPO, "tests", "cases")
+    for case in gen_cases.build_sets():
+        _, records = case.run(16)
+        with open(os.path.join(cases_dir, case.name, "records.hex")) as handle:
+            lines = handle.read().split()
+        assert int(lines[0], 16) == len(records), case.name
+        assert [int(line, 16) for line in lines[1:]] == records, case.name
+        with open(os.path.join(cases_dir, case.name, "stream.hex")) as handle:
+            lines = handle.read().split()
+        beats = [operation for operation in case.stream.operations if operation[0] == "beat"]
+        assert int(lines[0], 16) == len(beats), case.name
+        for line, (_, data, tuser, tlast) in zip(lines[1:], beats):
+            assert int(line, 16) == (tlast << 33) | (tuser << 32) | data, case.name
+
+
+def main():
+    global SIGN
+    if "--wrong-sign" in sys.argv:
+        SIGN = -1
+    failures = 0
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:  # report every failure, then carry on
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            print(f"PASS {name}")
+    print(f"{len(tests) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
