@@ -62,7 +62,8 @@ Bits      Field        Meaning
 20        AMBIGUOUS    the log-polar peak lay on angle row 16 (plus or minus 90 degrees)
 21        WEAK         the spatial peak is below PEAK_MIN (signed compare)
 22        REUSED       the reference had already served an earlier record
-23        TILE_ERROR   a tile was discarded since the previous record (or the reset)
+23        TILE_ERROR   a tile was discarded after the previous record's live tile completed
+                       (or the core reset) and before this record's live tile completed
 31:24     SEQ          record number modulo 256, 0 for the first record after a core reset
 47:32     LP_PEAK      log-polar peak value, signed
 63:48     SP_PEAK      spatial peak value, signed
@@ -80,8 +81,9 @@ has no effect; every other access answers OKAY.
 Offset  Name         Type Reset        Fields
 ======= ============ ==== ============ ========================================================
 0x000   ID           RO   0x464D5201   identification
-0x004   CTRL         RW   0x00000003   bit 0 ENABLE (pairs may start), bit 1 EMPHASIS
-                                       (high-pass emphasis in the log-polar passes)
+0x004   CTRL         RW   0x00000007   bit 0 ENABLE (pairs may start), bit 1 EMPHASIS
+                                       (high-pass emphasis in the log-polar passes), bit 2
+                                       WINDOW (raised-cosine window on the tile passes)
 0x008   PEAK_MIN     RW   0x00000000   bits 15:0, signed threshold for the WEAK flag
 0x00C   CMD          WO   -            bit 0 CLEAR_COUNTS, bit 1 DROP_REF; reads 0
 0x010   STATUS       RO   -            bit 0 BUSY (a pair has started and not ended), bit 1
@@ -96,6 +98,6 @@ Offset  Name         Type Reset        Fields
                                        end of pass 14 of the last pair, saturating
 ======= ============ ==== ============ ========================================================
 
-CTRL and PEAK_MIN are copied into the engine's shadow registers when a pair
+CTRL (EMPHASIS and WINDOW) and PEAK_MIN are copied into the engine's shadow registers when a pair
 starts, so a write during a pair takes effect at the next one. A CMD bit is a
 one-cycle pulse in the AXI4-Lite domain, and the core acts on it once.

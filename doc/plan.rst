@@ -140,7 +140,8 @@ error). It runs 16 iterations, two a pipeline stage.
 4. ``M = min(X >> 2, 65535)`` and ``P = Z mod 65536``.
 
 M carries the CORDIC gain of about 1.6468, which no later step removes. The
-phase of (0, 0) is 0.
+phase of (0, 0) is 0. Step 3 alone would give 18,182 for that input, so an
+input of exactly (0, 0) is detected and its P is forced to 0 (M is 0 anyway).
 
 Sine table
 ----------
@@ -158,8 +159,9 @@ Resampler
 The resampler produces the FFT input of every row pass as a real value
 (imaginary part 0), in one of three modes.
 
-Direct mode (passes 1 and 5) reads the pixel store and gives
-``re = (p[y][x] - 128) << (W - 9)`` for row y, column x.
+Direct mode (passes 1 and 5) reads the pixel store and takes the pixel
+value ``v = p[y][x] * 4096`` for row y, column x, which is then windowed as
+below.
 
 Bilinear sampling, shared by the other two modes, takes four neighbours
 ``q00 = s(r0, c0)``, ``q01 = s(r0, c0+1)``, ``q10 = s(r0+1, c0)``,
@@ -171,7 +173,7 @@ the half-plane (kx 0..16, ky 0..31, ky taken modulo 32) on a grid of 32 angles
 (output row i) by 32 log radii (output column j). The angle of row i is
 ``-90 + 5.625*i`` degrees, as ``q_i = (192 + 4*i) mod 256``, and the radius of
 column j is ``R_j = round(256 * 2^(j/8))`` in units of 1/256 bin (256 to
-3,755, so the outer radius is 14.7 bins and stays below 16).
+3,756, so the outer radius is 14.7 bins and stays below 16).
 
 1. ``KX = (R_j * cosT(q_i) + 8192) >> 14`` and
    ``KY = (R_j * sinT(q_i) + 8192) >> 14``, both in 1/256 bin.
@@ -187,9 +189,11 @@ Warp mode (pass 11) samples the live tile at rotated and scaled coordinates
 around the tile centre (15.5, 15.5). From the rotation bin d_r and scale bin
 d_s of pass 10 (see "Peak search"), at the start of the pass:
 
-1. ``q = (4 * d_r) mod 256`` and ``S = round(16384 * 2^(-d_s/8))`` from a
-   32-entry table indexed by d_s = -16..15 (4,467 to 65,535: the entry for
-   d_s = -16 would be 65,536 and is stored as 65,535).
+1. ``q = (-4 * d_r) mod 256`` and ``S = round(16384 * 2^(d_s/8))`` from a
+   32-entry table indexed by d_s = -16..15 (4,096 to 60,097). Both signs
+   follow from the correlator, whose peak lies at minus the displacement of
+   the live tile, so the warp turns and scales the live tile back onto the
+   reference.
 2. ``ac = (S * cosT(q) + 131072) >> 18`` and
    ``as = (S * sinT(q) + 131072) >> 18``, in 1/1024 pixel.
 3. For output row y and column x:
@@ -198,9 +202,22 @@ d_s of pass 10 (see "Peak search"), at the start of the pass:
 4. ``c0 = SX >> 10``, ``fc = (SX >> 4) mod 64``, ``r0 = SY >> 10``,
    ``fr = (SY >> 4) mod 64``; the neighbours are pixels of the live tile, and
    a neighbour outside rows or columns 0..31 reads as 128.
-5. ``re = (bil - 524288) >> (21 - W)``.
+5. The pixel value is ``v = bil``, windowed as below.
 
 Direct mode gives the same values as warp mode with no rotation and unit scale.
+
+Window. Phase correlation of a tile whose content moves against its border
+locks onto the border, so direct and warp modes taper the tile towards its
+edges with a separable raised-cosine (Hann) window on the output row y and
+column x. With ``H[k] = round(255 * sin(pi*(k + 0.5)/32)^2)`` for k = 0..31
+(1 at the edges, 254 in the middle, ``H[k] = H[31-k]``):
+
+1. ``d = v - 524288`` (the pixel value less mid-grey, 21 bits signed).
+2. ``h = (H[y] * H[x] + 128) >> 8`` when the WINDOW bit of the configuration
+   is set, else 256.
+3. ``re = (d * h) >> (29 - W)``.
+
+With the window off, this is ``(p[y][x] - 128) << (W - 9)`` in direct mode.
 
 Correlator
 ----------
@@ -295,7 +312,10 @@ beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
 - A reference tile is written into slot 0 whenever pass 1 is not reading it.
   When it completes before the current pair has a complete live tile, it
   replaces the stored reference and the pair restarts at pass 1 once the
-  reference pass in progress (1 to 4) has ended.
+  reference pass in progress (1 to 4) has ended. A reference tile is also held
+  off while a complete live tile is registered against the stored reference
+  and the pair that uses them has not yet ended pass 1, because that pass
+  still has to read slot 0 (this happens when a reference is reused).
 - A live tile is written into slot 1 once pass 11 of the previous pair has
   ended. It is held off while slot 1 is full.
 - A live tile that completes while no reference is stored (after a reset, a
@@ -311,10 +331,66 @@ beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
   until its slot is free.
 - The DROP_REF command marks the stored reference invalid. A pair that is
   waiting for its live tile is then abandoned; a pair that has started pass 5
-  finishes. ENABLE is looked at only when a pair starts.
+  finishes, and so does a pair whose live tile is already complete in an
+  earlier pass. ENABLE is looked at only when a pair starts.
 
 A pair starts (pass 1) when a reference is stored and the ENABLE bit is set,
-and copies the configuration (EMPHASIS, PEAK_MIN) into its shadow registers
+and copies the configuration (EMPHASIS, WINDOW, PEAK_MIN) into its shadow registers
 then. Passes 5 to 14 wait for a complete live tile. The record is sent at the
 end of pass 14; while an earlier record still waits for ``m_res_tready``, the
 end of pass 14 waits for it.
+
+A restart after a replaced reference counts as a new start, so it looks at
+ENABLE and copies the configuration again. While ENABLE is clear no pair
+starts. A live tile that completes against a stored reference then waits in
+slot 1 and is processed when ENABLE is set. The next tile is held off by the
+rules above, a reference until that pair has ended pass 1 and a live tile
+until it has ended pass 11.
+
+The record's TILE_ERROR flag is taken when its live tile completes. It is set
+when a tile was discarded after the live tile of the previous record completed
+(or after the core reset) and before this one completed, so a tile discarded
+while a pair runs passes 12 to 14 is reported with the next record.
+CLEAR_COUNTS clears PAIR_COUNT and TILE_ERRORS only. SEQ and a pending
+TILE_ERROR flag are kept.
+
+With these rules every record depends only on the order of the tiles and the
+register writes, not on their timing, with one exception. A configuration
+write reaches the pairs that start after it, and the next pair may start at
+the end of pass 14 of the pair before. The reference model works on whole
+tiles in stream order and computes a pair when its live tile completes. It
+starts a pair when its reference completes or right after the previous record
+while a reference is stored. A testbench that writes CTRL or PEAK_MIN after a
+live tile in its sequence waits for that tile's record first, and then the
+model and the block agree.
+
+Word width
+----------
+
+W is the width of each part of a complex value in the FFT, the transpose
+buffer and the CORDIC input. Every FFT input lies within plus or minus
+2^(W-2): direct and warp mode by construction, log-polar mode by its clamp and
+the phasors by the sine table. The halving butterflies keep that bound, and
+the twiddle products can raise one part by at most a factor of 1.414, so no
+stage overflows. The reference model checks every stage of every transform
+against the W-bit range.
+
+The table gives the largest ``|re|`` or ``|im|`` that any FFT stage reached
+over all test-case sets, with its fraction of 2^(W-1) in brackets.
+
+=================================== ============= ============= ==============
+Passes                              W = 14        W = 15        W = 16
+=================================== ============= ============= ==============
+Spatial (1, 2, 5, 6, 11, 12)        4,096 (0.50)  8,192 (0.50)  16,384 (0.50)
+Log-polar (3, 4, 7, 8), input       773 (0.09)    3,092 (0.19)  12,364 (0.38)
+Log-polar (3, 4, 7, 8), stages      388 (0.05)    1,554 (0.09)  6,219 (0.19)
+Inverse (9, 10, 13, 14)             4,096 (0.50)  8,192 (0.50)  16,383 (0.50)
+=================================== ============= ============= ==============
+
+The spatial and inverse maxima are the DC terms of a flat tile and of a
+perfect correlation, which reach 2^(W-2) exactly. The log-polar input grows
+with 4^W rather than 2^W, because the magnitudes M follow W and the shift in
+step 5 of the log-polar mode shrinks as W grows. At W = 14 it uses less than a
+tenth of its range, and the registration quality measured with the reference
+model drops (32 of 45 synthetic pairs with the right rotation and scale bins,
+against 45 of 45 at W = 15 and 16).
