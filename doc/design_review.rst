@@ -8,39 +8,62 @@ and R2-2; nothing was run for it. The
 table keeps each fault, the fix now in the specification, and the test or run
 that covers it. "Open" means the covering run has not been made yet.
 
-===== ======== =========================================== ================================================ ==============================================
-ID    Severity Failing case                                Fix                                              Covered by
-===== ======== =========================================== ================================================ ==============================================
-DR-1  high     A command bit held as a level is seen as a  Command bits are one-cycle pulses; every flop     bench run ``test=reset_cross`` (each reset
-               new rising edge when a core reset alone     that holds crossing state is cleared by either   alone in each cycle of a command transfer)
-               clears the core's edge detector, so the     reset and released by its own domain's
-               command runs twice.                         synchronizer.
-DR-2  high     With core_rst_n low and axil_rst_n high,    A core-in-reset flag in the AXI4-Lite domain     bench run ``test=reset_core`` (accesses during
-               AXI4-Lite transfers complete OKAY and       holds every AXI4-Lite ready low.                 the reset, then one in the first cycle after)
-               commands are lost.
-DR-3  high     SRAM address and mask pins have a 40 ps     A strong driver at each pin, a realistic         open: electrical check on the routed layout;
-               transition limit that no sky130hd cell      SDC limit, and the pins listed under             floorplan check of driver positions
-               meets at the slow corner.                   ``[[timing.macro_pin]]``.
-DR-4  medium   A rotation near plus or minus 90 degrees    Range d_r = -15..15; a peak on angle row 16      cases with d_r = 15, -15 and a peak on row 16,
-               peaks on angle row 16, which stands for     sets the AMBIGUOUS flag; both peak heights are   compared with the model
-               both, and the warp then goes wrong          in the record.
-               silently.
-DR-5  medium   Pass 2 writes kx = 16 over the DC column's  The reference phase stores hold kx 0..15 only.   case ``dc_phase``, compared with the model
-               reference phases.
-DR-6  medium   The log-polar fetch at kx = 16 reads an     The outer radius is 14.7 bins, so the upper kx   model assertion on the largest kx fetched;
-               unwritten word half, so the first result    neighbour is at most 15.                         first pair after reset in four-state
-               after reset is unknown.                                                                      simulation
-DR-7  medium   scan_out held to 12 ns in the functional    scan_out is gated by scan_mode, and the          open: timing in both modes on the routed layout
-               mode leaves 0.93 ns for a 0.78 ns           functional SDC holds scan_en and scan_mode at 0.
-               clock-to-output.
-DR-8  medium   The starting utilization left the taps out. The core is sized with the taps counted.       floorplan check on the placed design (CI)
-R2-1  high     An asynchronous core-in-reset flag lowers   Both resets are synchronized on assertion as     bench runs ``test=reset_core`` and
-               ready between clock edges, so the master    well as release; AXI4-Lite ready falls from an   ``test=reset_axil``
-               counts a write that the slave never took;   AXI4-Lite flop before the core logic enters
-               an AXI4-Lite reset during a pair start can  reset.
-               give the pair a mixed configuration.
-R2-2  high     A reference that follows an unpaired        A reference that completes before the current    case ``malformed`` (reference replaced before
-               reference either hangs the input or         pair has a complete live tile replaces the       its live tile), compared with the model
-               pairs every later live tile with the        stored one and restarts the pair at pass 1; it
-               previous reference.                         is held off only while pass 1 reads the slot.
-===== ======== =========================================== ================================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A command bit held as a level is seen as a new rising edge when a core reset alone clears the core's edge detector, so the command runs twice.
+     - Command bits are one-cycle pulses; every flop that holds crossing state is cleared by either reset and released by its own domain's synchronizer.
+     - bench run ``test=reset_cross`` (each reset alone in each cycle of a command transfer)
+   * - DR-2
+     - high
+     - With core_rst_n low and axil_rst_n high, AXI4-Lite transfers complete OKAY and commands are lost.
+     - A core-in-reset flag in the AXI4-Lite domain holds every AXI4-Lite ready low.
+     - bench run ``test=reset_core`` (accesses during the reset, then one in the first cycle after)
+   * - DR-3
+     - high
+     - SRAM address and mask pins have a 40 ps transition limit that no sky130hd cell meets at the slow corner.
+     - A strong driver at each pin, a realistic SDC limit, and the pins listed under ``[[timing.macro_pin]]``.
+     - open: electrical check on the routed layout; floorplan check of driver positions
+   * - DR-4
+     - medium
+     - A rotation near plus or minus 90 degrees peaks on angle row 16, which stands for both, and the warp then goes wrong silently.
+     - Range d_r = -15..15; a peak on angle row 16 sets the AMBIGUOUS flag; both peak heights are in the record.
+     - case set ``rotations`` (d_r = 15, -15 and two peaks on row 16), compared with the model
+   * - DR-5
+     - medium
+     - Pass 2 writes kx = 16 over the DC column's reference phases.
+     - The reference phase stores hold kx 0..15 only.
+     - case set ``dc_phase``, compared with the model
+   * - DR-6
+     - medium
+     - The log-polar fetch at kx = 16 reads an unwritten word half, so the first result after reset is unknown.
+     - The outer radius is 14.7 bins, so the upper kx neighbour is at most 15.
+     - model assertion on the largest kx fetched; first pair after reset in four-state simulation
+   * - DR-7
+     - medium
+     - scan_out held to 12 ns in the functional mode leaves 0.93 ns for a 0.78 ns clock-to-output.
+     - scan_out is gated by scan_mode, and the functional SDC holds scan_en and scan_mode at 0.
+     - open: timing in both modes on the routed layout
+   * - DR-8
+     - medium
+     - The starting utilization left the taps out.
+     - The core is sized with the taps counted.
+     - floorplan check on the placed design (CI)
+   * - R2-1
+     - high
+     - An asynchronous core-in-reset flag lowers ready between clock edges, so the master counts a write that the slave never took; an AXI4-Lite reset during a pair start can give the pair a mixed configuration.
+     - Both resets are synchronized on assertion as well as release; AXI4-Lite ready falls from an AXI4-Lite flop before the core logic enters reset.
+     - bench runs ``test=reset_core`` and ``test=reset_axil``
+   * - R2-2
+     - high
+     - A reference that follows an unpaired reference either hangs the input or pairs every later live tile with the previous reference.
+     - A reference that completes before the current pair has a complete live tile replaces the stored one and restarts the pair at pass 1; it is held off only while pass 1 reads the slot.
+     - case set ``malformed`` (reference replaced before its live tile), compared with the model

@@ -274,17 +274,30 @@ on the next rising edge (one cycle of read latency). A complex value is stored
 as ``{re, im}`` with each part sign-extended to 16 bits (re in bits 31:16).
 The one-page map of the macros is doc/memory_map.rst.
 
-============ ================= ====================================================== ==========================
-Macros       Holds             Address                                                Ports
-============ ================= ====================================================== ==========================
-tb0..tb3     transpose buffer  macro ``row[4:3]``, word ``{row[2:0], col[4:0]}``      port 0 only
-mag0, mag1   magnitude buffer  magnitudes: macro ``ky[0]``, word ``{ky[4:1], kx[4:1]}``,  port 0 write and read,
-             then phasors      half ``kx[0]`` (bits 15:0 for even kx);               port 1 read
-                               phasors: macro ``ky[0]``, word ``{ky[4:1], kx[3:0]}``
-ref0, ref1   reference phases  word ``{ky[4:0], kx[3:1]}``, half ``kx[0]``            port 0 only
-pix0, pix1   pixel store       macro ``y[0]``, word ``{slot, y[4:1], x[4:2]}``,         port 0 write and warp read,
-                               byte ``x[1:0]``                                       port 1 read
-============ ================= ====================================================== ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 45 25
+
+   * - Macros
+     - Holds
+     - Address
+     - Ports
+   * - tb0..tb3
+     - transpose buffer
+     - macro ``row[4:3]``, word ``{row[2:0], col[4:0]}``
+     - port 0 only
+   * - mag0, mag1
+     - magnitude buffer, then phasors
+     - magnitudes: macro ``ky[0]``, word ``{ky[4:1], kx[4:1]}``, half ``kx[0]`` (bits 15:0 for even kx); phasors: macro ``ky[0]``, word ``{ky[4:1], kx[3:0]}``
+     - port 0 write and read, port 1 read
+   * - ref0, ref1
+     - reference phases
+     - word ``{ky[4:0], kx[3:1]}``, half ``kx[0]``
+     - port 0 only
+   * - pix0, pix1
+     - pixel store
+     - macro ``y[0]``, word ``{slot, y[4:1], x[4:2]}``, byte ``x[1:0]``
+     - port 0 write and warp read, port 1 read
 
 In the transpose buffer, row passes write row = tile row (or log-polar angle,
 or correlation row i) and col = kx; column passes read the same layout by
@@ -382,15 +395,17 @@ over all test-case sets, with its fraction of 2^(W-1) in brackets.
 Passes                              W = 14        W = 15        W = 16
 =================================== ============= ============= ==============
 Spatial (1, 2, 5, 6, 11, 12)        4,096 (0.50)  8,192 (0.50)  16,384 (0.50)
-Log-polar (3, 4, 7, 8), input       773 (0.09)    3,092 (0.19)  12,364 (0.38)
-Log-polar (3, 4, 7, 8), stages      388 (0.05)    1,554 (0.09)  6,219 (0.19)
+Log-polar (3, 4, 7, 8), input       424 (0.05)    1,693 (0.10)  6,786 (0.21)
+Log-polar (3, 4, 7, 8), stages      216 (0.03)    864 (0.05)    3,461 (0.11)
 Inverse (9, 10, 13, 14)             4,096 (0.50)  8,192 (0.50)  16,383 (0.50)
 =================================== ============= ============= ==============
 
 The spatial and inverse maxima are the DC terms of a flat tile and of a
 perfect correlation, which reach 2^(W-2) exactly. The log-polar input grows
 with 4^W rather than 2^W, because the magnitudes M follow W and the shift in
-step 5 of the log-polar mode shrinks as W grows. At W = 14 it uses less than a
-tenth of its range, and the registration quality measured with the reference
-model drops (32 of 45 synthetic pairs with the right rotation and scale bins,
-against 45 of 45 at W = 15 and 16).
+step 5 of the log-polar mode shrinks as W grows. The window scales the
+spectral peaks of a texture down by about four, which lowers the log-polar
+input further. At W = 14 it uses about a twentieth of its range, and the
+registration quality measured with the reference model drops (12 of 45
+synthetic pairs with the right rotation and scale bins, against 39 of 45 at
+W = 15 and 45 of 45 at W = 16, with the window on).

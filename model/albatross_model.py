@@ -34,6 +34,10 @@ LOG_RADII = [round_half_up(256 * 2 ** (j / 8)) for j in range(32)]
 # index d_s + 16
 SCALE_TABLE = [round_half_up(16384 * 2 ** (d / 8)) for d in range(-16, 16)]
 
+WINDOW_TABLE = [round_half_up(255 * math.sin(math.pi * (k + 0.5) / 32) ** 2) for k in range(32)]
+
+MID_GREY = 128 * 4096
+
 FFT_STAGES = ("in", "A", "B", "C", "D", "E", "F", "G")
 
 
@@ -207,8 +211,24 @@ def bilinear(q00, q01, q10, q11, fr, fc):
     return (q00 * (64 - fc) + q01 * fc) * (64 - fr) + (q10 * (64 - fc) + q11 * fc) * fr
 
 
-def resample_direct(tile, y, x, W):
-    return (int(tile[y][x]) - 128) << (W - 9)
+def window_table():
+    """H[k] for k = 0..31."""
+    return list(WINDOW_TABLE)
+
+
+def window_gain(y, x, window):
+    if not window:
+        return 256
+    return (WINDOW_TABLE[y] * WINDOW_TABLE[x] + 128) >> 8
+
+
+def apply_window(value, y, x, W, window):
+    """Pixel value v (pixel times 4096, or bil) to the FFT input of row y, column x."""
+    return ((value - MID_GREY) * window_gain(y, x, window)) >> (29 - W)
+
+
+def resample_direct(tile, y, x, W, window=True):
+    return apply_window(int(tile[y][x]) * 4096, y, x, W, window)
 
 
 def logpolar_coords(i, j):
@@ -275,7 +295,7 @@ def _pixel(tile, row, column):
     return 128
 
 
-def resample_warp(live_tile, d_r, d_s, y, x, W, detail=False):
+def resample_warp(live_tile, d_r, d_s, y, x, W, detail=False, window=True):
     coords = warp_coords(d_r, d_s, y, x)
     c0 = coords["c0"]
     r0 = coords["r0"]
@@ -284,9 +304,11 @@ def resample_warp(live_tile, d_r, d_s, y, x, W, detail=False):
     q10 = _pixel(live_tile, r0 + 1, c0)
     q11 = _pixel(live_tile, r0 + 1, c0 + 1)
     bil = bilinear(q00, q01, q10, q11, coords["fr"], coords["fc"])
-    re = (bil - 524288) >> (21 - W)
+    gain = window_gain(y, x, window)
+    re = apply_window(bil, y, x, W, window)
     if detail:
-        coords.update({"q00": q00, "q01": q01, "q10": q10, "q11": q11, "bil": bil, "re": re})
+        coords.update({"q00": q00, "q01": q01, "q10": q10, "q11": q11, "bil": bil,
+                       "h": gain, "re": re})
         return re, coords
     return re
 
@@ -377,7 +399,7 @@ def _logpolar_plane(magnitude, emphasis, W):
 PASS_GROUPS = ("spatial", "log-polar", "inverse")
 
 
-def run_pair(ref_tile, live_tile, emphasis, peak_min, W=16, stats=None):
+def run_pair(ref_tile, live_tile, emphasis, peak_min, W=16, stats=None, window=True):
     """All fourteen passes of one pair.
 
     Returns every intermediate array (lists indexed [row][column]) and the record
@@ -395,7 +417,8 @@ def run_pair(ref_tile, live_tile, emphasis, peak_min, W=16, stats=None):
             stats.setdefault(group, {}) for group in PASS_GROUPS)
 
     # passes 1 to 4, reference
-    out["p1_in"] = [[resample_direct(ref_tile, y, x, W) for x in range(32)] for y in range(32)]
+    out["p1_in"] = [[resample_direct(ref_tile, y, x, W, window) for x in range(32)]
+                    for y in range(32)]
     out["p1_rows"] = _row_pass(out["p1_in"], W, spatial_stats)
     out["p2_spectrum"] = _column_pass(out["p1_rows"], range(17), False, W, spatial_stats)
     out["p2_mag"], phase = _polar(out["p2_spectrum"], 17, W)
@@ -406,7 +429,8 @@ def run_pair(ref_tile, live_tile, emphasis, peak_min, W=16, stats=None):
     _, out["ref0"] = _polar(out["p4_spectrum"], 16, W)
 
     # passes 5 to 8, live
-    out["p5_in"] = [[resample_direct(live_tile, y, x, W) for x in range(32)] for y in range(32)]
+    out["p5_in"] = [[resample_direct(live_tile, y, x, W, window) for x in range(32)]
+                    for y in range(32)]
     out["p5_rows"] = _row_pass(out["p5_in"], W, spatial_stats)
     out["p6_spectrum"] = _column_pass(out["p5_rows"], range(17), False, W, spatial_stats)
     out["p6_mag"], _ = _polar(out["p6_spectrum"], 17, W)
@@ -423,8 +447,8 @@ def run_pair(ref_tile, live_tile, emphasis, peak_min, W=16, stats=None):
     d_s = signed_bin(lp_column)
 
     # passes 11 to 14, shift
-    out["p11_in"] = [[resample_warp(live_tile, d_r, d_s, y, x, W) for x in range(32)]
-                     for y in range(32)]
+    out["p11_in"] = [[resample_warp(live_tile, d_r, d_s, y, x, W, window=window)
+                      for x in range(32)] for y in range(32)]
     out["p11_rows"] = _row_pass(out["p11_in"], W, spatial_stats)
     out["p12_spectrum"] = _column_pass(out["p11_rows"], range(16), False, W, spatial_stats)
     _, out["p12_phase"] = _polar(out["p12_spectrum"], 16, W)
@@ -512,7 +536,7 @@ class Engine:
 
     def __init__(self, W=16):
         self.W = W
-        self.ctrl = 0x3
+        self.ctrl = 0x7
         self.peak_min = 0
         self.stats = {}
         self.core_reset()
@@ -536,13 +560,13 @@ class Engine:
         self._start()
 
     def axil_reset(self):
-        self.ctrl = 0x3
+        self.ctrl = 0x7
         self.peak_min = 0
 
     # registers
 
     def write_ctrl(self, value):
-        self.ctrl = value & 0x3
+        self.ctrl = value & 0x7
         if self.pending_live is not None and self.ctrl & 1:
             self._snapshot()
             self._run(self.pending_live)
@@ -606,7 +630,8 @@ class Engine:
     # pairing
 
     def _snapshot(self):
-        self.shadow = {"emphasis": (self.ctrl >> 1) & 1, "peak_min": self.peak_min}
+        self.shadow = {"emphasis": (self.ctrl >> 1) & 1, "window": (self.ctrl >> 2) & 1,
+                       "peak_min": self.peak_min}
 
     def _start(self):
         if (self.reference is not None and self.shadow is None
@@ -642,9 +667,10 @@ class Engine:
     def _run(self, live):
         shadow = self.shadow
         result = run_pair(live["reference"]["tile"], live["tile"], shadow["emphasis"],
-                          shadow["peak_min"], self.W, self.stats)
+                          shadow["peak_min"], self.W, self.stats, shadow["window"])
         result.update({"reused": int(live["reused"]), "tile_error": int(live["tile_error"]),
                        "seq": self.seq, "emphasis": shadow["emphasis"],
+                       "window": shadow["window"],
                        "peak_min": shadow["peak_min"]})
         record = pack_record({**result, "lp_peak": result["lp_peak"] & 0xFFFF,
                               "sp_peak": result["sp_peak"] & 0xFFFF})

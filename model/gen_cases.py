@@ -16,6 +16,11 @@ CYCLES_PER_PAIR = 12100
 FINE = {"window": (10, 15), "shortest": 3, "longest": 8}
 COARSE = {"window": (10, 15), "shortest": 4, "longest": 10}
 OPEN = {"window": None, "shortest": 3, "longest": 8}
+COARSE_OPEN = {"window": None, "shortest": 4, "longest": 10}
+
+CTRL_DEFAULT = 0x7
+CTRL_NO_EMPHASIS = 0x5
+CTRL_NO_WINDOW = 0x3
 
 
 # Tiles
@@ -69,7 +74,7 @@ class Stream:
 
 
 class CaseSet:
-    def __init__(self, name, summary, ctrl=0x3, peak_min=0):
+    def __init__(self, name, summary, ctrl=CTRL_DEFAULT, peak_min=0):
         self.name = name
         self.summary = summary
         self.ctrl = ctrl
@@ -95,44 +100,47 @@ def build_sets(W=16):
     sets = []
 
     workload = CaseSet("workload", "Five well-formed pairs back to back, for the sustained run.")
-    workload.pair(textured(11), dx=2, dy=-1, label="fine texture 11")
-    workload.pair(textured(12), rotation=11.25, dx=-3, dy=4, label="fine texture 12")
+    workload.pair(textured(11, OPEN), dx=2, dy=-1, label="open texture 11")
+    workload.pair(textured(17, OPEN), rotation=11.25, dx=-3, dy=4, label="open texture 17")
     workload.pair(textured(13), rotation=-5.625, scale=2 ** 0.125, dx=1, dy=1,
                   label="fine texture 13")
-    workload.pair(textured(14, COARSE), dx=-2, dy=-3, label="coarse texture 14")
-    workload.pair(textured(15), rotation=-22.5, scale=2 ** 0.25, dx=3, dy=-5,
-                  label="fine texture 15")
+    workload.pair(textured(14, COARSE_OPEN), dx=-2, dy=-3, label="coarse open texture 14")
+    workload.pair(textured(15, OPEN), rotation=-22.5, scale=2 ** 0.25, dx=3, dy=-5,
+                  label="open texture 15")
     sets.append(workload)
 
-    shifts = CaseSet("shifts", "Pure shifts, including one that moves part of the content out.")
-    shifts.pair(textured(21), dx=3, dy=-5, label="fine texture 21")
-    shifts.pair(textured(22), dx=-7, dy=6, label="fine texture 22")
-    shifts.pair(textured(23, COARSE), dx=0, dy=10, label="coarse texture 23")
+    shifts = CaseSet("shifts", "Pure shifts of open textures, whose content moves against "
+                     "the tile border, one of them by 10 rows.")
+    shifts.pair(textured(21, OPEN), dx=3, dy=-5, label="open texture 21")
+    shifts.pair(textured(22, OPEN), dx=-7, dy=6, label="open texture 22")
+    shifts.pair(textured(23, COARSE_OPEN), dx=0, dy=10, label="coarse open texture 23")
     sets.append(shifts)
 
     rotations = CaseSet("rotations", "Rotation bins 15 and -15, and the ambiguous bin 16 "
                         "reached from +90 degrees (warp right) and -90 degrees "
                         "(warp 180 degrees off, weak spatial peak).")
-    rotations.pair(textured(31), rotation=-84.375, label="fine texture 31")
-    rotations.pair(textured(32), rotation=84.375, dx=1, dy=2, label="fine texture 32")
-    rotations.pair(textured(33), rotation=90.0, label="fine texture 33")
-    rotations.pair(textured(34), rotation=-90.0, label="fine texture 34")
+    rotations.pair(textured(31, OPEN), rotation=-84.375, label="open texture 31")
+    rotations.pair(textured(32, OPEN), rotation=84.375, dx=1, dy=2, label="open texture 32")
+    rotations.pair(textured(33, OPEN), rotation=90.0, label="open texture 33")
+    rotations.pair(textured(34, OPEN), rotation=-90.0, label="open texture 34")
     sets.append(rotations)
 
     scales = CaseSet("scales", "Scale bins 2, -4 and 3, the last with a shift.")
-    scales.pair(textured(41), scale=2 ** 0.25, label="fine texture 41")
-    scales.pair(textured(42), scale=2 ** -0.5, label="fine texture 42")
-    scales.pair(textured(43), scale=2 ** 0.375, dx=2, label="fine texture 43")
+    scales.pair(textured(41, OPEN), scale=2 ** 0.25, label="open texture 41")
+    scales.pair(textured(42, OPEN), scale=2 ** -0.5, label="open texture 42")
+    scales.pair(textured(43, OPEN), scale=2 ** 0.375, dx=2, label="open texture 43")
     sets.append(scales)
 
     dc_phase = CaseSet("dc_phase", "Horizontal stripes put most of the energy in the "
                        "kx = 0 column, whose reference phases are stored for kx 0..15 only.")
-    dc_phase.pair(textured(51, stripes=60.0, contrast=20.0), dx=-2, dy=3,
-                  label="stripes over fine texture 51")
+    dc_phase.pair(textured(51, OPEN, stripes=60.0, contrast=20.0), dx=-2, dy=3,
+                  label="stripes over open texture 51")
     sets.append(dc_phase)
 
-    flat_set = CaseSet("flat", "Flat and all-zero tiles: zero spectra away from DC, "
-                       "so the CORDIC sees (0, 0).")
+    flat_set = CaseSet("flat", "Flat and all-zero tiles with the window off (CTRL 0x3), "
+                       "so their spectra are zero away from DC and the CORDIC sees (0, 0). "
+                       "The last pair also runs a rotated and scaled warp without the window.",
+                       ctrl=CTRL_NO_WINDOW)
     flat_set.stream.tile(flat(128), True, note="all 128")
     flat_set.stream.tile(flat(128), False, note="all 128")
     flat_set.stream.tile(flat(0), True, note="all 0")
@@ -151,21 +159,21 @@ def build_malformed():
     case = CaseSet("malformed", "Short, long and unpaired tiles, a replaced reference and "
                    "a reused one, mixed with good pairs.")
     stream = case.stream
-    tex = [textured(70 + index) for index in range(6)]
+    tex = [textured(70 + index, OPEN) for index in range(6)]
     stream.tile(live_tile(tex[0]), False, note="no reference stored: discarded")
     stream.tile(reference_tile(tex[1]), True, beats=255, note="short: discarded")
-    stream.tile(reference_tile(tex[1]), True, note="fine texture 71 (R1)")
+    stream.tile(reference_tile(tex[1]), True, note="open texture 71 (R1)")
     stream.tile(live_tile(tex[1], dx=1), False, beats=259, note="long: discarded")
     stream.tile(live_tile(tex[1], dx=2, dy=-1), False,
                 note="R1 shifted x +2 y -1: record 0, TILE_ERROR")
     stream.tile(live_tile(tex[1], rotation_deg=5.625, dx=-1), False,
                 note="R1 rotated +5.625 deg, shift x -1: record 1, REUSED")
-    stream.tile(reference_tile(tex[2]), True, note="fine texture 72 (R2): replaced, never paired")
-    stream.tile(reference_tile(tex[3]), True, note="fine texture 73 (R3)")
+    stream.tile(reference_tile(tex[2]), True, note="open texture 72 (R2): replaced, never paired")
+    stream.tile(reference_tile(tex[3]), True, note="open texture 73 (R3)")
     stream.tile(live_tile(tex[3], dy=4), False, note="R3 shifted y +4: record 2")
     stream.tile(reference_tile(tex[4]), True, beats=257, note="long: discarded, slot empty")
     stream.tile(live_tile(tex[4]), False, note="no reference stored: discarded")
-    stream.tile(reference_tile(tex[5]), True, note="fine texture 75 (R5)")
+    stream.tile(reference_tile(tex[5]), True, note="open texture 75 (R5)")
     stream.tile(live_tile(tex[5], dx=-3), False, beats=1, note="short: discarded")
     stream.tile(live_tile(tex[5], dx=-3), False, note="R5 shifted x -3: record 3, TILE_ERROR")
     case.expected = [truth(dx=2, dy=-1), truth(rotation=5.625, dx=-1), truth(dy=4),
@@ -175,9 +183,9 @@ def build_malformed():
 
 def build_options(W):
     """Emphasis off, and PEAK_MIN equal to the middle spatial peak of three pairs."""
-    case = CaseSet("options", "Emphasis off (CTRL 0x1) and a PEAK_MIN that sets WEAK on "
-                   "one record, equals the spatial peak of another and is below the third.",
-                   ctrl=0x1)
+    case = CaseSet("options", "Emphasis off (CTRL 0x5) on windowed textures, and a PEAK_MIN "
+                   "that sets WEAK on one record, equals the spatial peak of another and is "
+                   "below the third.", ctrl=CTRL_NO_EMPHASIS)
     case.pair(textured(81), dx=4, dy=-2, label="fine texture 81")
     case.pair(textured(82), rotation=-11.25, scale=2 ** 0.125, label="fine texture 82")
     case.stream.tile(reference_tile(textured(83)), True, note="fine texture 83")
@@ -234,6 +242,13 @@ def write_readme(sets, results, W, path):
         "The ideal record of such a pair has ROT = -rotation / 5.625 degrees,",
         "SCALE = 8 log2(scale), DY = -(shift y) and DX = -(shift x). The cycle",
         f"figure assumes {CYCLES_PER_PAIR:,} cycles a pair plus one cycle a beat.",
+        "",
+        "The textures are sums of plane waves with wavelengths of 3 to 8 pixels",
+        "(fine and open) or 4 to 10 pixels (coarse). Open textures fill the tile",
+        "up to its border, as tiles from an image pipe do, so their content moves",
+        "against the border. Fine and plain coarse textures fade to mid grey",
+        "between radii 10 and 15 pixels. CTRL 0x7 (ENABLE, EMPHASIS, WINDOW) is",
+        "the default, and the sets that clear a bit say so.",
         "",
     ]
     total_cycles = 0

@@ -25,23 +25,32 @@ CASES = [
 ]
 
 FINE = {"window": (10, 15), "shortest": 3, "longest": 8}
+COARSE = {"window": (10, 15), "shortest": 6, "longest": 24}
+OPEN = {"window": None, "shortest": 3, "longest": 8}
+
+# name, texture, emphasis, W, window
 COLUMNS = [
-    ("fine W16", FINE, 1, 16),
-    ("fine W15", FINE, 1, 15),
-    ("fine W14", FINE, 1, 14),
-    ("fine, no emph.", FINE, 0, 16),
-    ("coarse W16", {"window": (10, 15), "shortest": 6, "longest": 24}, 1, 16),
-    ("no window W16", {"window": None, "shortest": 3, "longest": 8}, 1, 16),
+    ("fine W16", FINE, 1, 16, True),
+    ("fine W15", FINE, 1, 15, True),
+    ("fine W14", FINE, 1, 14, True),
+    ("fine, no emph.", FINE, 0, 16, True),
+    ("coarse W16", COARSE, 1, 16, True),
+    ("open W16", OPEN, 1, 16, True),
+    ("open W15", OPEN, 1, 15, True),
+    ("open W14", OPEN, 1, 14, True),
+    ("fine, win. off", FINE, 1, 16, False),
+    ("open, win. off", OPEN, 1, 16, False),
 ]
 
 
-def score(texture_options, emphasis, W, rotation, scale, dx, dy):
+def score(texture_options, emphasis, W, window, rotation, scale, dx, dy):
     angle_scale = 0
     every = 0
     for seed in SEEDS:
         texture = Texture(seed, **texture_options)
         result = model.run_pair(reference_tile(texture),
-                                live_tile(texture, rotation, scale, dx, dy), emphasis, 0, W)
+                                live_tile(texture, rotation, scale, dx, dy), emphasis, 0, W,
+                                window=window)
         ideal = (-round(rotation / 5.625), round(8 * math.log2(scale)), -dy, -dx)
         got = (result["rot"], result["scale"], result["dy"], result["dx"])
         angle_scale += got[:2] == ideal[:2]
@@ -52,8 +61,8 @@ def score(texture_options, emphasis, W, rotation, scale, dx, dy):
 def main():
     width = 26
     header = ["Case"] + [name for name, *_ in COLUMNS]
-    rows = [[label] + [score(options, emphasis, W, rotation, scale, dx, dy)
-                       for _, options, emphasis, W in COLUMNS]
+    rows = [[label] + [score(options, emphasis, W, window, rotation, scale, dx, dy)
+                       for _, options, emphasis, W, window in COLUMNS]
             for label, rotation, scale, dx, dy in CASES]
     sizes = [width] + [max(len(name), 5) for name in header[1:]]
     rule = " ".join("=" * size for size in sizes)

@@ -19,6 +19,7 @@ from synthetic import Texture, live_tile, reference_tile  # noqa: E402
 # Set by --wrong-sign to show that the checks can fail.
 SIGN = 1
 
+
 FFT_PART_ERROR = 3.0
 CORDIC_GAIN = 1.6467602581
 
@@ -133,10 +134,69 @@ def test_direct_equals_unit_warp():
     rng = np.random.default_rng(5)
     tile = rng.integers(0, 256, (32, 32)).tolist()
     for W in (14, 16):
+        for window in (True, False):
+            for y in range(32):
+                for x in range(32):
+                    assert model.resample_warp(tile, 0, 0, y, x, W, window=window) == \
+                        model.resample_direct(tile, y, x, W, window), (W, window, y, x)
+
+
+def test_window():
+    table = model.window_table()
+    assert len(table) == 32
+    assert table == [round(255 * math.sin(math.pi * (k + 0.5) / 32) ** 2) for k in range(32)]
+    assert all(table[k] == table[31 - k] for k in range(16))
+    assert table[0] == 1 and table[15] == 254
+    assert max(table) == 254 and min(table) == 1
+
+    # full white at the corner and at the centre, W = 16: h is 0 and 252
+    white = [[255] * 32 for _ in range(32)]
+    assert model.resample_direct(white, 0, 0, 16) == 0
+    assert model.resample_direct(white, 15, 15, 16) == (127 * 4096 * 252) >> 13
+    assert model.resample_direct(white, 16, 15, 16) == model.resample_direct(white, 15, 16, 16)
+
+    rng = np.random.default_rng(6)
+    tile = rng.integers(0, 256, (32, 32)).tolist()
+    for W in (14, 15, 16):
         for y in range(32):
             for x in range(32):
-                assert model.resample_warp(tile, 0, 0, y, x, W) == \
-                    model.resample_direct(tile, y, x, W)
+                p = tile[y][x]
+                assert model.resample_direct(tile, y, x, W, False) == (p - 128) << (W - 9)
+                h = (table[y] * table[x] + 128) >> 8
+                assert model.resample_direct(tile, y, x, W) == ((p - 128) * 4096 * h) >> (29 - W)
+        # warp with the window off keeps the unwindowed formula
+        for y, x in ((0, 0), (3, 30), (17, 9), (31, 31)):
+            value, detail = model.resample_warp(tile, 5, -3, y, x, W, detail=True, window=False)
+            assert value == (detail["bil"] - 524288) >> (21 - W)
+
+
+def test_engine_copies_window_bit():
+    texture = Texture(7, shortest=3, longest=8)
+    reference = reference_tile(texture)
+    live = live_tile(texture, dx=2, dy=1)
+
+    def tile(words, kind):
+        return [("beat", word, kind, int(index == 255)) for index, word in enumerate(words)]
+
+    stream = tile(model.tile_beats(reference), 1) + tile(model.tile_beats(live), 0)
+    assert model.Engine().ctrl == 0x7
+    for ctrl, window in ((0x7, True), (0x3, False)):
+        engine = model.Engine()
+        engine.run([("ctrl", ctrl)])
+        result = model.run_pair(reference, live, 1, 0, 16, window=window)
+        expect = model.pack_record({**result, "lp_peak": result["lp_peak"] & 0xFFFF,
+                                    "sp_peak": result["sp_peak"] & 0xFFFF})
+        assert engine.run(stream) == [expect], ctrl
+        assert engine.pairs[0]["window"] == int(window)
+
+    # a CTRL write after the pair has started waits for the next pair
+    engine = model.Engine()
+    engine.run(tile(model.tile_beats(reference), 1) + [("ctrl", 0x3)]
+               + tile(model.tile_beats(live), 0) + tile(model.tile_beats(live), 0))
+    assert [pair["window"] for pair in engine.pairs] == [1, 0]
+    unwindowed = model.run_pair(reference, live, 1, 0, 16, window=False)
+    assert engine.pairs[1]["sp_peak"] == unwindowed["sp_peak"]
+    assert engine.pairs[0]["sp_peak"] != unwindowed["sp_peak"]
 
 
 def test_logpolar_fetch_below_kx_16():
@@ -181,6 +241,19 @@ def test_synthetic_registration():
                       -dy, -dx)
             got = (result["rot"], result["scale"], result["dy"], result["dx"])
             assert got == expect, (seed, rotation, scale, dx, dy, got, expect)
+
+
+def test_window_registers_open_texture():
+    for seed in (1, 2):
+        texture = Texture(seed, shortest=3, longest=8)
+        reference = reference_tile(texture)
+        live = live_tile(texture, dx=3, dy=-5)
+        got = {}
+        for window in (True, False):
+            result = model.run_pair(reference, live, 1, 0, 16, window=window)
+            got[window] = (result["rot"], result["scale"], result["dy"], result["dx"])
+        assert got[True] == (0, 0, 5, -3), (seed, got)
+        assert got[False] != (0, 0, 5, -3), (seed, got)
 
 
 def test_dc_column_matters():
@@ -281,6 +354,8 @@ def main():
     global SIGN
     if "--wrong-sign" in sys.argv:
         SIGN = -1
+    if "--wrong-window" in sys.argv:
+        model.WINDOW_TABLE[16] += 1
     failures = 0
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
