@@ -101,3 +101,212 @@ Offset  Name         Type Reset        Fields
 CTRL (EMPHASIS and WINDOW) and PEAK_MIN are copied into the engine's shadow registers when a pair
 starts, so a write during a pair takes effect at the next one. A CMD bit is a
 one-cycle pulse in the AXI4-Lite domain, and the core acts on it once.
+
+AXI4-Lite transfers
+-------------------
+
+The slave takes one write and one read at a time, and the two run
+independently of each other. It waits until both ``s_axil_awvalid`` and
+``s_axil_wvalid`` are high, raises ``s_axil_awready`` and ``s_axil_wready``
+together for one cycle, and accepts the write on the edge that ends that cycle.
+``s_axil_arready`` does the same for ``s_axil_arvalid``. A ready output rises
+only while its channel has no response pending and the port is open (see
+"Resets"), and every AXI4-Lite output comes from a register.
+
+For example, the master raises both write valid signals after axil_clk edge 0.
+The slave sees them on edge 1, holds both ready outputs high until edge 2 and
+accepts the write there. ``s_axil_bvalid`` is high from edge 2 until the
+response is taken. With ``s_axil_bready`` already high, that is edge 3, the
+ready outputs can rise again on edge 4, and the next write is accepted on edge
+5. A channel therefore takes at most one transfer every three axil_clk cycles.
+A response holds its value until it is taken, and ``s_axil_rdata`` is the
+register's value at the edge that accepted the read.
+
+A write takes effect on the edge that accepts it. A read accepted on the same
+edge as a write of the same register returns the value from before the write,
+and a read accepted on any later edge returns the new value.
+
+A write to CMD with ``s_axil_wstrb[0]`` high sets a pulse of one axil_clk
+cycle for each bit that is 1. The core turns each pulse into one core_clk cycle
+that starts on the accepting edge, and acts on it on the next core_clk edge,
+half an axil_clk cycle later. The counts are cleared on that edge, so a read
+accepted on the write's own edge returns the count from before the clear and
+any later read the count after it. A record or tile error reported in the same
+core cycle as CLEAR_COUNTS is counted after the clear (PAIR_COUNT then reads 1).
+A write of 0 to CMD, or one with ``s_axil_wstrb[0]`` low, gives no command.
+
+CTRL and PEAK_MIN are copied into the shadow registers on the core_clk edge
+that starts a pair. A write accepted on an axil_clk edge is seen by a copy on
+any later core_clk edge and not by a copy on that edge or before. A write
+changes its register on one edge, so a copy never holds part of one write, but
+two writes (CTRL, then PEAK_MIN) can fall on either side of a pair start. To
+change both for the same pair, clear ENABLE, wait until STATUS.BUSY reads 0,
+write both registers and set ENABLE again.
+
+While the core is in reset the ready outputs stay low, so a transfer that is
+presented then waits, a CMD write included. It is accepted on the fourth
+axil_clk edge after ``core_rst_n`` rises, and a CMD write then gives its pulse
+once. The one exception is a CMD write accepted on the edge at which a core
+reset closes the port (edge a2 in "Resets"). It is answered OKAY but gives no
+pulse, because the core enters reset one core_clk cycle later, and the reset
+clears the counts and drops the reference itself.
+
+Resets
+------
+
+Both reset ports are active low and asynchronous. Each is taken through a
+two-flop synchronizer on its own clock (``u_rst_core`` on core_clk,
+``u_rst_axil`` on axil_clk) for its assertion as well as its release, so a
+reset reaches the logic only just after a clock edge and never changes a
+registered output between edges, where the other side of a port may already
+have sampled it. Both clocks must run while a reset port is low. In scan mode
+the synchronizers and the core logic reset pass the ports straight through.
+
+Below, a1 is the first axil_clk rising edge after a reset port changes, a2 the
+second and so on. When the port changes inside the setup window of a
+synchronizer flop, each step can come one axil_clk edge later.
+
+A core reset closes the AXI4-Lite port before the core logic enters reset, so
+the master never counts a transfer that the logic behind the port did not
+take. The synchronized core reset sets a core-in-reset flag on an axil_clk
+edge, and the reset of the core logic (``core_logic_rst_n``, which every core
+unit uses) is taken from that flag one core_clk cycle later.
+
+===================== =========================================================
+Edge                  After ``core_rst_n`` falls
+===================== =========================================================
+a1                    Transfers are still accepted.
+a2                    The last transfer can be accepted. The ready outputs fall
+                      and the flag sets. A CMD write accepted here gives no
+                      pulse, and a STATUS read accepted here returns
+                      CORE_RESET = 1.
+a2 + 1 core cycle     The core logic enters reset.
+===================== =========================================================
+
+===================== =========================================================
+Edge                  After ``core_rst_n`` rises
+===================== =========================================================
+a2                    The flag clears.
+a2 + 1 core cycle     The core logic leaves reset.
+a3                    The ready outputs can rise.
+a4                    The first transfer is accepted, if its valid signals were
+                      high by a3.
+===================== =========================================================
+
+Since the ready outputs are low whenever the flag is set, CORE_RESET can read
+1 only in a read accepted on a2.
+
+The AXI4-Lite reset is the reset of the whole interface, so the master must be
+reset with it and drop its valid signals. The register block enters reset just
+after a2 following the fall of ``axil_rst_n`` and leaves it just after a2
+following the rise. The ready outputs can then rise on a3, and the first
+transfer is accepted on a4. The core logic is not reset.
+
+================================ =============================== ===============================
+Output or register               ``core_rst_n`` alone            ``axil_rst_n`` alone
+================================ =============================== ===============================
+awready, wready, arready         low from a2 after the fall      low from a2 after the fall
+                                 until a3 after the rise         until a3 after the rise
+bvalid, bresp, rvalid, rresp,    unchanged, a pending response   0, a pending response is
+rdata                            is still given                  dropped
+``s_tile_tready``                low while the core logic is in  unchanged
+                                 reset
+``m_res_tvalid``                 low while the core logic is in  unchanged
+                                 reset, a waiting record is
+                                 dropped
+CTRL, PEAK_MIN                   kept                            0x00000007 and 0, seen by the
+                                                                 core from a2 + 1 core cycle
+STATUS bits 7:0                  0 (no pair, no tile stored)     unchanged
+PAIR_COUNT, TILE_ERRORS,         0                               kept
+LAST_LO, LAST_HI, PAIR_CYCLES
+shadow configuration, stored     dropped, and the next record    the pair in progress finishes
+tiles, pair in progress          has SEQ 0                       with its shadow copy
+================================ =============================== ===============================
+
+When both resets are asserted, each does what it does alone. The ready
+outputs stay low until both have ended, and the first transfer is accepted on
+a4 after the later of the two rises.
+
+========================== ================ ================
+Minimum length             core_clk cycles  axil_clk cycles
+========================== ================ ================
+``core_rst_n``             3                1.5
+``axil_rst_n``             4                2
+========================== ================ ================
+
+The core reset must be sampled low by ``u_rst_core`` on two consecutive
+core_clk edges, so that the synchronized reset is still low on an axil_clk
+edge and the flag sets. A third cycle covers a first sample made uncertain by a
+port change inside the flop's setup window. Nothing else needs the port held
+longer. Once set, the flag keeps the core logic in reset for at least one
+axil_clk cycle (two core_clk cycles), which outlasts a command pulse accepted
+on a2, so the core's edge detector leaves reset after that pulse has ended.
+Every core unit must clear its control state through the asynchronous reset of
+its flops, which takes effect in the first of those cycles, and its datapath
+registers need no reset because their valid flags are cleared. The flag's
+release follows the rise of the port and does not add to the length.
+
+The AXI4-Lite reset must be sampled low by ``u_rst_axil`` on one axil_clk
+edge, and the second cycle again covers an uncertain first sample. One
+axil_clk cycle in reset clears every flop of the register block, and the
+core's edge detector copies the cleared command pulse on the next core_clk
+edge. When both resets are used, each port must meet its own minimum, and
+their order and overlap are free.
+
+Crossings between the clocks
+----------------------------
+
+The two clocks come from one divider and are edge-aligned, so every axil_clk
+edge is also a core_clk edge. Every path between the two domains is timed as a
+synchronous path, with one core_clk period (13.333 ns) from the launching edge
+to the next capturing edge, and none needs a synchronizer. A multi-bit value
+needs no Gray code, because all its bits are launched by one edge and captured
+by one edge. The reset ports are the only asynchronous inputs.
+
+======================== ============ ========================== ==============================
+Signal                   From, to     Scheme                     Why it is safe
+======================== ============ ========================== ==============================
+``core_rst_n``           port, core   two-flop synchronizer      assertion and release are
+                                      ``u_rst_core``             both taken on core_clk
+``axil_rst_n``           port, AXI    two-flop synchronizer      assertion and release are
+                                      ``u_rst_axil``             both taken on axil_clk
+synchronized core reset  core, AXI    timed path to the flag,    changes only on core_clk
+                                      the ready registers, the   edges
+                                      CMD pulse and STATUS
+core-in-reset flag       AXI, core    timed path to the core     changes only on axil_clk
+                                      logic reset register       edges, so the core logic
+                                                                 reset follows the ready
+                                                                 outputs by one core cycle
+CTRL, PEAK_MIN           AXI, core    levels (``cfg_enable``,    a write or a reset changes
+                                      ``cfg_emphasis``,          every bit on one edge, and
+                                      ``cfg_window``,            the sequencer copies them on
+                                      ``cfg_peak_min``)          one edge
+CMD pulse                AXI, core    pulse of one axil_clk      lasts two core cycles, and
+                                      cycle, rising-edge         the detector passes on the
+                                      detector on core_clk       first (``cmd_clear_counts``,
+                                                                 ``cmd_drop_ref``)
+STATUS bits 7:0          core, AXI    timed path to the read     sampled on the accepting
+                                      data register              edge
+PAIR_COUNT, TILE_ERRORS, core, AXI    counted and captured on    each register is read whole
+LAST_LO, LAST_HI,                     core_clk, timed path to    on one edge
+PAIR_CYCLES                           the read data register
+======================== ============ ========================== ==============================
+
+Events cross only as counts and captured values, so no pulse made on core_clk
+has to be seen on axil_clk.
+
+The command pulse register on the AXI4-Lite side and the edge detector's
+last-seen copy on the core side hold the state of the command crossing, and
+each is cleared by either reset and released on its own clock. The AXI4-Lite
+reset clears the pulse register directly. That register cannot be set once the
+synchronized core reset is asserted and clears itself after one cycle, so it
+is 0 from a2 until the end of a core reset. The core logic reset clears the
+last-seen copy directly, and the copy follows the pulse register on every
+core_clk edge, so it is 0 one core cycle after an AXI4-Lite reset has cleared
+the pulse. A command accepted before a2 has given its pulse by the time either
+reset takes effect, and no reset can give it again.
+
+LAST_LO and LAST_HI are read by two transfers, and a record sent between them
+gives halves of two records. Software that needs one whole record reads
+PAIR_COUNT before and after the two halves and repeats the reads when it has
+changed.
