@@ -263,6 +263,63 @@ horizontal shift ``dx = d(j)``, in pixels.
 
 Both peak values (W bits, sign-extended to 16) go into the record.
 
+Cycle counts
+------------
+
+A pass issues its points in consecutive cycles and then waits until the last
+result of its last unit is written, or in an inverse row pass until the peak
+search holds its result. The next pass starts in the cycle after that, so
+passes follow each other with no gap, and the next pair's pass 1 starts in the
+cycle after pass 14 of the pair before. A pass therefore lasts its points plus
+the latency of its chain of units:
+
+============================================== ======
+Stage                                          Cycles
+============================================== ======
+Resampler, point to output                     20
+Bank select register after the resampler       1
+Buffer read, address to the FFT input          4
+FFT, input to output                           44
+CORDIC                                         10
+Reference phase read ahead of the phasor       3
+Phasor former                                  3
+Peak search, last point to result              2
+Warp setup before the first point of pass 11   3
+============================================== ======
+
+The warp setup lets the resampler form its coefficients from the rotation and
+scale of pass 10 before the first point. The buffer read is the transpose
+read of the column and inverse row passes (address register, macro, capture
+register, bank select register) and the magnitude buffer read of passes 9 and
+13. With these latencies the passes take:
+
+==== =============================================== ====== ====== ======
+Pass Chain after the points                          Points Added  Cycles
+==== =============================================== ====== ====== ======
+1    resampler, FFT                                  1,024  65     1,089
+2    buffer read, FFT, CORDIC                        544    58     602
+3    resampler, FFT                                  1,024  65     1,089
+4    buffer read, FFT, CORDIC                        512    58     570
+5    resampler, FFT                                  1,024  65     1,089
+6    buffer read, FFT, CORDIC                        544    58     602
+7    resampler, FFT                                  1,024  65     1,089
+8    buffer read, FFT, CORDIC, phase read, phasor    512    64     576
+9    buffer read, FFT                                512    48     560
+10   buffer read, FFT, peak search                   1,024  50     1,074
+11   warp setup, resampler, FFT                      1,024  68     1,092
+12   buffer read, FFT, CORDIC, phase read, phasor    512    64     576
+13   buffer read, FFT                                512    48     560
+14   buffer read, FFT, peak search                   1,024  50     1,074
+All  pair, passes 1 to 14                            10,816 826    11,642
+==== =============================================== ====== ====== ======
+
+In a sustained run, with the tiles ahead of the engine and ``m_res_tready``
+high, records leave exactly 11,642 cycles apart, 3,358 cycles (22%) inside
+the limit of 15,000. The count does not depend on W. Two waits can lengthen a
+pair beyond it: pass 5 waits for a complete live tile, and the end of pass 14
+waits while the previous record is still held by ``m_res_tready``. A change
+to any unit latency in the first table changes these figures.
+
 Memories
 --------
 
