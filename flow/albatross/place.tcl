@@ -1,0 +1,72 @@
+# albatross placement: ties and port buffers, scan chains, SRAM pin drivers
+# and read capture registers, timing-driven placement
+
+set flow_corners ss_100C_1v60
+source flow/albatross/setup.tcl
+flow_load 2_pdn
+read_sdc [flow_env FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ties next to their loads, buffers at the ports
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+buffer_ports
+
+# first placement, by wire length, for the chain order
+set placement_density 0.60
+global_placement -density $placement_density
+flow_scan_stitch {core_clk 7 axil_clk 1}
+
+# SRAM address and mask pins get a strong driver at the pin (the macro's
+# 40 ps slew limit), and read data its capture register, which has half a
+# period from the falling edge.
+# Drivers take the first row outside the halo and capture registers the
+# rows behind it.
+set driver_gap 5.0
+set capture_gap 10.0
+set drivers [flow_drive_macro_pins {u_mem_*/u_macro/addr0[*] u_mem_*/u_macro/addr1[*] u_mem_*/u_macro/wmask0[*]} \
+    sky130_fd_sc_hd__buf_8 $driver_gap]
+set capture [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*" {u_mem_*/dout0_q* u_mem_*/dout1_q*}]
+set moved [flow_place_at_macro_pins $capture $capture_gap]
+puts "place: $drivers SRAM pin drivers, $moved capture registers at their pins"
+detailed_placement
+foreach inst [concat [get_cells *_driver*] $capture] {
+    [sta::sta_to_db_inst $inst] setPlacementStatus FIRM
+}
+flow_connect_supplies
+
+# timing-driven placement from the first one
+global_placement -incremental -timing_driven -density $placement_density
+estimate_parasitics -placement
+
+# Repair leaves nets under case analysis alone, and scan_en needs its
+# buffer tree, so its case is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+flow_connect_supplies
+
+# the stage's checks
+check_placement -verbose
+flow_check_macros
+flow_check_supplies
+flow_check_constraints [flow_path reports/3_place_check_setup.rpt] $asynchronous_inputs
+flow_save 3_place
+write_verilog [flow_path 3_place.v]
+
+# reports at ss with wires estimated from the placement
+estimate_parasitics -placement
+set reports [flow_path reports]
+report_worst_slack -max > $reports/3_place_wns.rpt
+report_tns >> $reports/3_place_wns.rpt
+report_worst_slack -min >> $reports/3_place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_design_area > $reports/3_place_area.rpt
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
+
+# reports of the tool's own, where it has them
+if {[info exists ::env(FLOW_PLACE_HOOK)]} {
+    source $::env(FLOW_PLACE_HOOK)
+}

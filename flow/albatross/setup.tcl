@@ -1,0 +1,24 @@
+# albatross: libraries, layers and wire values for every stage
+
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+source flow/lib/macros.tcl
+source flow/lib/checks.tcl
+
+set design_top albatross
+set flow_build [flow_env FLOW_BUILD]
+
+flow_read_technology
+flow_read_libraries $flow_corners
+
+# Signals route on met1 to met4; met5 carries the power grid alone.
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Estimates take the slow corner's wire values, signals on met2 and met3,
+# clocks on met3 and met4.
+set wire_signal_layers {met2 met3}
+set wire_clock_layers {met3 met4}
+
+# The reset ports are asynchronous and bounded by set_max_delay alone.
+set asynchronous_inputs {core_rst_n axil_rst_n}

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run below stops after placement, so there is no routed overflow or DRC
+count yet. Timing is at ss_100C_1v60 with wires estimated from the placement
+and ideal clocks (no tree). Congestion is the router's estimate on the placed
+design: the worst gcell against what detailed routing fills easily, and the
+share of the die over 100%. The SRAM timing rests on the typical-only
+Liberty, so every slack here is an estimate.
+
+============================ ============ ======= ========= ========= ========= ================= ===== ============================
+Run                          Design       Stage   WNS (ns)  TNS (ns)  Hold (ns) Congestion        DRC   Area
+============================ ============ ======= ========= ========= ========= ================= ===== ============================
+flow_bringup (first)         scratch top  place   -0.66     -8.89     0.28      116%, 1% > 100%   --    4.85 mm2 core, 47.4%
+flow_bringup (pin gaps)      scratch top  place   -0.52     -7.18     0.28      not recorded      --    4.85 mm2 core, 47.4%
+place_first_rtl (1)          albatross    place   -0.16     -0.23     0.26      not recorded      --    4.81 mm2 core, 47.5%
+place_first_rtl (2)          albatross    place   -0.49     -0.66     0.32      not recorded      --    4.81 mm2 core
+place_first_rtl (3)          albatross    place   +0.05     0.00      0.55      not recorded      --    4.81 mm2 core
+place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
+============================ ============ ======= ========= ========= ========= ================= ===== ============================
+
+Area is the core, with utilization as sign-off counts it (cells, taps and
+macros over the core). The records flow_bringup.rst and place_first_rtl.rst
+describe the runs; flow_checks_fault.rst shows the flow's own checks and the
+floorplan check failing on bad inputs.
