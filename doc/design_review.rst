@@ -50,7 +50,7 @@ that covers it. "Open" means the covering run has not been made yet.
    * - DR-7
      - medium
      - scan_out held to 12 ns in the functional mode leaves 0.93 ns for a 0.78 ns clock-to-output.
-     - scan_out is gated by scan_mode, and the functional SDC holds scan_en and scan_mode at 0.
+     - scan_out is gated by scan_mode, and the functional SDC holds scan_en and scan_mode at 0. The same budget on scan_in missed by 0.49 ns after placement, because the scan mux inside the flop ignores the case analysis; the functional SDC therefore cuts setup from scan_in, which the equivalence proof with scan_en at 0 shows to be false in that mode.
      - open: timing in both modes on the routed layout
    * - DR-8
      - medium

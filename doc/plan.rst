@@ -466,3 +466,107 @@ input further. At W = 14 it uses about a twentieth of its range, and the
 registration quality measured with the reference model drops (12 of 45
 synthetic pairs with the right rotation and scale bins, against 39 of 45 at
 W = 15 and 45 of 45 at W = 16, with the window on).
+
+The first synthesis of the full design at W = 16 gave 23,048 cells, of which
+5,537 are flip-flops (runs/place_first_rtl.rst). That is below the planned
+36,000, and a smaller W only moves further from it (the FFT alone loses about
+900 cells at W = 14) while losing registration quality, so W is 16. No logic
+is added to reach the planned size.
+
+Floorplan
+---------
+
+The block is a strip of 4,423.36 x 1,115.20 um (die) with a core of
+4,403.12 x 1,093.44 um, 402 rows, between the image pipe to the north and the
+stabilization controller to the south. From west to east it holds:
+
+- a band of 200 um for the register block, next to its pins on the west edge;
+- the dual-port cluster: pix0 and pix1 in the north row, mag0 and mag1 in the
+  south row, with the tile writer and the resampler in its centre channel;
+- the reference phase column, ref0 north and ref1 south;
+- a macro-free region of about 1,560 um for the CORDIC and correlator (west
+  part) and the FFT and sequencer (east part);
+- the transpose buffer, tb0 and tb1 north, tb2 and tb3 south, flush with the
+  east core edge.
+
+The six single-port macros are flush with the north or south core edge. The
+four dual-port macros keep a channel of 48.3 um (seven steps of 6.9 um) to the
+edge for their port 1 pins and capture registers. Macros in a row are 60 um
+apart, which leaves room for the port 0 address pins on their left edges,
+taps and the vertical buses. North macros stand upright and south macros are
+mirrored, so port 0 (pins on the bottom and left edges) faces the centre
+channel in both rows. The tile input pins lie on the north edge above the
+pixel store, the result pins on the south edge under the CORDIC and
+correlator, and the AXI4-Lite, clock, reset and scan pins on the west edge,
+with the clocks near the middle of it.
+
+The resampler's four-neighbour fetch stays inside the west cluster and the
+transpose reads inside the east one, so the two pull on different macros. The
+long buses between the regions carry registered data and get a whole cycle.
+
+Sizes and margins
+-----------------
+
+Utilization is counted as sign-off counts it: standard cells, taps and macros
+over the core area. Taps (``tapvpwrvgnd_1``, 0.46 um wide, one every 28 um of
+row, staggered between rows to keep every cell within 14 um of one) cover a
+fraction t = 0.46 / 28 = 1.64% of the row area outside the macros. A start at
+46% then needs a core of
+
+  A = (cells + (1 - t) x macros) / (0.46 - t)
+    = (259,738 + 0.9836 x 1,907,126) / 0.4436 um2 = 4.814 mm2.
+
+At an aspect ratio of 4 that is 402 rows of 2.72 um (1,093.44 um) by
+4,403.12 um. The row count is chosen so that the top edges of both macro rows
+lie 1.28 um above a multiple of 6.9 um, where macro pin columns route well.
+scripts/core_size.py computes the outline from the synthesized netlist.
+
+The centre channel between single-port macros is 1,093.44 - 2 x 397.5 =
+298.4 um high, and between dual-port macros 298.4 - 2 x 48.3 = 201.8 um.
+
+Every macro's read data leaves the macro after the falling clock edge and is
+captured at the next rising edge, so it has half a period. With the macro's
+typical clock-to-output of at most 0.48 ns, derated by 10%, the setup
+uncertainty of 0.4 ns and a flop setup time of about 0.3 ns, about
+6.667 - 0.53 - 0.4 - 0.3 = 5.4 ns remains for the wire from the data pin to
+the capture register, which is placed next to it. Everything that rests on
+the macro's Liberty is an estimate, since it has a typical view only.
+
+The IR budget is 3% of 1.8 V, 54 mV, on each of VPWR and VGND. We take the
+chip to feed the met5 straps only at the west and east edges of the strip. The
+ten macros draw 6 mW each at full access rate (an estimate) and the logic a
+few tens of milliwatts more, about 100 mW or 55 mA in all. Each net has about
+20 met5 straps of 3.2 um across the height, each about 39 ohm from end to end
+at 0.0285 ohm a square, so about 2 ohm in parallel. Fed from both ends with a
+uniform load, the drop at the middle is I x R / 8, about 14 mV (0.8%), which
+leaves most of the budget to met4, met1 and the vias. The block is flat, so
+this budget is its own; the chip's grid above the block adds its drop on top.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (75 MHz, 13.333 ns) clocks the whole engine and ``axil_clk``
+(37.5 MHz, 26.666 ns) the AXI4-Lite register block. Both come from one divider
+outside the block and rise together, so every path between them is timed as
+synchronous, with 13.333 ns from a core edge to the next AXI4-Lite edge, and no
+synchronizer stands on them. Both clock ports enter at the west edge near
+the middle of the strip. The macros' clock pins are on the core clock tree
+with the flops, and the skew between the two trees is bounded because their
+paths are timed together. The FFT, CORDIC, resampler and correlator each have
+a clock gate (``sky130_fd_sc_hd__sdlclkp_4`` behind ``albatross_clock_gate``),
+enabled by a register from the cycle before the unit's first use in a pass to
+the cycle after its last; its test enable is ``scan_en``.
+
+Each reset port has a two-flop synchronizer in its own domain, which
+synchronizes assertion as well as release; doc/interface.rst ("Resets") gives
+what each reset does and its minimum length. In ``scan_mode`` the
+synchronizers pass the reset ports straight through and every macro's chip
+selects are held inactive.
+
+Scan is full scan in eight chains, shifted at 25 MHz on both clock ports
+(mode ``shift``). Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. Chains 0 to 6 hold the
+core_clk flops (about 780 each) and chain 7 the axil_clk flops (64), so no
+chain changes clock and no lockup latch is needed. Each ``scan_out`` is
+gated by ``scan_mode``, so in the functional mode, where the constraints hold
+``scan_en`` and ``scan_mode`` at 0, no functional path reaches a scan port.

@@ -20,6 +20,8 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy of the kit LEF with antenna gate areas on the input pins
+lef = "build/albatross/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_mem_*/u_macro/addr0*", "u_mem_*/u_macro/addr1*", "u_mem_*/u_macro/wmask0*"]
@@ -35,3 +37,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n"]
 reason = "asynchronous reset ports, each taken through a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
+reason = "registers are 32-bit aligned and none is wider than 16 bits, so the byte offset and the upper half of the write data are not used"
