@@ -6,6 +6,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
+# the simulator with a Verilator-compatible command line, for the own checks
+VERILATE ?= $(POPPY) verilate
+export VERILATE
 
 # synthesis: netlist, inner stages for the equivalence proof, reports
 SYNTH_SCRIPT := tools/synth.tcl
@@ -20,6 +23,7 @@ endef
 # tool; the stage fails on it.
 UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing: one of its lists is empty| is empty, so)
 export FLOW_PLACE_HOOK := tools/hooks/place_reports.tcl
+export FLOW_CTS_HOOK := tools/hooks/cts_tree.tcl
 define run_layout
 	$(PIN) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -40 $(2); exit 1; }
