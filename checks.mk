@@ -24,7 +24,7 @@ check-transpose:
 # sustained run as sign-off runs it, with the kit's models for the cells in the RTL
 $(BENCH_BUILD)/workload.log: design.json $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tests/cases/workload/*)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	$(VERILATE) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_BUILD)/obj -DFUNCTIONAL -DUNIT_DELAY= $(DESIGN_FILES) $(SRAM_MODEL) \
 	  -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(BENCH_FILES) \
 	  > $(BENCH_BUILD)/build.log 2>&1 || { grep -m 20 %Error $(BENCH_BUILD)/build.log; exit 1; }
@@ -63,3 +63,9 @@ check-faults: $(BENCH_BUILD)/workload.log
 	$(call expect_failure,$(FAULT_CYCLES),differs from)
 	$(PYTHON) tests/faults/make_faults.py drop-reset rtl/albatross_regs.sv bresp_q --list design.json --out $(FAULTS)/drop_reset
 	$(call expect_failure,$(FAULT_XPROP),s_axil_bresp is)
+
+# scan shift through every chain, of the placed netlist unless SCAN_NETLIST names another
+SCAN_NETLIST ?= $(B)/3_place.v
+.PHONY: check-scan
+check-scan:
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --pdk-root $(PDK_ROOT)
