@@ -1,0 +1,23 @@
+#!/bin/bash
+# Runs one testbench run in Poppy, four-state, with the design's flops and
+# memories from a random start (seed N): tools/bench_four_state.sh N +test=reset_min
+set -euo pipefail
+seed=${1:?seed}
+shift
+mkdir -p build/bench
+files=build/bench/four_state.f
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+python3 - "$kit" > "$files" <<'PY'
+import json
+import sys
+kit = sys.argv[1]
+design = json.load(open("design.json"))
+print(f"{kit}/sky130_fd_sc_hd/verilog/primitives.v")
+print(f"{kit}/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
+print(f"{kit}/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v")
+print("\n".join(design["files"] + design["bench"]["files"]))
+PY
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+poppy sim -DFUNCTIONAL -DUNIT_DELAY= -f "$files" --top albatross_tb \
+  --two-state=random:"$seed" --two-state-module albatross \
+  --threads 2 --build-threads 2 "$@" +period_ns="$period"
