@@ -252,8 +252,10 @@ module albatross_seq_sink
   end
 
   // The FFT reports its own output position, which must match the count.
+  // Its valid delay line has no reset, so for the FFT latency after a reset
+  // it can still show points of no pass; those are left out.
   always_ff @(posedge clk) begin
-    if (rst_n && fft_out_valid && !column_pass(pass)) begin
+    if (rst_n && pass != 4'd0 && fft_out_valid && !column_pass(pass)) begin
       assert (fft_out_index == count_q[4:0])
         else $error("FFT output position %0d where the sink expects %0d", fft_out_index, count_q[4:0]);
     end

@@ -39,7 +39,6 @@ module albatross_tb;
 
   localparam int TILE_BEATS  = 256;
   localparam int PAIR_LIMIT  = 15000;
-  localparam int PAIR_POINTS = 10816;
 
   // Minimum reset lengths, each in cycles of its own clock.
   localparam int CORE_RESET_CYCLES = 3;
@@ -270,7 +269,6 @@ module albatross_tb;
   bit  r_held = 1'b0;
   logic [1:0]  b_held_resp = '0;
   logic [33:0] r_held_data = '0;
-  int  axil_accepts = 0;
   int  write_accept_edge = -2;
   int  read_accept_edge = -2;
 
@@ -319,16 +317,12 @@ module albatross_tb;
         fail("no write response on the edge after the write was accepted");
       if (axil_edge == read_accept_edge + 1 && s_axil_rvalid !== 1'b1)
         fail("no read response on the edge after the read was accepted");
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && s_axil_awready)
         aw_count++;
-        axil_accepts++;
-      end
       if (s_axil_wvalid && s_axil_wready)
         w_count++;
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (s_axil_arvalid && s_axil_arready)
         ar_count++;
-        axil_accepts++;
-      end
       if (s_axil_bvalid && s_axil_bready)
         b_count++;
       if (s_axil_rvalid && s_axil_rready)
@@ -422,7 +416,6 @@ module albatross_tb;
   bit axil_shuffle = 1'b0;
   bit axil_aborted = 1'b0;
   bit axil_write_accepted = 1'b0;
-  int axil_accept_edge = 0;
 
   task automatic axil_write_strobe(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    output logic [1:0] response, input bit immediate = 1'b0);
@@ -505,7 +498,6 @@ module albatross_tb;
         fail($sformatf("write to %h accepted on edges %0d (address) and %0d (data), expected %0d",
                        address, aw_edge, w_edge, expected_edge));
       axil_write_accepted = 1'b1;
-      axil_accept_edge = aw_edge;
       write_accept_edge = aw_edge;
       repeat (b_delay) @(posedge axil_clk);
       if (b_delay != 0)
@@ -570,7 +562,6 @@ module albatross_tb;
     if (!aborted) begin
       if (accepted != acceptance_edge(seen))
         fail($sformatf("read of %h accepted on edge %0d, expected %0d", address, accepted, acceptance_edge(seen)));
-      axil_accept_edge = accepted;
       read_accept_edge = accepted;
       repeat (r_delay) @(posedge axil_clk);
       if (r_delay != 0)
@@ -624,8 +615,8 @@ module albatross_tb;
     read_register(ADDR_STATUS, status);
   endtask
 
-  // Crossing registers (counts, last record, status) are read only after this many
-  // AXI4-Lite cycles, which covers the synchronizer and the register stage.
+  // Registers that report core events (counts, last record, status) are read a few
+  // AXI4-Lite cycles after the event.
   task automatic settle();
     repeat (8) @(posedge axil_clk);
   endtask
@@ -850,13 +841,6 @@ module albatross_tb;
       if (core_cycle - start > longint'(count - records_received + 1) * PAIR_TIMEOUT)
         fail($sformatf("%0d records received, %0d awaited", records_received, count));
     end
-  endtask
-
-  task automatic expect_no_record(input int cycles);
-    int earlier = records_received;
-    repeat (cycles) @(posedge core_clk);
-    if (records_received != earlier)
-      fail("a record came where none was due");
   endtask
 
   // resets
@@ -1326,6 +1310,18 @@ module albatross_tb;
     wait_records(6);
     check_counts(2, 1);
     check_register("STATUS after the dropped reference's pair", ADDR_STATUS, 32'h0);
+
+    // DROP_REF before pass 5 lets the pair finish when its live tile is complete
+    expected_records.push_back(with_weak(with_seq(set_record(0), 6), threshold));
+    send_tiles(0, 1);
+    wait_pass(2, 4);
+    read_status(status);
+    if (!status[LIVE_VALID])
+      fail($sformatf("STATUS %h: the live tile is not complete in pass 2 to 4", status));
+    write_register(ADDR_CMD, DROP_REF);
+    wait_records(7);
+    check_counts(3, 1);
+    check_register("STATUS after the dropped reference's pair", ADDR_STATUS, 32'h0);
   endtask
 
   // test: malformed
@@ -1794,11 +1790,46 @@ module albatross_tb;
     check_register($sformatf("TILE_ERRORS after the event at offset %0d", offset), ADDR_TILE_ERRORS, errors + 2);
   endtask
 
+  // A command acted on well before a reset must not act again when the reset
+  // clears the crossing state on one side only.
+  task automatic stale_command(input bit core, input logic [31:0] command);
+    logic [31:0] status;
+
+    write_register(ADDR_CTRL, set_ctrl & ~32'h1);
+    write_register(ADDR_CMD, CLEAR_COUNTS | DROP_REF);
+    wait_idle();
+    write_register(ADDR_CMD, command);
+    send_short_tiles(2);
+    send_tile(0);
+    wait_idle();
+    check_register("TILE_ERRORS before the reset", ADDR_TILE_ERRORS, 2);
+    check_register("STATUS before the reset", ADDR_STATUS, 32'h2);
+    if (core) begin
+      core_reset(CORE_RESET_CYCLES);
+      check_core_reset_values();
+      send_short_tiles(2);
+      send_tile(0);
+      wait_idle();
+      check_register("TILE_ERRORS after a core reset", ADDR_TILE_ERRORS, 2);
+      check_register("STATUS after a core reset", ADDR_STATUS, 32'h2);
+    end else begin
+      axil_reset(AXIL_RESET_CYCLES);
+      check_register("TILE_ERRORS after an AXI4-Lite reset", ADDR_TILE_ERRORS, 2);
+      read_status(status);
+      if (!status[REF_VALID])
+        fail($sformatf("STATUS %h: an old DROP_REF acted again after an AXI4-Lite reset", status));
+    end
+  endtask
+
   task automatic test_reset_cross();
     load_set(pair_set);
     require_plain_pairs(1);
     extend_watchdog(20000);
     first_reset();
+    for (int domain = 0; domain < 2; domain++) begin
+      stale_command(domain == 0, CLEAR_COUNTS);
+      stale_command(domain == 0, DROP_REF);
+    end
     for (int domain = 0; domain < 2; domain++)
       for (int offset = -4; offset <= 8; offset++) begin
         extend_watchdog(3 * PAIR_TIMEOUT);
