@@ -23,9 +23,10 @@ SRAM_KIT_LEF := $(KIT)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 export TECH_LEF := $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF := $(CELLS)/lef/sky130_fd_sc_hd.lef
 export LIB_ss_100C_1v60 := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_ff_n40C_1v95 := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export LIB_SLOW := $(LIB_ss_100C_1v60)
 export KIT_TRACKS := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
-RC_RULES := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RC_RULES := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export MACRO_LIB := $(B)/views/$(notdir $(SRAM_KIT_LIB))
 export MACRO_LEF := $(B)/views/$(notdir $(SRAM_KIT_LEF))
 
@@ -54,7 +55,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all views synth floorplan pdn place early check-floorplan picture equivalence ci ci-bench clean-stages FORCE
+.PHONY: all views synth floorplan pdn place cts route eco gds signoff signoff-quick check-port-clocks check-port-clocks-fault picture-routed early check-floorplan picture equivalence ci ci-bench clean-stages FORCE
 all: place
 
 # run-time views of the SRAM macro and wire values
@@ -104,6 +105,52 @@ $(B)/3_place.odb: $(B)/place.stamp
 	$(call run_layout,flow/albatross/place.tcl,$(B)/logs/3_place.log)
 place: $(B)/3_place.odb
 
+# clock trees, then setup and hold repair at the slow and fast corners
+$(B)/cts.stamp: $(B)/3_place.odb FORCE
+	@$(STAMP) $@ $(B)/3_place.odb $(FLOW_LIB) flow/albatross/cts.tcl $(FLOW_SDC) $(LIB_ff_n40C_1v95) $(FLOW_CTS_HOOK)
+$(B)/4_cts.odb: $(B)/cts.stamp
+	rm -f $@ $(@:.odb=.def)
+	$(call run_layout,flow/albatross/cts.tcl,$(B)/logs/4_cts.log)
+cts: $(B)/4_cts.odb
+
+# global route with repair, antennas, detailed route, decap and fill cells
+$(B)/route.stamp: $(B)/4_cts.odb FORCE
+	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(RC_RULES)
+$(B)/5_route.odb: $(B)/route.stamp
+	rm -f $@ $(@:.odb=.def)
+	$(call run_layout,flow/albatross/route.tcl,$(B)/logs/5_route.log)
+route: $(B)/5_route.odb
+
+# ECO on the routed layout for the last antenna, timing and electrical
+# misses, run only when sign-off lists some: ECO_DIODES names a file of
+# pins and diode counts, and FINAL_STAGE=6_eco takes the final views from it.
+export ECO_DIODES ?=
+$(B)/eco.stamp: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES)
+$(B)/6_eco.odb: $(B)/eco.stamp
+	rm -f $@ $(@:.odb=.def)
+	$(call run_layout,flow/albatross/eco.tcl,$(B)/logs/6_eco.log)
+eco: $(B)/6_eco.odb
+
+# final database, DEF and netlist for sign-off and hand-off
+FINAL_STAGE ?= 5_route
+$(B)/final.stamp: $(B)/$(FINAL_STAGE).odb FORCE
+	@$(STAMP) $@ $(B)/$(FINAL_STAGE).odb --value "FINAL_STAGE=$(FINAL_STAGE)"
+$(B)/final.def: $(B)/final.stamp
+	cp $(B)/$(FINAL_STAGE).odb $(B)/final.odb
+	cp $(B)/$(FINAL_STAGE).v $(B)/final.v
+	cp $(B)/$(FINAL_STAGE).def $@
+
+# GDS from the kit's cell layouts and the SRAM's
+KIT_MAP := $(KIT)/libs.tech/klayout/tech/sky130A.map
+CELL_GDS := $(CELLS)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+$(B)/final.gds: $(B)/final.def scripts/gds_merge.py
+	$${PYTHON_EXE:-python3} scripts/gds_merge.py $< $@ --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --map $(KIT_MAP) > $(B)/logs/gds.log 2>&1 || { cat $(B)/logs/gds.log; exit 1; }
+	cat $(B)/logs/gds.log
+gds: $(B)/final.gds
+
 clean-stages:
 	rm -f $(B)/*.stamp
 
@@ -120,6 +167,39 @@ equivalence: $(B)/3_place.odb
 # early sign-off of the placed layout: constraints in every mode and corner, taps
 early: $(B)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_place.def --out build/signoff/$(DESIGN).early
+
+# Clock latency at the registers on port paths, and the gap between the
+# two trees' mean arrivals, which every path between the clocks sees as skew.
+TREE_GAP_NS := 0.2
+check-port-clocks:
+	$(PYTHON) scripts/check_port_clocks.py $(B)/reports/$(FINAL_STAGE)_clocks.tsv --max-gap $(TREE_GAP_NS)
+
+# the same check on the routed report with the axil_clk tree made 1 ns later
+check-port-clocks-fault:
+	mkdir -p $(FAULTS)/late_tree
+	awk -F'\t' -v OFS='\t' '$$1 == "axil_clk" { $$4 = sprintf("%.4f", $$4 + 1.0) } 1' \
+	  $(B)/reports/$(FINAL_STAGE)_clocks.tsv > $(FAULTS)/late_tree/clocks.tsv
+	$(call expect_failure,$(PYTHON) scripts/check_port_clocks.py $(FAULTS)/late_tree/clocks.tsv --max-gap $(TREE_GAP_NS),mean arrival of core_clk is)
+
+# The whole sign-off of the final layout, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
+# Between layouts, signoff-quick runs the slack and electrical checks alone
+# into build/signoff/se_N.
+SIGNOFF_FLAGS ?=
+signoff: $(B)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	for step in checks check-floorplan check-port-clocks; do \
+	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
+
+SIGNOFF_RUN ?= 1
+signoff-quick: $(B)/final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/se_$(SIGNOFF_RUN)
+
+# picture of the routed layout for the documents
+picture-routed: $(B)/final.def
+	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< doc/figures/routed.png --width 1200
 
 # picture of the placed layout for the documents
 picture: $(B)/3_place.odb

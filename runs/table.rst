@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below stops after placement, so there is no routed overflow or DRC
-count yet. Timing is at ss_100C_1v60 with wires estimated from the placement
-and ideal clocks (no tree). Congestion is the router's estimate on the placed
-design: the worst gcell against what detailed routing fills easily, and the
-share of the die over 100%. The SRAM timing rests on the typical-only
+The placement runs stop there: their timing is at ss_100C_1v60 with wires
+estimated from the placement and ideal clocks (no tree), and congestion is
+the router's estimate on the placed design (the worst gcell against what
+detailed routing fills easily, and the share of the die over 100%). The
+routed runs give sign-off's timing, the worst over the ss, tt and ff
+corners on extracted wires, the global route's overflow, and the DRC
+markers of the kit's deck. The SRAM timing rests on the typical-only
 Liberty, so every slack here is an estimate.
 
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
@@ -17,9 +19,11 @@ place_first_rtl (1)          albatross    place   -0.16     -0.23     0.26      
 place_first_rtl (2)          albatross    place   -0.49     -0.66     0.32      not recorded      --    4.81 mm2 core
 place_first_rtl (3)          albatross    place   +0.05     0.00      0.55      not recorded      --    4.81 mm2 core
 place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
+signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    no overflow       5     4.81 mm2 core, 47.8%
+signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
-macros over the core). The records flow_bringup.rst and place_first_rtl.rst
-describe the runs; flow_checks_fault.rst shows the flow's own checks and the
-floorplan check failing on bad inputs.
+macros over the core). The records flow_bringup.rst, place_first_rtl.rst
+and signoff_first.rst describe the runs; flow_checks_fault.rst shows the
+flow's own checks and the floorplan check failing on bad inputs.

@@ -4,6 +4,8 @@ source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 source flow/lib/macros.tcl
 source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
 
 set design_top albatross
 set flow_build [flow_env FLOW_BUILD]
@@ -22,3 +24,8 @@ set wire_clock_layers {met3 met4}
 
 # The reset ports are asynchronous and bounded by set_max_delay alone.
 set asynchronous_inputs {core_rst_n axil_rst_n}
+
+# conb_1 and and2_0 abutting some cells break the npc spacing rule (npc.2),
+# so they keep a site free on each side in every legalization from the
+# clock tree on.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}

@@ -1,7 +1,8 @@
 # Checks that stop a stage: constraints, macros, supplies
 
 # check_setup is clean but for the listed asynchronous inputs, data pins
-# that only their set_max_delay times, and data pins tied to a constant.
+# that only their set_max_delay times, data pins tied to a constant, and
+# input ports that nothing reads once repair has taken their buffers out.
 proc flow_check_constraints {report asynchronous_inputs} {
     check_setup -verbose > $report
     set handle [open $report]
@@ -17,7 +18,7 @@ proc flow_check_constraints {report asynchronous_inputs} {
         set name [string trim $line]
         if {$name eq ""} continue
         if {[string match "*missing set_input_delay*" $heading] && $name in $asynchronous_inputs} continue
-        if {[string match "*unconstrained endpoints*" $heading] && ([flow_tied_pin $name] || [flow_bounded_pin $name])} continue
+        if {[string match "*unconstrained endpoints*" $heading] && ([flow_tied_pin $name] || [flow_bounded_pin $name] || [flow_unread_port $name])} continue
         lappend faults "$heading $name"
     }
     if {[llength $faults]} {
@@ -31,6 +32,23 @@ proc flow_bounded_pin {name} {
         return 0
     }
     return [expr {[llength [find_timing_paths -to $pin -path_delay max]] > 0}]
+}
+
+proc flow_unread_port {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc flow_tied_pin {name} {

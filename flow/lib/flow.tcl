@@ -107,3 +107,89 @@ proc flow_microns {dbu} {
 proc flow_dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Repair of limits with a port's case analysis lifted: repair and timing
+# leave nets under case analysis alone, and scan_en needs its buffer tree
+# all the same. Timing repair may shrink that tree again, so this comes
+# after it.
+proc flow_repair_static_tree {port} {
+    unset_case_analysis [get_ports $port]
+    repair_design
+    set_case_analysis 0 [get_ports $port]
+}
+
+# A buffer at each output port that a logic gate drives: buffer_ports skips
+# ports under case analysis, such as the scan outputs in the functional mode.
+# The buffers are kept by dont_touch, so later repairs leave them.
+proc flow_buffer_bare_outputs {cell} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [regexp {__(buf|clkbuf|inv|clkinv)_} [[[$driver getInst] getMaster] getName]]} continue
+        if {[[$driver getInst] findITerm CLK] ne "NULL"} continue
+        set name [string map {[ _ ] {}} [$bterm getName]]
+        set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${name}_port \
+            -net_name ${name}_port -location [flow_driver_location $net]]
+        set_dont_touch $buffer
+        incr count
+    }
+    puts "flow: $count output ports given a buffer"
+}
+
+# Input buffers stand at their ports. A port is no driver to the antenna
+# check, so a long wire from a port to its buffer's gate breaks the rule;
+# behind the buffer, its output diffusion protects the wire. The buffers
+# are kept by dont_touch, so repair sizes around them and moves none back.
+proc flow_buffers_to_ports {inset clock_ports} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [expr {[flow_microns [$core xMin]] + $inset}]
+    set y0 [expr {[flow_microns [$core yMin]] + $inset}]
+    set x1 [expr {[flow_microns [$core xMax]] - $inset}]
+    set y1 [expr {[flow_microns [$core yMax]] - $inset}]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} continue
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max([flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]], $x0), $x1)}]
+        set y [expr {min(max([flow_microns [expr {([$box yMin] + [$box yMax]) / 2}]], $y0), $y1)}]
+        flow_move_cell $inst $x $y
+        set_dont_touch [$inst getName]
+        incr count
+    }
+    puts "flow: $count input buffers moved to their ports"
+}
+
+# Diodes on a gate's net, placed at the gate, or for a macro pin at the
+# net's driver, since the channels beside the macro pins are full; the
+# legalizer settles them.
+proc flow_add_diodes {pin cell count} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[ord::get_db] findMaster $cell]
+    set location [$inst getLocation]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [flow_driver_location [$iterm getNet]] x y
+        set location [list [flow_dbu $x] [flow_dbu $y]]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set name [string map {/ _ [ _ ] _ \\ {} $ _} [get_full_name $pin]]_diode$index
+        set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        $diode setLocation {*}$location
+        $diode setPlacementStatus PLACED
+    }
+    puts "eco: $count diodes on [[$iterm getNet] getName] at [get_full_name $pin]"
+}

@@ -1,0 +1,118 @@
+# albatross ECO on the routed layout: diodes for the last antenna misses,
+# repair of setup, hold and slew misses on extracted wires where there are
+# any, with only the new and changed cells moved and their nets routed again
+
+set flow_corners {ss_100C_1v60 ff_n40C_1v95}
+source flow/albatross/setup.tcl
+flow_load 5_route
+set ::clock_tree_built 1
+read_sdc [flow_env FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# Sign-off's own parasitics where a run left them, else the flow's extraction.
+set spef_folder [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+proc eco_parasitics {} {
+    global spef_folder flow_corners
+    if {$spef_folder ne ""} {
+        foreach corner $flow_corners {
+            read_spef -corner $corner [file join $spef_folder $corner.spef]
+        }
+    } else {
+        flow_extract [flow_env RC_RULES] [flow_path 6_eco_start.spef] $flow_corners
+    }
+}
+eco_parasitics
+set reports [flow_path reports]
+flow_report_timing $reports/6_eco_before $flow_corners
+
+# cells as they stand, to tell what the repair changes
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Diodes at the gates that the antenna check still finds over the rule,
+# from a list named by ECO_DIODES: lines of a pin and the diodes it gets,
+# taken from the sign-off antenna report of the routed layout.
+if {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) ne ""} {
+    set diode_list $::env(ECO_DIODES)
+    set handle [open $diode_list]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "#*" $line] || [llength $line] != 2} continue
+        lassign $line pin count
+        flow_add_diodes [get_pins [string map {[ \\[ ] \\]} $pin]] sky130_fd_sc_hd__diode_2 $count
+    }
+    close $handle
+}
+
+# Timing repair only where a corner misses.
+set missed 0
+foreach corner $flow_corners {
+    if {[flow_worst_slack {max_delay recovery} $corner] < 0 || [flow_worst_slack {min_delay removal} $corner] < 0} {
+        set missed 1
+    }
+}
+if {$missed} {
+    repair_design
+    repair_timing -setup -setup_margin 0.03
+    repair_timing -hold -hold_margin 0.05
+    flow_repair_static_tree scan_en
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+flow_connect_supplies
+
+# Nets of cells that are new, resized or moved lose their wires.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/6_eco_antenna.rpt
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+flow_connect_supplies
+
+# the stage's checks
+check_placement -verbose
+flow_check_macros
+flow_check_supplies
+flow_check_buffer_tree scan_en 0.75
+flow_check_constraints [flow_path reports/6_eco_check_setup.rpt] $asynchronous_inputs
+flow_save 6_eco
+write_verilog [flow_path 6_eco.v]
+
+flow_extract [flow_env RC_RULES] [flow_path 6_eco.spef] $flow_corners
+flow_report_timing $reports/6_eco $flow_corners
+flow_report_clocks $reports/6_eco_clocks.tsv $flow_corners {core_clk axil_clk}
