@@ -47,3 +47,9 @@ define run_equivalence
 	cd $(EQ_DIR) && $(PIN) $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \
 	  echo "equivalence: exit $$status"; test $$status -eq 0
 endef
+
+# every tool that the flow and its checks call
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator klayout; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
