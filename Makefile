@@ -191,6 +191,7 @@ signoff: $(B)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for step in checks check-floorplan check-port-clocks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	exit $$status
 
 SIGNOFF_RUN ?= 1
