@@ -72,7 +72,7 @@
       "+test=regs +seed=2",
       "+test=malformed",
       "+test=cases +sets=rotations,shifts,scales",
-      "+test=cases +sets=dc_phase,flat,options",
+      "+test=cases +sets=dc_phase,flat,options,ties",
       "+test=reset_core +seed=3",
       "+test=reset_axil +seed=4",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",

@@ -452,8 +452,8 @@ over all test-case sets, with its fraction of 2^(W-1) in brackets.
 Passes                              W = 14        W = 15        W = 16
 =================================== ============= ============= ==============
 Spatial (1, 2, 5, 6, 11, 12)        4,096 (0.50)  8,192 (0.50)  16,384 (0.50)
-Log-polar (3, 4, 7, 8), input       424 (0.05)    1,693 (0.10)  6,786 (0.21)
-Log-polar (3, 4, 7, 8), stages      216 (0.03)    864 (0.05)    3,461 (0.11)
+Log-polar (3, 4, 7, 8), input       772 (0.09)    3,097 (0.19)  12,349 (0.38)
+Log-polar (3, 4, 7, 8), stages      434 (0.05)    1,739 (0.11)  6,936 (0.21)
 Inverse (9, 10, 13, 14)             4,096 (0.50)  8,192 (0.50)  16,383 (0.50)
 =================================== ============= ============= ==============
 
@@ -462,7 +462,7 @@ perfect correlation, which reach 2^(W-2) exactly. The log-polar input grows
 with 4^W rather than 2^W, because the magnitudes M follow W and the shift in
 step 5 of the log-polar mode shrinks as W grows. The window scales the
 spectral peaks of a texture down by about four, which lowers the log-polar
-input further. At W = 14 it uses about a twentieth of its range, and the
+input further. At W = 14 the textured sets use about a twentieth of its range, and the
 registration quality measured with the reference model drops (12 of 45
 synthetic pairs with the right rotation and scale bins, against 39 of 45 at
 W = 15 and 45 of 45 at W = 16, with the window on).

@@ -6,6 +6,8 @@ import math
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import albatross_model as model  # noqa: E402
@@ -152,6 +154,7 @@ def build_sets(W=16):
 
     sets.append(build_malformed())
     sets.append(build_options(W))
+    sets.append(build_ties())
     return sets
 
 
@@ -195,6 +198,38 @@ def build_options(W):
     _, records = case.run(W)
     peaks = sorted(model.unpack_record(record)["sp_peak"] for record in records)
     case.peak_min = peaks[1] & 0xFFFF
+    return case
+
+
+def folded(seed):
+    """Random tile whose right half is the negated left half about mid grey.
+
+    Such a tile has no energy at even kx, so with the window off every even kx
+    bin gives a phasor of exactly 1 for any cyclic shift along x.
+    """
+    rng = np.random.default_rng(seed)
+    half = rng.integers(-120, 121, (32, 16))
+    return [[128 + int(half[y][x] if x < 16 else -half[y][x - 16]) for x in range(32)]
+            for y in range(32)]
+
+
+def rolled(tile, dx):
+    return [[row[(x - dx) % 32] for x in range(32)] for row in tile]
+
+
+def build_ties():
+    """A spatial surface whose maximum is shared by three points of row 0."""
+    case = CaseSet("ties", "Window off (CTRL 0x3). The first live tile is its reference "
+                   "rolled cyclically by 4 columns, which with this seed gives a spatial "
+                   "surface with the same maximum at columns 0, 4 and 16 of row 0, so "
+                   "the tie rule decides DX. The second live tile is sent right behind "
+                   "the first and reuses the reference, so it waits in the tile buffer "
+                   "while the first is still in use.", ctrl=CTRL_NO_WINDOW)
+    reference = folded(90)
+    case.stream.tile(reference, True, note="folded random tile 90")
+    case.stream.tile(rolled(reference, -4), False, note="the reference rolled by -4 columns")
+    case.stream.tile(rolled(reference, -2), False, note="the reference rolled by -2 columns")
+    case.expected = [None, None]
     return case
 
 

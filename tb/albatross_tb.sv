@@ -990,6 +990,7 @@ module albatross_tb;
   task automatic test_workload();
     longint gap;
     longint largest = 0;
+    logic [31:0] status;
 
     load_set(pair_set);
     require_plain_pairs(3);
@@ -1000,7 +1001,14 @@ module albatross_tb;
     for (int pair = 0; pair < record_count; pair++)
       expected_records.push_back(set_record(pair));
     extend_watchdog(longint'(record_count + 2) * PAIR_TIMEOUT);
-    send_tiles(0, tile_count - 1);
+
+    // With the first pair's live tile stored, the next reference waits only for
+    // the end of pass 1, not for slot 1 to be released after pass 11.
+    send_tiles(0, 2);
+    read_status(status);
+    if (!status[BUSY] || status[7:4] < 2 || status[7:4] > 4)
+      fail($sformatf("STATUS %h when the second reference has been taken", status));
+    send_tiles(3, tile_count - 1);
     wait_records(record_count);
 
     for (int index = 2; index < record_count; index++) begin
@@ -1122,6 +1130,32 @@ module albatross_tb;
     if (write_accept_edge != read_accept_edge)
       fail($sformatf("write and read presented together accepted on edges %0d and %0d",
                      write_accept_edge, read_accept_edge));
+  endtask
+
+  // A read presented one AXI4-Lite cycle after a write, so it is accepted on the
+  // edge after the write's: it returns the value after the write has acted.
+  task automatic next_edge_access(input logic [11:0] write_address, input logic [31:0] write_data,
+                                  input logic [11:0] read_address, output logic [31:0] read_data);
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit shuffle = axil_shuffle;
+
+    axil_shuffle = 1'b0;
+    @(negedge core_clk);
+    fork
+      axil_write_strobe(write_address, write_data, 4'hF, write_response, 1'b1);
+      begin
+        @(posedge axil_clk);
+        @(negedge core_clk);
+        axil_read(read_address, read_data, read_response, 1'b1);
+      end
+    join
+    axil_shuffle = shuffle;
+    check_value("next-edge write response", OKAY, write_response);
+    check_value("next-edge read response", OKAY, read_response);
+    if (read_accept_edge != write_accept_edge + 1)
+      fail($sformatf("read presented a cycle after a write accepted on edge %0d, the write on %0d",
+                     read_accept_edge, write_accept_edge));
   endtask
 
   task automatic test_regs();
@@ -1322,13 +1356,54 @@ module albatross_tb;
     wait_records(7);
     check_counts(3, 1);
     check_register("STATUS after the dropped reference's pair", ADDR_STATUS, 32'h0);
+
+    // CLEAR_COUNTS: a read on the edge after the write's sees the count after the clear
+    next_edge_access(ADDR_CMD, CLEAR_COUNTS, ADDR_PAIR_COUNT, data);
+    check_value("PAIR_COUNT read on the edge after CLEAR_COUNTS", 0, data);
+    check_counts(0, 0);
   endtask
 
   // test: malformed
+  // One-beat tiles, each taken and discarded in three cycles.
+  task automatic send_error_tiles(input int count);
+    int taken = 0;
+
+    @(negedge core_clk);
+    s_tile_tdata = '0;
+    s_tile_tuser = 1'b0;
+    s_tile_tlast = 1'b1;
+    s_tile_tvalid = 1'b1;
+    while (taken < count) begin
+      @(posedge core_clk);
+      if (s_tile_tready)
+        taken++;
+      @(negedge core_clk);
+      if (taken == count)
+        s_tile_tvalid = 1'b0;
+    end
+    s_tile_tlast = 1'b0;
+  endtask
+
   task automatic test_malformed();
     extend_watchdog(20000);
     first_reset();
     run_set("malformed", 1'b1);
+
+    // TILE_ERRORS saturates at 0xFFFF
+    extend_watchdog(5 * 65536);
+    write_register(ADDR_CMD, CLEAR_COUNTS);
+    send_error_tiles(32'hFFFE);
+    settle();
+    check_register("TILE_ERRORS one below saturation", ADDR_TILE_ERRORS, 32'hFFFE);
+    send_error_tiles(1);
+    settle();
+    check_register("TILE_ERRORS at saturation", ADDR_TILE_ERRORS, 32'hFFFF);
+    send_error_tiles(2);
+    settle();
+    check_register("TILE_ERRORS past saturation", ADDR_TILE_ERRORS, 32'hFFFF);
+    write_register(ADDR_CMD, CLEAR_COUNTS);
+    send_error_tiles(1);
+    check_counts(0, 1);
   endtask
 
   // test: cases
