@@ -211,7 +211,7 @@ picture: $(B)/3_place.odb
 # floorplan check. Each step runs even after another fails.
 CI_STEPS := ci-bench place equivalence early check-floorplan
 ci-bench:
-	signoff run signoff/albatross.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	@passed=0; failed=0; \

@@ -462,7 +462,7 @@ perfect correlation, which reach 2^(W-2) exactly. The log-polar input grows
 with 4^W rather than 2^W, because the magnitudes M follow W and the shift in
 step 5 of the log-polar mode shrinks as W grows. The window scales the
 spectral peaks of a texture down by about four, which lowers the log-polar
-input further. At W = 14 the textured sets use about a twentieth of its range, and the
+input further. At W = 14 it uses less than a tenth of its range, and the
 registration quality measured with the reference model drops (12 of 45
 synthetic pairs with the right rotation and scale bins, against 39 of 45 at
 W = 15 and 45 of 45 at W = 16, with the window on).
