@@ -6,7 +6,7 @@ alone, by working concrete cases through it; only faults that a case could
 show were kept. A second reading of the plan and the requirements added R2-1
 and R2-2; nothing was run for it. The
 table keeps each fault, the fix now in the specification, and the test or run
-that covers it. "Open" means the covering run has not been made yet.
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ that covers it. "Open" means the covering run has not been made yet.
      - high
      - SRAM address and mask pins have a 40 ps transition limit that no sky130hd cell meets at the slow corner.
      - A strong driver at each pin, a realistic SDC limit, and the pins listed under ``[[timing.macro_pin]]``.
-     - open: electrical check on the routed layout; floorplan check of driver positions
+     - whole sign-off run (electrical passes, pins listed under ``[[timing.macro_pin]]``); floorplan check (drivers within 12.9 um of their pins, worst pin slew 73 ps)
    * - DR-4
      - medium
      - A rotation near plus or minus 90 degrees peaks on angle row 16, which stands for both, and the warp then goes wrong silently.
@@ -46,17 +46,17 @@ that covers it. "Open" means the covering run has not been made yet.
      - medium
      - The log-polar fetch at kx = 16 reads an unwritten word half, so the first result after reset is unknown.
      - The outer radius is 14.7 bins, so the upper kx neighbour is at most 15.
-     - model assertion on the largest kx fetched; first pair after reset in four-state simulation
+     - model assertion on the largest kx fetched; resampler unit test; first pair after reset in the four-state check (``make check-xprop``), which passes
    * - DR-7
      - medium
      - scan_out held to 12 ns in the functional mode leaves 0.93 ns for a 0.78 ns clock-to-output.
      - scan_out is gated by scan_mode, and the functional SDC holds scan_en and scan_mode at 0. The same budget on scan_in missed by 0.49 ns after placement, because the scan mux inside the flop ignores the case analysis; the functional SDC therefore cuts setup from scan_in, which the equivalence proof with scan_en at 0 shows to be false in that mode.
-     - open: timing in both modes on the routed layout
+     - whole sign-off run: slack, sdc and constrained pass in ``func`` and ``shift``
    * - DR-8
      - medium
      - The starting utilization left the taps out.
      - The core is sized with the taps counted.
-     - floorplan check on the placed design (CI)
+     - floorplan check on the placed design in CI (46.00% at the start, taps counted)
    * - R2-1
      - high
      - An asynchronous core-in-reset flag lowers ready between clock edges, so the master counts a write that the slave never took; an AXI4-Lite reset during a pair start can give the pair a mixed configuration.

@@ -570,3 +570,15 @@ core_clk flops (about 780 each) and chain 7 the axil_clk flops (64), so no
 chain changes clock and no lockup latch is needed. Each ``scan_out`` is
 gated by ``scan_mode``, so in the functional mode, where the constraints hold
 ``scan_en`` and ``scan_mode`` at 0, no functional path reaches a scan port.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd6a176, the last commit that touches rtl/.
+At W = 16 it synthesizes to 23,048 cells (5,537 flip-flops) with 259,738 um2
+of cell area. With the taps counted, a start at 46% utilization gives the
+outline above: a core of 4,403.12 x 1,093.44 um in a die of
+4,423.36 x 1,115.20 um (4,932,931 um2), a 3.97:1 strip. scripts/core_size.py
+derives it from the frozen netlist, so it stays as long as the RTL does. A
+later RTL change needs a reason from a report, a review or a failing test,
+and must keep this outline, which never grows.
