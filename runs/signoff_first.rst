@@ -138,3 +138,16 @@ the port clock check (trees 0.130 ns apart at ss and 0.014 ns at ff).
 Not checked here: the DRC of the SRAM's inside (a black box of the kit),
 the SRAM's timing beyond its typical view, and anything that needs the
 chip's grid above the block.
+
+Release check
+-------------
+
+``make signoff`` was run once more on the sources of commit 7a91f57 (the
+bench with its stronger runs and the ``ties`` case set). It rebuilt nothing,
+since the netlist and every stage input were unchanged, and ended in
+``SIGNOFF PASS albatross: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with the record within 2% of runs/signoff.csv. The
+project's own checks all passed: no 512x32 in 97 files, four register stages
+on the transpose read, 11,642 cycles a pair as specified, no unknown output
+in the four-state reset check, 13 of 13 floorplan items, and all eight scan
+chains shifting on the routed netlist.

@@ -21,6 +21,7 @@ place_first_rtl (3)          albatross    place   +0.05     0.00      0.55      
 place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
 signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    no overflow       5     4.81 mm2 core, 47.8%
 signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
+make_signoff (7a91f57)       albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
