@@ -468,10 +468,12 @@ synthetic pairs with the right rotation and scale bins, against 39 of 45 at
 W = 15 and 45 of 45 at W = 16, with the window on).
 
 The first synthesis of the full design at W = 16 gave 23,048 cells, of which
-5,537 are flip-flops (runs/place_first_rtl.rst). That is below the planned
-36,000, and a smaller W only moves further from it (the FFT alone loses about
-900 cells at W = 14) while losing registration quality, so W is 16. No logic
-is added to reach the planned size.
+5,537 are flip-flops (runs/place_first_rtl.rst). The plan had estimated
+36,000 before any synthesis. A smaller W only moves further from that (the
+FFT alone loses about 900 cells at W = 14) while losing registration quality,
+so W is 16, and the planned size is corrected to the synthesized 23,048 cells
+at W = 16. The specification's cell ceiling is twice that, 46,000. No logic
+is added to reach a size.
 
 Floorplan
 ---------

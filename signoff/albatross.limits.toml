@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# about 36,000 cells planned; twice that as the ceiling
-cells = 72000
+# about 23,000 cells at W = 16 after the first synthesis (36,000 was the
+# estimate before it); twice that as the ceiling
+cells = 46000
 
 # setup at ss with OCV, hold there and at ff
 [[corner]]
@@ -92,3 +93,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pair_cycles"
 max = 15000
+
+# outline fixed at RTL freeze: die 4,423.36 x 1,115.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 4932932

@@ -30,7 +30,7 @@ the SRAM power used for the IR drop.
 | Static IR drop, VPWR and VGND, fed at the west and east edges | at most 3% | 0.62% and 0.68% (121 mW, SRAMs at 6 mW each) | sign-off ir |
 | Starting utilization (cells, taps, macros) | 46% | 46.00% (47.8% routed) | place_first_rtl, sign-off placement |
 | Outline, 4:1 strip | fixed at RTL freeze | 4,423.36 x 1,115.20 um die | doc/plan.rst, RTL freeze |
-| Cells at W = 16 | about 36,000 planned | 23,048 synthesized | place_first_rtl |
+| Cells at W = 16 | 23,048 planned (ceiling 46,000) | 23,048 synthesized | place_first_rtl |
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 | sign-off drc, lvs, antenna |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; 29 of 30 and 18 of 20 | sign-off coverage, mutants |
 | Signal layers | met1 to met4, met5 for the grid | met1 to met4 | check_floorplan |
