@@ -6,10 +6,12 @@ B := build/$(DESIGN)
 PYTHON ?= python3
 SHELL := /bin/bash
 
-# Flow runs use eight threads on their own cores.
+# Flow runs and sign-off use eight threads on their own cores, on every
+# machine, so that their results repeat.
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 PIN := taskset -c $(FLOW_CPUS)
+SIGNOFF := signoff run -j $(FLOW_THREADS)
 
 include tools/tools.mk
 
@@ -79,12 +81,9 @@ synth: $(B)/synth.v
 
 # floorplan: outline, macros, pins, taps, scan swap
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl scripts/core_size.py $(FLOW_SDC)
+	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/outline.tcl $(FLOW_SDC)
 $(B)/1_floorplan.odb: $(B)/floorplan.stamp
 	mkdir -p $(B)/logs $(B)/reports
-	$(PYTHON) scripts/core_size.py $(B)/synth.v --lib $(LIB_SLOW) --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) \
-	  --tech-lef $(TECH_LEF) --out $(B)/outline.tcl > $(B)/reports/outline.txt
-	cat $(B)/reports/outline.txt
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/floorplan.tcl,$(B)/logs/1_floorplan.log)
 floorplan: $(B)/1_floorplan.odb
@@ -159,6 +158,23 @@ check-floorplan: $(B)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(B)/3_place.def --synth $(B)/synth.v --lib $(LIB_SLOW) \
 	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
 
+# The outline is fixed: a floorplan of a netlist of another size, with
+# buffers added to the synthesized one, must get the same die and core.
+OUTLINE_CHECK := build/checks/outline
+GROWN_BUFFERS ?= 4000
+check-outline: $(B)/1_floorplan.odb
+	rm -rf $(OUTLINE_CHECK) && mkdir -p $(OUTLINE_CHECK)/reports
+	cp $(B)/wire_rc.tcl $(OUTLINE_CHECK)/
+	$(PYTHON) scripts/grow_netlist.py $(B)/synth.v --buffers $(GROWN_BUFFERS) --out $(OUTLINE_CHECK)/synth.v
+	$(MAKE) --no-print-directory outline-floorplan SYNTH_NETLIST=$(OUTLINE_CHECK)/synth.v FLOW_BUILD=$(OUTLINE_CHECK)
+	$(PYTHON) scripts/cell_count.py $(OUTLINE_CHECK)/synth.v --lib $(LIB_SLOW) --macro-lef $(MACRO_LEF) > $(OUTLINE_CHECK)/count.txt
+	head -2 $(OUTLINE_CHECK)/count.txt
+	$(PYTHON) scripts/check_outline.py $(B)/1_floorplan.def $(OUTLINE_CHECK)/1_floorplan.def --outline flow/albatross/outline.tcl
+
+.PHONY: outline-floorplan check-outline
+outline-floorplan:
+	$(call run_layout,flow/albatross/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+
 # equivalence of the placed, scan-stitched netlist with the RTL
 EQ_DIR = $(realpath $(B))/equivalence
 equivalence: $(B)/3_place.odb
@@ -166,7 +182,7 @@ equivalence: $(B)/3_place.odb
 
 # early sign-off of the placed layout: constraints in every mode and corner, taps
 early: $(B)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(B)/3_place.def --out build/signoff/$(DESIGN).early
+	$(SIGNOFF) signoff/$(DESIGN).toml --early $(B)/3_place.def --out build/signoff/$(DESIGN).early
 
 # Clock latency at the registers on port paths, and the gap between the
 # two trees' mean arrivals, which every path between the clocks sees as skew.
@@ -188,7 +204,7 @@ check-port-clocks-fault:
 SIGNOFF_FLAGS ?=
 signoff: $(B)/final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for step in checks check-floorplan check-port-clocks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
@@ -196,7 +212,7 @@ signoff: $(B)/final.gds
 
 SIGNOFF_RUN ?= 1
 signoff-quick: $(B)/final.gds
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/se_$(SIGNOFF_RUN)
+	$(SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/se_$(SIGNOFF_RUN)
 
 # picture of the routed layout for the documents
 picture-routed: $(B)/final.def
@@ -209,9 +225,9 @@ picture: $(B)/3_place.odb
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
 # floorplan check. Each step runs even after another fails.
-CI_STEPS := ci-bench place equivalence early check-floorplan
+CI_STEPS := ci-bench place equivalence early check-floorplan check-outline
 ci-bench:
-	signoff run signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	@passed=0; failed=0; \

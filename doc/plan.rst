@@ -521,7 +521,9 @@ fraction t = 0.46 / 28 = 1.64% of the row area outside the macros. A start at
 At an aspect ratio of 4 that is 402 rows of 2.72 um (1,093.44 um) by
 4,403.12 um. The row count is chosen so that the top edges of both macro rows
 lie 1.28 um above a multiple of 6.9 um, where macro pin columns route well.
-scripts/core_size.py computes the outline from the synthesized netlist.
+scripts/core_size.py made this computation once, on the frozen netlist. Its
+figures are fixed in the floorplan settings (flow/albatross/outline.tcl), so
+no later netlist moves the outline.
 
 The centre channel between single-port macros is 1,093.44 - 2 x 397.5 =
 298.4 um high, and between dual-port macros 298.4 - 2 x 48.3 = 201.8 um.
@@ -580,7 +582,7 @@ The RTL is frozen at commit fd6a176, the last commit that touches rtl/.
 At W = 16 it synthesizes to 23,048 cells (5,537 flip-flops) with 259,738 um2
 of cell area. With the taps counted, a start at 46% utilization gives the
 outline above: a core of 4,403.12 x 1,093.44 um in a die of
-4,423.36 x 1,115.20 um (4,932,931 um2), a 3.97:1 strip. scripts/core_size.py
-derives it from the frozen netlist, so it stays as long as the RTL does. A
-later RTL change needs a reason from a report, a review or a failing test,
-and must keep this outline, which never grows.
+4,423.36 x 1,115.20 um (4,932,931 um2), a 3.97:1 strip. These figures are
+fixed in flow/albatross/outline.tcl, and the specification holds the die to
+at most 4,932,932 um2. A later RTL change needs a reason from a report, a
+review or a failing test, and must fit this outline, which never grows.

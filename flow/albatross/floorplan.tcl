@@ -6,8 +6,8 @@ source flow/albatross/setup.tcl
 flow_link [flow_env SYNTH_NETLIST] $design_top
 read_sdc [flow_env FLOW_SDC]
 
-# outline from scripts/core_size.py
-source [flow_path outline.tcl]
+# the outline fixed at the RTL freeze
+source flow/albatross/outline.tcl
 initialize_floorplan -die_area $die_area -core_area $core_area -site unithd
 flow_make_tracks [flow_env KIT_TRACKS]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
