@@ -66,17 +66,16 @@ set_output_delay {*}$axil_outside -max 12.0 $axil_outputs
 set_output_delay {*}$axil_outside -min 0.0 $axil_outputs
 
 # scan, west edge
-# Chains 0 to 6 hold core_clk registers and chain 7 the axil_clk registers.
-set core_scan [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Every chain starts on core_clk registers. Chain 3 ends on the axil_clk
+# registers, behind a lockup latch, and the others end on core_clk ones.
+set core_scan [get_ports {scan_en scan_mode scan_in[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 12.0 $core_scan
 set_input_delay {*}$core_outside -min 0.0 $core_scan
 set_output_delay {*}$core_outside -max 12.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$axil_outside -max 12.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$axil_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axil_outside -max 12.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$axil_outside -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$axil_outside -max 12.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$axil_outside -min 0.0 [get_ports {scan_out[3]}]
 
 # With scan_en held at 0 every scan flop loads its D input, so a scan input
 # never reaches captured data in this mode; the scan mux sits inside the

@@ -569,9 +569,16 @@ selects are held inactive.
 
 Scan is full scan in eight chains, shifted at 25 MHz on both clock ports
 (mode ``shift``). Flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement. Chains 0 to 6 hold the
-core_clk flops (about 780 each) and chain 7 the axil_clk flops (64), so no
-chain changes clock and no lockup latch is needed. Each ``scan_out`` is
+stitched by location after the first global placement, in eight chains of
+692 or 693 flops. The core_clk flops are cut into eight bands of equal flop
+count from south to north, one a chain, and each chain runs east through the
+upper half of its band and back west through the lower half. The 64 axil_clk
+flops end chain 3, which takes as many fewer core_clk flops. Between its last
+core_clk flop and its first axil_clk flop stands a lockup latch
+(``scan_lockup_3``, ``dlxtn``), open while core_clk is low, so the axil_clk
+flop takes the value half a period after it was launched and clock skew
+between the trees cannot race it. A synchronizer's stages stay together and
+in order in a chain, so no chain ends on a first stage. Each ``scan_out`` is
 gated by ``scan_mode``, so in the functional mode, where the constraints hold
 ``scan_en`` and ``scan_mode`` at 0, no functional path reaches a scan port.
 

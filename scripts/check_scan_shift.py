@@ -25,6 +25,7 @@ SHIFT_PERIOD_NS = 40
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
 
 BUILD_TIMEOUT = 3600
 RUN_TIMEOUT = 600
@@ -289,10 +290,11 @@ class Connectivity:
 # chain tracing
 
 class Flop:
-    def __init__(self, name, edge, parity):
+    def __init__(self, name, edge, parity, clock=None):
         self.name = name
         self.edge = edge
         self.parity = parity
+        self.clock = clock
 
 
 class Chain:
@@ -302,6 +304,7 @@ class Chain:
         self.buffers = 0
         self.output_parity = 0
         self.clocks = set()
+        self.lockups = []
         self.problem = None
 
 
@@ -339,8 +342,8 @@ def through_buffers(connectivity, net, kinds=(BUFFER,)):
             raise CheckError(f"{instance.name} has no single-bit {input_pin}")
 
 
-def clock_of(connectivity, instance):
-    pin = "CLK_N" if "CLK_N" in instance.pins else "CLK"
+def clock_of(connectivity, instance, pin=None):
+    pin = pin or ("CLK_N" if "CLK_N" in instance.pins else "CLK")
     net = connectivity.pin_net(instance.name, pin)
     if net is None:
         raise CheckError(f"{instance.name} has no clock pin")
@@ -370,20 +373,36 @@ def trace_chain(connectivity, index):
             raise CheckError(f"{gate}/B is open")
         reversed_flops = []
         seen = set()
+        lockup = None
         while True:
             net, driver, parity, buffers = through_buffers(connectivity, net)
             chain.buffers += buffers
-            if reversed_flops:
+            if reversed_flops and lockup is not None:
+                reversed_flops[-1].parity ^= parity
+            elif reversed_flops:
                 reversed_flops[-1].parity = parity
             else:
                 chain.output_parity = parity
             if driver is not None and driver[0] == "port":
+                if lockup is not None:
+                    raise CheckError(f"lockup latch {lockup[0]} follows {driver[1]}")
                 if driver[1] != port:
                     raise CheckError(f"chain reaches {driver[1]} after {len(reversed_flops)} flops")
                 break
             if driver is None:
                 raise CheckError(f"after {len(reversed_flops)} flops from the tail, {describe(connectivity, net)}")
             instance = netlist.instances[driver[0]]
+            if LOCKUP.search(instance.cell) and driver[1] == "Q":
+                # A lockup latch passes its value in the low phase of the
+                # clock of the register before it, so it adds no stage.
+                if lockup is not None or not reversed_flops:
+                    raise CheckError(f"lockup latch {instance.name} does not stand between two registers")
+                clock, _ = clock_of(connectivity, instance, "GATE_N")
+                lockup = (instance.name, clock, reversed_flops[-1])
+                net = connectivity.pin_net(instance.name, "D")
+                if net is None:
+                    raise CheckError(f"{instance.name}/D is open")
+                continue
             if "SCD" not in instance.pins or driver[1] not in ("Q", "Q_N"):
                 raise CheckError(f"after {len(reversed_flops)} flops from the tail, {describe(connectivity, net)}")
             if instance.name in seen:
@@ -391,7 +410,18 @@ def trace_chain(connectivity, index):
             seen.add(instance.name)
             clock, edge = clock_of(connectivity, instance)
             chain.clocks.add(clock)
-            flop = Flop(instance.name, edge, 0)
+            flop = Flop(instance.name, edge, 0, clock)
+            following = reversed_flops[-1] if reversed_flops else None
+            if lockup is not None:
+                name, latch_clock, after = lockup
+                if latch_clock != clock or after.clock == clock or edge != "rise":
+                    raise CheckError(f"lockup latch {name} on {latch_clock} stands between {instance.name} "
+                                     f"({clock}, {edge}) and {after.name} ({after.clock})")
+                chain.lockups.append(name)
+                lockup = None
+            elif following is not None and following.clock != clock:
+                raise CheckError(f"the chain passes from {instance.name} on {clock} to {following.name} "
+                                 f"on {following.clock} without a lockup latch")
             if driver[1] == "Q_N":
                 # the inversion sits between this flop and the next one
                 if reversed_flops:
@@ -701,6 +731,8 @@ def main():
     parser.add_argument("--pdk-root", type=Path, default=Path(os.environ.get("PDK_ROOT", "/opt/pdk")))
     parser.add_argument("--jobs", type=int, default=4, help="simulator build threads (at most 4)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-spread", type=float, default=0.02,
+                        help="longest chain above the mean, as a share of the mean")
     options = parser.parse_args()
     started = time.monotonic()
 
@@ -754,9 +786,19 @@ def main():
     for chain in chains:
         edges = sorted({flop.edge for flop in chain.flops})
         inverting = sum(flop.parity for flop in chain.flops) + chain.output_parity
+        lockups = f", lockup latch {' '.join(chain.lockups)}" if chain.lockups else ""
         print(f"chain {chain.index}: {len(chain.flops)} flops, {chain.flops[0].name} to {chain.flops[-1].name}, "
-              f"clock {'+'.join(sorted(chain.clocks))} ({'/'.join(edges)}), "
+              f"clock {'+'.join(sorted(chain.clocks))} ({'/'.join(edges)}){lockups}, "
               f"{chain.buffers} buffers and inverters, {inverting} inversions")
+
+    # balance
+    lengths = [len(chain.flops) for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    spread = (max(lengths) - mean) / mean
+    verdict = "FAIL" if spread > options.max_spread else "PASS"
+    print(f"{verdict}: chain lengths {' '.join(map(str, lengths))}, mean {mean:.1f}, longest "
+          f"{100 * spread:.2f}% above it (at most {100 * options.max_spread:.1f}%)")
+    failed |= spread > options.max_spread
 
     # simulate
     schedule, data, expected, hold = build_stimulus(chains, options.seed)

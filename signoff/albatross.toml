@@ -42,3 +42,8 @@ reason = "asynchronous reset ports, each taken through a two-flop synchronizer i
 what = "unread_input"
 names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
 reason = "registers are 32-bit aligned and none is wider than 16 bits, so the byte offset and the upper half of the write data are not used"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to axil_clk registers; it feeds only a scan flop's scan data input, which scan_en at 0 leaves unread"

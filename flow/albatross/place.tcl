@@ -15,7 +15,8 @@ buffer_ports
 # first placement, by wire length, for the chain order
 set placement_density 0.60
 global_placement -density $placement_density
-flow_scan_stitch {core_clk 7 axil_clk 1}
+# eight chains of equal length; the axil_clk registers end chain 3
+flow_scan_stitch 8 {axil_clk 3}
 
 # SRAM address and mask pins get a strong driver at the pin (the macro's
 # 40 ps slew limit), and read data its capture register, which has half a

@@ -165,9 +165,14 @@ proc scan_loop {units} {
     return [concat [lsort -integer -index 1 $upper] [lsort -integer -decreasing -index 1 $lower]]
 }
 
-# Stitches chains by location. chains is a list of {clock count}: each
-# clock's registers are split into that many chains, numbered in list order.
-proc flow_scan_stitch {chains} {
+# Stitches count chains of equal length by location, across clocks. The
+# clock with the most registers is cut into bands of equal flop counts from
+# south to north, one a chain; each other clock's registers stay together
+# at the tail of the chain that hosts lists for it (a dict of clock and
+# chain index), behind a lockup latch, and that chain takes as many fewer
+# registers of the main clock. Chain lengths are printed and must lie
+# within max_spread (a share) of the mean.
+proc flow_scan_stitch {count hosts {max_spread 0.02}} {
     set block [ord::get_db_block]
     set domain_of {}
     foreach inst [scan_flops] {
@@ -189,7 +194,9 @@ proc flow_scan_stitch {chains} {
         }
     }
     set units {}
+    set flops_of {}
     dict for {inst root} $domain_of {
+        dict incr flops_of $root
         if {[dict exists $followed $inst]} continue
         set members [list $inst]
         set member $inst
@@ -201,41 +208,96 @@ proc flow_scan_stitch {chains} {
         dict lappend units $root [list $members $x $y [scan_falling_edge $inst]]
     }
 
-    set index 0
-    foreach {clock count} $chains {
-        if {![dict exists $units $clock]} {
-            error "scan: no registers on $clock"
+    # the main clock and the hosted ones
+    set main ""
+    dict for {clock flops} $flops_of {
+        if {$main eq "" || $flops > [dict get $flops_of $main]} {
+            set main $clock
         }
-        # bands of equal flop counts, from south to north
-        set clock_units [lsort -integer -index 2 [dict get $units $clock]]
-        set total 0
-        foreach unit $clock_units {
-            incr total [llength [lindex $unit 0]]
+    }
+    set total [tcl::mathop::+ {*}[dict values $flops_of]]
+    dict for {clock flops} $flops_of {
+        if {$clock ne $main && ![dict exists $hosts $clock]} {
+            error "scan: registers of $clock ($flops) have no host chain"
         }
-        set bands [lrepeat $count {}]
-        set done 0
-        foreach unit $clock_units {
-            set band [expr {min($count - 1, $done * $count / $total)}]
-            lset bands $band [concat [lindex $bands $band] [list $unit]]
-            incr done [llength [lindex $unit 0]]
+    }
+    set targets {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend targets [expr {($index + 1) * $total / $count - $index * $total / $count}]
+    }
+    dict for {clock index} $hosts {
+        if {$clock eq $main || ![dict exists $flops_of $clock]} {
+            error "scan: $clock is the main clock or has no registers"
         }
-        for {set band 0} {$band < $count} {incr band} {
-            set ordered [scan_loop [lindex $bands $band]]
-            # falling-edge registers shift first, so no lockup latch is needed
-            set falling [lsearch -all -inline -index 3 $ordered 1]
-            set rising [lsearch -all -inline -index 3 $ordered 0]
-            set flops {}
-            foreach unit [concat $falling $rising] {
+        if {$index < 0 || $index >= $count} {
+            error "scan: no chain $index for $clock"
+        }
+        foreach unit [dict get $units $clock] {
+            if {[lindex $unit 3]} {
+                error "scan: [[lindex $unit 0 0] getName] on $clock is a falling-edge register, which the lockup latch does not serve"
+            }
+        }
+        lset targets $index [expr {[lindex $targets $index] - [dict get $flops_of $clock]}]
+    }
+
+    # bands of the main clock's registers, from south to north
+    set bands [lrepeat $count {}]
+    set band 0
+    set filled 0
+    foreach unit [lsort -integer -index 2 [dict get $units $main]] {
+        while {$band < $count - 1 && $filled >= [lindex $targets $band]} {
+            incr band
+            set filled 0
+        }
+        lset bands $band [concat [lindex $bands $band] [list $unit]]
+        incr filled [llength [lindex $unit 0]]
+    }
+
+    set lengths {}
+    for {set index 0} {$index < $count} {incr index} {
+        set ordered [scan_loop [lindex $bands $index]]
+        # falling-edge registers shift first, so no lockup latch is needed
+        set falling [lsearch -all -inline -index 3 $ordered 1]
+        set rising [lsearch -all -inline -index 3 $ordered 0]
+        set flops {}
+        foreach unit [concat $falling $rising] {
+            lappend flops {*}[lindex $unit 0]
+        }
+        dict for {clock host} $hosts {
+            if {$host != $index} continue
+            lappend flops [scan_lockup_latch $index [lindex $flops end]]
+            foreach unit [scan_loop [dict get $units $clock]] {
                 lappend flops {*}[lindex $unit 0]
             }
-            scan_connect_chain $index $flops
-            incr index
         }
-        dict unset units $clock
+        lappend lengths [scan_connect_chain $index $flops]
     }
-    if {[dict size $units]} {
-        error "scan: registers of [dict keys $units] are on no chain"
+    set mean [expr {double($total) / $count}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    puts [format "scan: chain lengths %s, mean %.1f, longest %.2f%% above it" $lengths $mean \
+        [expr {100.0 * ($longest - $mean) / $mean}]]
+    if {$longest > $mean * (1.0 + $max_spread)} {
+        error "scan: the longest chain ($longest flops) is more than [expr {100.0 * $max_spread}]% above the mean"
     }
+}
+
+# A lockup latch after a register: open while that register's clock is low,
+# so the next register, on another clock, takes the value half a period
+# after the launching edge. It stands at the register it follows.
+proc scan_lockup_latch {index flop} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+    if {$master eq "NULL"} {
+        error "scan: no lockup latch cell"
+    }
+    set latch [odb::dbInst_create $block $master scan_lockup_$index]
+    [$latch findITerm D] connect [scan_q_net $flop]
+    [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    lassign [scan_location $flop] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    puts "scan: lockup latch [$latch getName] after [$flop getName], clocked by its register's clock"
+    return $latch
 }
 
 proc scan_connect_chain {index flops} {
@@ -243,6 +305,11 @@ proc scan_connect_chain {index flops} {
     set previous [scan_port_net scan_in\[$index\]]
     foreach inst $flops {
         set scd [$inst findITerm SCD]
+        if {$scd eq "NULL"} {
+            # a lockup latch, already joined to the register before it
+            set previous [scan_q_net $inst]
+            continue
+        }
         $scd disconnect
         $scd connect $previous
         set previous [scan_q_net $inst]
@@ -260,7 +327,9 @@ proc scan_connect_chain {index flops} {
         scan_drop_tie $old
     }
     $pin connect $previous
-    puts "scan: chain $index has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+    set registers [lsearch -all -inline -not -glob [lmap inst $flops {$inst getName}] scan_lockup_*]
+    puts "scan: chain $index has [llength $registers] flops, from [lindex $registers 0] to [lindex $registers end]"
+    return [llength $registers]
 }
 
 # Removes a tie cell and its net once nothing reads them.
