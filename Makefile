@@ -121,9 +121,9 @@ $(B)/5_route.odb: $(B)/route.stamp
 route: $(B)/5_route.odb
 
 # ECO on the routed layout for the last antenna, timing and electrical
-# misses, run only when sign-off lists some: ECO_DIODES names a file of
-# pins and diode counts, and FINAL_STAGE=6_eco takes the final views from it.
-export ECO_DIODES ?=
+# misses that sign-off lists: ECO_DIODES names a file of pins and diode
+# counts. FINAL_STAGE=5_route takes the final views from the route stage.
+export ECO_DIODES ?= flow/albatross/eco_diodes.txt
 $(B)/eco.stamp: $(B)/5_route.odb FORCE
 	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES)
 $(B)/6_eco.odb: $(B)/eco.stamp
@@ -132,7 +132,7 @@ $(B)/6_eco.odb: $(B)/eco.stamp
 eco: $(B)/6_eco.odb
 
 # final database, DEF and netlist for sign-off and hand-off
-FINAL_STAGE ?= 5_route
+FINAL_STAGE ?= 6_eco
 $(B)/final.stamp: $(B)/$(FINAL_STAGE).odb FORCE
 	@$(STAMP) $@ $(B)/$(FINAL_STAGE).odb --value "FINAL_STAGE=$(FINAL_STAGE)"
 $(B)/final.def: $(B)/final.stamp

@@ -79,11 +79,15 @@ foreach inst $kept {
 }
 flow_connect_supplies
 
-# Nets of cells that are new, resized or moved lose their wires.
+# Nets of cells that are new, resized or moved lose their wires. A net that
+# only gains diodes keeps its wires, so the router adds just the diode pins:
+# routed again from scratch, such a long net came out with more met4 than
+# before and a worse antenna ratio than the diodes made up for.
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {![dict exists $before $name] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
