@@ -38,12 +38,15 @@ DRIVER_CELLS = {"sky130_fd_sc_hd__buf_8", "sky130_fd_sc_hd__buf_12", "sky130_fd_
 DRIVER_DISTANCE_MAX = 20.0
 CAPTURE_DISTANCE_MAX = 60.0
 CHAINS = 8
+# longest chain above the mean, as a share of it
+CHAIN_SPREAD = 0.02
 SCAN_FANOUT_MAX = 64
 COLUMNS = [("u_mem_pix0", "u_mem_mag0"), ("u_mem_pix1", "u_mem_mag1"), ("u_mem_ref0", "u_mem_ref1"),
            ("u_mem_tb0", "u_mem_tb2"), ("u_mem_tb1", "u_mem_tb3")]
 DUAL_PORT = {"u_mem_pix0", "u_mem_pix1", "u_mem_mag0", "u_mem_mag1"}
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)\w*_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
 
 
 def plain(name):
@@ -447,11 +450,14 @@ def check_scan(checker, layout, lef):
             problems.append(f"{port} has no net")
             continue
         chain = []
-        domains = set()
+        domains = []
+        lockups = 0
+        latch_clock = None
         end = f"u_scan_out_gate_{index}/u_and"
         current = net
         while True:
-            targets = [t for t in follow(layout, lef, current) if t[1] == "SCD" or t == (end, "B")]
+            targets = [t for t in follow(layout, lef, current)
+                       if t[1] == "SCD" or t == (end, "B") or (t[1] == "D" and LOCKUP.search(layout.components[t[0]][0]))]
             if len(targets) != 1:
                 problems.append(f"chain {index} splits or stops after {len(chain)} flops ({len(targets)} next)")
                 break
@@ -462,23 +468,46 @@ def check_scan(checker, layout, lef):
                 problems.append(f"chain {index} meets {inst} twice")
                 break
             visited.add(inst)
-            chain.append(inst)
-            domains.add(clock_root(layout, lef, layout.pin_net.get((inst, "CLK"))))
+            if pin == "D":
+                # lockup latch, open in the low phase of the previous flop's clock
+                latch_clock = clock_root(layout, lef, layout.pin_net.get((inst, "GATE_N")))
+                if not chain or latch_clock != domains[-1]:
+                    problems.append(f"chain {index}: lockup latch {inst} on {latch_clock} after a flop on "
+                                    f"{domains[-1] if domains else 'no clock'}")
+                lockups += 1
+            else:
+                clock = clock_root(layout, lef, layout.pin_net.get((inst, "CLK")))
+                if clock is None:
+                    problems.append(f"chain {index}: no clock port behind {inst}")
+                elif domains and clock != domains[-1] and latch_clock is None:
+                    problems.append(f"chain {index} passes from {domains[-1]} to {clock} at {inst} without a lockup latch")
+                elif latch_clock is not None and clock == latch_clock:
+                    problems.append(f"chain {index}: lockup latch before {inst} on its own clock {clock}")
+                latch_clock = None
+                chain.append(inst)
+                domains.append(clock)
             current = layout.pin_net.get((inst, "Q"))
             if current is None:
                 problems.append(f"chain {index} stops at {inst} without Q")
                 break
         lengths.append(len(chain))
-        if len(domains) != 1 or None in domains:
-            problems.append(f"chain {index} in clock domains {sorted(map(str, domains))}")
+        changes = sum(1 for before, after in zip(domains, domains[1:]) if before != after)
+        if changes != lockups:
+            problems.append(f"chain {index} changes clock {changes} times with {lockups} lockup latches")
         if chain and re.search(r"sync\w*\[0\]", chain[-1]):
             problems.append(f"chain {index} ends on a synchronizer's first stage {chain[-1]}")
     missing = flops - visited
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    checker.check(f"{CHAINS} scan chains from scan_in to their output gates, one clock each", not problems,
-                  "; ".join(problems[:6]) if problems else
-                  f"{sum(lengths)} flops, chains of {min(lengths)} to {max(lengths)}")
+    checker.check(f"{CHAINS} scan chains from scan_in to their output gates, a change of clock only behind a lockup latch",
+                  not problems, "; ".join(problems[:6]) if problems else
+                  f"{sum(lengths)} flops, chains of {min(lengths)} to {max(lengths)}, "
+                  f"{sum(1 for name in visited if LOCKUP.search(layout.components[name][0]))} lockup latches")
+    mean = sum(lengths) / len(lengths) if lengths else 0
+    longest = max(lengths) if lengths else 0
+    checker.check(f"chains balanced, longest at most {100 * CHAIN_SPREAD:.0f}% above the mean",
+                  bool(lengths) and longest <= mean * (1 + CHAIN_SPREAD),
+                  f"longest {longest}, mean {mean:.1f}")
 
     net = layout.pins.get("scan_en", {}).get("net")
     fanouts = []

@@ -15,6 +15,7 @@ KINDS = {
     "hold-sce": "SCE of the flop at POSITION is tied low, so it loads D instead of shifting",
     "swap": "the flops at POSITION and POSITION + 1 trade places in the stitch",
     "gate-high": "the scan_mode input of the chain's output gate is tied high",
+    "bypass-lockup": "the flop after the chain's lockup latch takes the latch's input, so the chain changes clock without it",
 }
 
 
@@ -55,6 +56,11 @@ def main():
         raise SystemExit(f"chain {options.chain}: {chain.problem}")
     flops = [flop.name for flop in chain.flops]
     position = options.position
+    if options.kind == "bypass-lockup":
+        if not chain.lockups:
+            raise SystemExit(f"chain {options.chain} has no lockup latch")
+        position = next(index for index, flop in enumerate(chain.flops)
+                        if index and flop.clock != chain.flops[index - 1].clock)
     if not 2 <= position < len(flops) - 2:
         raise SystemExit(f"position {position} is outside chain {options.chain} of {len(flops)} flops")
 
@@ -67,6 +73,11 @@ def main():
         gate = scan.GATE.format(index=options.chain)
         text = reconnect(text, gate, "A", "1'b1")
         change = f"{gate}/A tied high"
+    elif options.kind == "bypass-lockup":
+        latch = chain.lockups[0]
+        source = connectivity.pin_net(latch, "D")
+        text = reconnect(text, flops[position], "SCD", source)
+        change = f"{flops[position]}/SCD now on {source}, the input of {latch}"
     elif options.kind == "hold-sce":
         text = reconnect(text, flops[position], "SCE", "1'b0")
         change = f"{flops[position]}/SCE tied low"
