@@ -253,12 +253,25 @@ module albatross_seq_sink
 
   // The FFT reports its own output position, which must match the count.
   // Its valid delay line has no reset, so for the FFT latency after a reset
-  // it can still show points of no pass; those are left out.
+  // it can still show points of no pass; those are left out. Until a clock
+  // edge has seen rst_n low, the count and the pass hold a state that no
+  // reset made, so the check waits for that edge. The flag exists only in
+  // simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pass != 4'd0 && fft_out_valid && !column_pass(pass)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && pass != 4'd0 && fft_out_valid && !column_pass(pass)) begin
       assert (fft_out_index == count_q[4:0])
         else $error("FFT output position %0d where the sink expects %0d", fft_out_index, count_q[4:0]);
     end
   end
+`endif
 
 endmodule
