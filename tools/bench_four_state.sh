@@ -4,8 +4,9 @@
 set -euo pipefail
 seed=${1:?seed}
 shift
-mkdir -p build/bench
-files=build/bench/four_state.f
+dir=${BENCH_DIR:-build/bench}
+mkdir -p "$dir"
+files=$dir/four_state.f
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 python3 - "$kit" > "$files" <<'PY'
 import json
