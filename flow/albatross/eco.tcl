@@ -49,6 +49,29 @@ if {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) ne ""} {
     close $handle
 }
 
+# The trees were balanced at the clock tree stage on placement estimates,
+# which read the long core tree slower than extraction does (0.5 ns at ss on
+# one layout), so delay cells come out of the later tree's root, or go into
+# the earlier one's, until the mean arrivals are within about one delay
+# cell. The nets at the roots are routed again.
+set delay_cells_before [concat [flow_delay_cells core_clk] [flow_delay_cells axil_clk]]
+flow_balance_trees core_clk axil_clk ss_100C_1v60 0.1 sky130_fd_sc_hd__clkbuf_2 {}
+set delay_cells_after [concat [flow_delay_cells core_clk] [flow_delay_cells axil_clk]]
+set root_nets {}
+if {$delay_cells_after ne $delay_cells_before} {
+    foreach clock {core_clk axil_clk} {
+        lappend root_nets [[[ord::get_db_block] findBTerm $clock] getNet] [flow_clock_root_net $clock]
+        foreach name [flow_delay_cells $clock] {
+            foreach iterm [[flow_find_inst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend root_nets [$iterm getNet]
+                }
+            }
+        }
+    }
+}
+puts "eco: delay cells at the tree roots [llength $delay_cells_before] before, [llength $delay_cells_after] after"
+
 # Timing repair only where a corner misses.
 set missed 0
 foreach corner $flow_corners {
@@ -94,6 +117,9 @@ foreach inst [[ord::get_db_block] getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $root_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
