@@ -225,7 +225,7 @@ picture: $(B)/3_place.odb
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
 # floorplan check. Each step runs even after another fails.
-CI_STEPS := ci-bench place equivalence early check-floorplan check-outline
+CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline
 ci-bench:
 	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 

@@ -69,3 +69,24 @@ SCAN_NETLIST ?= $(B)/3_place.v
 .PHONY: check-scan
 check-scan:
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --pdk-root $(PDK_ROOT)
+
+# unit tests of the FFT, CORDIC, correlator, resampler, register block, SRAM
+# wrapper and scan output gate, and the top-level smoke test
+UNIT_BUILD := $(CHECKS)/unit
+UNIT_AT_WIDTH := fft cordic corr resamp top
+UNIT_PLAIN := sram scan_out_gate
+.PHONY: unit
+unit:
+	@failed=""; \
+	for test in $(UNIT_AT_WIDTH); do \
+	  tests/unit/$$test/run.sh 16 $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)_$$test.log 2>&1 || failed="$$failed $$test"; \
+	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_$$test.log | tail -n 1; \
+	done; \
+	for test in $(UNIT_PLAIN); do \
+	  tests/unit/$$test/run.sh $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)_$$test.log 2>&1 || failed="$$failed $$test"; \
+	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_$$test.log | tail -n 1; \
+	done; \
+	$(MAKE) --no-print-directory -C tests/unit/regs BUILD=$(abspath $(UNIT_BUILD))/regs > $(UNIT_BUILD)_regs.log 2>&1 || failed="$$failed regs"; \
+	grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_regs.log | tail -n 1; \
+	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi; \
+	echo "unit tests passed"
