@@ -30,6 +30,15 @@ define run_layout
 	! grep -E '$(UNMATCHED)' $(2) || { echo "$(2): a constraint or query matches nothing"; exit 1; }
 endef
 
+# OpenROAD's antenna check of a routed DEF, which stands in for the layout
+# tool's own check (tools/README.rst): DEF, report, log, technology and cell LEF
+OPENROAD ?= openroad
+define run_antenna_check
+	ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) TECH_LEF=$(4) CELL_LEF=$(5) $(PIN) $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) \
+	  flow/albatross/antenna_check.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	test -f $(2) || { echo "$(3): no antenna report"; exit 1; }
+endef
+
 # equivalence of a layout netlist with the RTL: the reference keeps every
 # port but the scan outputs, which the netlist copy drops too, and scan_en
 # is held at 0. The checker refuses paths through links and inputs in its
@@ -51,5 +60,5 @@ endef
 # every tool that the flow and its checks call
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator klayout; do \
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD) signoff verilator klayout; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
