@@ -27,6 +27,13 @@ set driver_gap 5.0
 set capture_gap 10.0
 set drivers [flow_drive_macro_pins {u_mem_*/u_macro/addr0[*] u_mem_*/u_macro/addr1[*] u_mem_*/u_macro/wmask0[*]} \
     sky130_fd_sc_hd__buf_8 $driver_gap]
+
+# Data, chip select and write enable pins have no limit of their own in the
+# macro's Liberty, whose tables end at 40 ps. Driven from the wrapper's
+# registers across the channels they reached 0.55 ns at ss, so they get a
+# driver at the pin as well.
+incr drivers [flow_drive_macro_pins {u_mem_*/u_macro/din0[*] u_mem_*/u_macro/csb0 u_mem_*/u_macro/csb1 u_mem_*/u_macro/web0} \
+    sky130_fd_sc_hd__buf_4 $driver_gap]
 set capture [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*" {u_mem_*/dout0_q* u_mem_*/dout1_q*}]
 set moved [flow_place_at_macro_pins $capture $capture_gap]
 puts "place: $drivers SRAM pin drivers, $moved capture registers at their pins"
