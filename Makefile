@@ -120,11 +120,28 @@ $(B)/5_route.odb: $(B)/route.stamp
 	$(call run_layout,flow/albatross/route.tcl,$(B)/logs/5_route.log)
 route: $(B)/5_route.odb
 
+# The router's own antenna check reads the met4 area of long nets low
+# (tools/README.rst), so OpenROAD's check of the routed DEF names the gate
+# pins that the ECO gives diodes. It reads the LEFs that sign-off reads, the
+# flow platform's copies of the kit's: the kit's own cell LEF gives some
+# outputs (bufinv_16 for one) no diffusion area, and the check then passed
+# four nets that sign-off failed on the same DEF.
+FLOW_HOME ?= /opt/orfs/flow
+ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+$(B)/antenna.stamp: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ $(B)/5_route.def $(MACRO_LEF) $(ANTENNA_TECH_LEF) $(ANTENNA_CELL_LEF) flow/albatross/antenna_check.tcl scripts/antenna_diodes.py
+$(B)/eco_diodes.txt: $(B)/antenna.stamp
+	$(call run_antenna_check,$(B)/5_route.def,$(B)/reports/5_route_antenna_check.rpt,$(B)/logs/5_route_antenna_check.log,$(ANTENNA_TECH_LEF),$(ANTENNA_CELL_LEF))
+	$(PYTHON) scripts/antenna_diodes.py $(B)/reports/5_route_antenna_check.rpt --tech-lef $(ANTENNA_TECH_LEF) \
+	  --cell-lef $(ANTENNA_CELL_LEF) --out $@
+
 # ECO on the routed layout for the last antenna, timing and electrical
-# misses that sign-off lists: ECO_DIODES names a file of pins and diode
-# counts. FINAL_STAGE=5_route takes the final views from the route stage.
-export ECO_DIODES ?= flow/albatross/eco_diodes.txt
-$(B)/eco.stamp: $(B)/5_route.odb FORCE
+# misses: ECO_DIODES names a file of pins and diode counts, and the trees
+# are balanced again on extracted wires. FINAL_STAGE=5_route takes the final
+# views from the route stage.
+export ECO_DIODES ?= $(B)/eco_diodes.txt
+$(B)/eco.stamp: $(B)/5_route.odb $(ECO_DIODES) FORCE
 	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES)
 $(B)/6_eco.odb: $(B)/eco.stamp
 	rm -f $@ $(@:.odb=.def)

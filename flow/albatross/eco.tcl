@@ -72,6 +72,11 @@ if {$delay_cells_after ne $delay_cells_before} {
 }
 puts "eco: delay cells at the tree roots [llength $delay_cells_before] before, [llength $delay_cells_after] after"
 
+# Slew and load limits with a margin. Sign-off's extraction read up to 7%
+# more transition than the flow's on long nets, where the antenna repair had
+# hung a large load gate on a small driver.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Timing repair only where a corner misses.
 set missed 0
 foreach corner $flow_corners {
