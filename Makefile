@@ -53,6 +53,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 
 -include checks.mk
+include closure.mk
 
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:

@@ -12,6 +12,7 @@ from pathlib import Path
 FORBIDDEN = re.compile(rb"32x512|2kbyte", re.IGNORECASE)
 ALLOWED_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 READ_COMMANDS = {"read_liberty": "library", "read_lef": "lef"}
+VIEW_SUFFIXES = {".gds", ".lef", ".lib", ".v", ".spef", ".sdc", ".tsv"}
 RECIPE_OPTION = re.compile(r"--(?:[\w-]+-)?(lib|lef)\s+(\S+)")
 
 
@@ -114,9 +115,14 @@ def flow_inputs(design):
             for path in resolve_tcl_word(word, variables, f"{script}:{number}"):
                 inputs[READ_COMMANDS[command]].add(path)
 
+    # Fault targets hand their checks planted copies, which no flow step reads.
     for recipe in recipes:
         for kind, word in RECIPE_OPTION.findall(recipe):
-            inputs["library" if kind == "lib" else "lef"].add(expand(word, variables))
+            path = expand(word, variables)
+            if "/faults/" in str(path):
+                print(f"note: {path} is a planted fault input and is not read by the flow")
+                continue
+            inputs["library" if kind == "lib" else "lef"].add(path)
     return inputs
 
 
@@ -162,6 +168,8 @@ def main():
     parser.add_argument("--build", help="folder the flow writes (default build/DESIGN)")
     parser.add_argument("--require", default="rtl,library,lef,netlist,def",
                         help="kinds of which at least one file must exist")
+    parser.add_argument("--views", action="append", default=[],
+                        help="folder of views (hand-off or committed), every file of which is checked")
     args = parser.parse_args()
     build = Path(args.build or f"build/{args.design}")
     required = set(filter(None, args.require.split(",")))
@@ -182,6 +190,13 @@ def main():
         "views": sorted(set(build.rglob("*.lef")) | set(build.rglob("*.lib"))),
         "gds": sorted(set(build.rglob("*.gds")) | set(build.rglob("*.gds.gz"))),
     }
+    # views: abstracts, timing models, netlists, parasitics, constraints and layouts
+    for folder in args.views:
+        views = sorted(path for path in Path(folder).rglob("*") if path.is_file() and path.suffix in VIEW_SUFFIXES)
+        if not views:
+            print(f"FAIL no 512x32: no view in {folder}")
+            return 1
+        files[f"view:{folder}"] = views
     unknown = required - set(files)
     if unknown:
         print(f"FAIL no 512x32: unknown kind {', '.join(sorted(unknown))}")
@@ -203,13 +218,13 @@ def main():
             continue
         for path in present:
             try:
-                if kind == "gds":
+                if kind == "gds" or path.suffix == ".gds":
                     found, macros = gds_hits(path)
                     note = f", {macros} cell {ALLOWED_MACRO}"
                 else:
                     found = text_hits(path)
                     note = ""
-                    if kind == "netlist":
+                    if kind == "netlist" or path.suffix == ".v":
                         note = f", {netlist_macros(path)} instances of {ALLOWED_MACRO}"
                     elif kind == "def":
                         note = f", {def_macros(path)} components of {ALLOWED_MACRO}"
@@ -219,7 +234,7 @@ def main():
             checked += 1
             hits += found
             if kind != "rtl":
-                print(f"  {kind:8s} {path}: {len(found)} references{note}")
+                print(f"  {kind.split(':')[0]:8s} {path}: {len(found)} references{note}")
         if kind == "rtl":
             print(f"  {kind:8s} {len(present)} files of design.json")
 
