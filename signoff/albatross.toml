@@ -47,3 +47,12 @@ reason = "registers are 32-bit aligned and none is wider than 16 bits, so the by
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from core_clk to axil_clk registers; it feeds only a scan flop's scan data input, which scan_en at 0 leaves unread"
+
+# hand-off views: the committed abstract and timing models equal a rebuild from the routed layout
+[[rebuilt]]
+committed = "views/albatross.lef"
+built = "build/albatross/handoff/albatross.lef"
+
+[[rebuilt]]
+committed = "views/albatross.*.lib"
+built = "build/albatross/handoff/albatross.*.lib"

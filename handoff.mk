@@ -1,0 +1,188 @@
+# Hand-off of the routed block to chip integration, and the checks of its views
+# The Makefile includes this file after tools/tools.mk and checks.mk.
+
+# The hand-off reads the final layout of HANDOFF_FROM and writes HANDOFF;
+# VIEWS holds the committed copies of the abstract and the timing models.
+HANDOFF_FROM ?= $(B)
+HANDOFF ?= $(B)/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
+VIEWS ?= views
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
+HANDOFF_SESSION = FLOW_BUILD=$(HANDOFF_FROM)
+
+export LIB_tt_025C_1v80 = $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# extraction rules of each corner: slow with maximum, fast with minimum wires
+RC_RULES_ss_100C_1v60 = $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 = $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 = $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+export HANDOFF_SPEF_ss_100C_1v60 = $(HANDOFF)/albatross.ss_100C_1v60.spef
+export HANDOFF_SPEF_tt_025C_1v80 = $(HANDOFF)/albatross.tt_025C_1v80.spef
+export HANDOFF_SPEF_ff_n40C_1v95 = $(HANDOFF)/albatross.ff_n40C_1v95.spef
+
+# the committed views, which the checks read
+export HANDOFF_LEF = $(VIEWS)/albatross.lef
+export HANDOFF_MODEL_ss_100C_1v60 = $(VIEWS)/albatross.ss_100C_1v60.lib
+export HANDOFF_MODEL_tt_025C_1v80 = $(VIEWS)/albatross.tt_025C_1v80.lib
+export HANDOFF_MODEL_ff_n40C_1v95 = $(VIEWS)/albatross.ff_n40C_1v95.lib
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/albatross.,gds lef v pg.v clocks.tsv \
+  $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) $(addsuffix .sdc,$(HANDOFF_MODES)))
+
+.PHONY: handoff handoff-views check-handoff check-handoff-readback check-handoff-arcs check-handoff-pins \
+  check-handoff-equivalence check-handoff-no512 handoff-faults
+handoff: $(HANDOFF_FILES)
+
+# Stamps of the pattern rules stay, so that a stage redoes on a change alone.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corner.$(corner).stamp) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).stamp)
+
+# GDS as sign-off reads it
+$(HANDOFF_WORK)/gds.stamp: $(HANDOFF_FROM)/final.gds FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.gds
+$(HANDOFF)/albatross.gds: $(HANDOFF_WORK)/gds.stamp
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FROM)/final.gds $@
+
+# abstract and netlists
+$(HANDOFF_WORK)/abstract.stamp: $(HANDOFF_FROM)/final.def FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_abstract.tcl scripts/handoff_views.py
+$(HANDOFF)/albatross.lef $(HANDOFF)/albatross.v $(HANDOFF)/albatross.pg.v &: $(HANDOFF_WORK)/abstract.stamp
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+	$(HANDOFF_SESSION) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/albatross.raw.lef HANDOFF_STRAPS=$(HANDOFF_WORK)/straps.tsv \
+	  HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_POWER_NETLIST=$(HANDOFF)/albatross.pg.v \
+	  $(call run_layout,flow/albatross/handoff_abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log)
+	$(PYTHON) scripts/handoff_views.py lef $(HANDOFF_WORK)/albatross.raw.lef --straps $(HANDOFF_WORK)/straps.tsv \
+	  --generator "make handoff (flow/albatross/handoff_abstract.tcl, scripts/handoff_views.py) from the routed layout" \
+	  --out $(HANDOFF)/albatross.lef
+
+# The timing models come from a copy of the functional constraints without
+# driving cells, since the model would count the clock port's driver into
+# every arc.
+$(HANDOFF_WORK)/func.views.sdc: constraints/func.sdc
+	mkdir -p $(HANDOFF_WORK)
+	test "$$(grep -c '^set_driving_cell' $<)" -eq 1 || { echo "$<: not one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# extraction, parasitics and the timing model at each corner, one session a corner
+$(HANDOFF_WORK)/corner.%.stamp: $(HANDOFF_FROM)/final.def $(HANDOFF_WORK)/func.views.sdc FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_corner.tcl scripts/handoff_views.py \
+	  $(HANDOFF_WORK)/func.views.sdc $(LIB_$*) $(MACRO_LIB) $(RC_RULES_$*)
+$(HANDOFF)/albatross.%.lib $(HANDOFF)/albatross.%.spef: $(HANDOFF_WORK)/corner.%.stamp
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_RULES=$(RC_RULES_$*) HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/func.views.sdc HANDOFF_LIB=$(HANDOFF_WORK)/albatross.$*.raw.lib \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/clocks.$*.tsv \
+	  $(call run_layout,flow/albatross/handoff_corner.tcl,$(HANDOFF_WORK)/logs/corner.$*.log)
+	$(PYTHON) scripts/handoff_views.py lib $(HANDOFF_WORK)/albatross.$*.raw.lib --cell albatross \
+	  --generator "make handoff (flow/albatross/handoff_corner.tcl, scripts/handoff_views.py) from the routed layout and its extraction at $*" \
+	  --out $(HANDOFF)/albatross.$*.lib
+
+# Each tree's mean arrival at the registers and the arrival at its reference
+# register, without a driver at the clock port as in the timing models.
+$(HANDOFF)/albatross.clocks.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albatross.$(corner).lib)
+	printf 'corner\tclock\treference_pin\tmean_ns\tearly_ns\tlate_ns\n' > $@
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks.$(corner).tsv) >> $@
+
+# constraints of each mode, every budget resolved on the layout at all three corners
+$(HANDOFF_WORK)/sdc.%.stamp: $(HANDOFF_FROM)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albatross.$(corner).lib) FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_sdc.tcl scripts/handoff_views.py \
+	  constraints/$*.sdc $(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)) $(HANDOFF_SPEF_$(corner))) $(MACRO_LIB)
+$(HANDOFF)/albatross.%.sdc: $(HANDOFF_WORK)/sdc.%.stamp
+	$(HANDOFF_SESSION) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$(HANDOFF_WORK)/albatross.$*.raw.sdc \
+	  $(call run_layout,flow/albatross/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc.$*.log)
+	$(PYTHON) scripts/handoff_views.py sdc $(HANDOFF_WORK)/albatross.$*.raw.sdc --mode $* \
+	  --generator "make handoff (flow/albatross/handoff_sdc.tcl, scripts/handoff_views.py) from constraints/$*.sdc on the routed layout" \
+	  --out $@
+
+# copies of the abstract and the timing models to commit
+handoff-views: $(HANDOFF)/albatross.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albatross.$(corner).lib)
+	mkdir -p $(VIEWS)
+	cp $^ $(VIEWS)/
+
+# checks of the views
+check-handoff: check-handoff-readback check-handoff-arcs check-handoff-pins check-handoff-equivalence check-handoff-no512
+
+# Read-back: a top places the abstract and times the block's ports from the
+# slow and fast models with the specification's budgets; the same netlist,
+# parasitics and constraints timed flat, and sign-off's port slack of the
+# same layout, stand beside it. The flat sessions also show that the
+# constraints of both modes read on the netlist alone, with nothing left
+# unmatched.
+READBACK = $(HANDOFF_WORK)/readback
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)/timing/func
+define handoff_top_session
+	$(PYTHON) scripts/handoff_top.py sdc $(HANDOFF)/albatross.func.sdc --clocks $(HANDOFF)/albatross.clocks.tsv \
+	  --corner $(2) --generator "make check-handoff-readback (scripts/handoff_top.py)" --out $(1)/top.$(2).sdc
+	HANDOFF_CORNER=$(2) HANDOFF_TOP=$(1)/top.v HANDOFF_TOP_SDC=$(1)/top.$(2).sdc HANDOFF_SLACK=$(1)/top.$(2).tsv $(3) \
+	  $(call run_layout,flow/albatross/handoff_readback.tcl,$(1)/top.$(2).log)
+endef
+define handoff_flat_session
+	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
+	  HANDOFF_SDC=$(HANDOFF)/albatross.$(3).sdc HANDOFF_SLACK=$(1)/$(3).$(2).tsv \
+	  $(call run_layout,flow/albatross/handoff_flat.tcl,$(1)/$(3).$(2).log)
+endef
+READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --signoff $(HANDOFF_SIGNOFF)
+check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(HANDOFF_MODEL_ss_100C_1v60) $(HANDOFF_MODEL_ff_n40C_1v95)
+	mkdir -p $(READBACK)
+	$(PYTHON) scripts/handoff_top.py verilog $(HANDOFF)/albatross.v --generator "make check-handoff-readback (scripts/handoff_top.py)" \
+	  --out $(READBACK)/top.v
+	$(call handoff_top_session,$(READBACK),ss_100C_1v60)
+	$(call handoff_top_session,$(READBACK),ff_n40C_1v95)
+	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,func)
+	$(call handoff_flat_session,$(READBACK),ff_n40C_1v95,func)
+	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,shift)
+	$(READBACK_COMPARE) --top $(READBACK)/top.ss_100C_1v60.tsv $(READBACK)/top.ff_n40C_1v95.tsv \
+	  --flat $(READBACK)/func.ss_100C_1v60.tsv $(READBACK)/func.ff_n40C_1v95.tsv --table $(READBACK)/slack.txt
+
+# timing arcs of every signal port in each model
+HANDOFF_ARCS = $(PYTHON) scripts/check_handoff_arcs.py --sdc $(HANDOFF)/albatross.func.sdc --netlist $(HANDOFF)/albatross.v \
+  --signoff signoff/$(DESIGN).toml --held 'scan_out*' --reset core_rst_n=core_clk --reset axil_rst_n=axil_clk
+check-handoff-arcs: $(HANDOFF_FILES)
+	$(HANDOFF_ARCS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))
+
+# the abstract's pins against the netlist's ports and the layout's pins
+HANDOFF_PINS = $(PYTHON) scripts/check_handoff_pins.py --netlist $(HANDOFF)/albatross.pg.v --def $(HANDOFF_FROM)/final.def
+check-handoff-pins: $(HANDOFF_FILES)
+	$(HANDOFF_PINS) $(HANDOFF_LEF)
+
+# The netlist with supply pins against the RTL, with scan_en at 0, as CI
+# proves the placed netlist; the stages are those of the layout's synthesis.
+HANDOFF_PROOF_NETLIST ?= $(HANDOFF)/albatross.pg.v
+HANDOFF_PROOF_FOLDER ?= $(HANDOFF_WORK)
+check-handoff-equivalence: SYNTH_STAGES = $(HANDOFF_FROM)/synth_stages
+check-handoff-equivalence: EQ_DIR = $(if $(realpath $(HANDOFF_PROOF_FOLDER)),$(realpath $(HANDOFF_PROOF_FOLDER))/equivalence,$(error no folder $(HANDOFF_PROOF_FOLDER)))
+check-handoff-equivalence: $(HANDOFF_FILES)
+	$(call run_equivalence,$(HANDOFF_PROOF_NETLIST) --drop-supplies)
+
+# no 512x32 macro in the hand-off or the committed views
+HANDOFF_NO512 = $(PYTHON) scripts/check_no_512.py --design $(DESIGN) --build $(HANDOFF_FROM)
+check-handoff-no512: $(HANDOFF_FILES)
+	$(HANDOFF_NO512) --views $(HANDOFF) --views $(VIEWS)
+
+# Each check of the views once on a bad input: a setup check 8 ns later in
+# the slow model, a dropped arc, a pin on the wrong edge, a 512x32 macro in
+# the hand-off netlist and a gate of another function in the netlist with
+# supply pins. The target passes only when every check fails for the reason
+# its fault plants.
+HANDOFF_FAULTS ?= $(FAULTS)/handoff
+HANDOFF_FAULT_PROOF = $(MAKE) --no-print-directory check-handoff-equivalence \
+  HANDOFF_PROOF_NETLIST=$(HANDOFF_FAULTS)/other_gate/albatross.pg.v HANDOFF_PROOF_FOLDER=$(HANDOFF_FAULTS)/other_gate
+handoff-faults: check-handoff-readback
+	mkdir -p $(addprefix $(HANDOFF_FAULTS)/,late_setup dropped_arc moved_pin wide_macro other_gate)
+	$(PYTHON) tests/faults/handoff_faults.py late-setup $(HANDOFF_MODEL_ss_100C_1v60) 's_tile_tdata[8]' --add 8.0 \
+	  --out $(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib
+	cp $(READBACK)/top.v $(HANDOFF_FAULTS)/late_setup/top.v
+	$(call handoff_top_session,$(HANDOFF_FAULTS)/late_setup,ss_100C_1v60,HANDOFF_MODEL_ss_100C_1v60=$(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib)
+	$(call expect_failure,$(READBACK_COMPARE) --top $(HANDOFF_FAULTS)/late_setup/top.ss_100C_1v60.tsv --flat $(READBACK)/func.ss_100C_1v60.tsv,s_tile_tdata\[8\] misses its setup budget)
+	$(PYTHON) tests/faults/handoff_faults.py dropped-arc $(HANDOFF_MODEL_ff_n40C_1v95) s_tile_tvalid hold_rising \
+	  --out $(HANDOFF_FAULTS)/dropped_arc/albatross.ff_n40C_1v95.lib
+	$(call expect_failure,$(HANDOFF_ARCS) $(HANDOFF_FAULTS)/dropped_arc/albatross.ff_n40C_1v95.lib,s_tile_tvalid has no hold_rising arc to core_clk)
+	$(PYTHON) tests/faults/handoff_faults.py moved-pin $(HANDOFF_LEF) m_res_tvalid --out $(HANDOFF_FAULTS)/moved_pin/albatross.lef
+	$(call expect_failure,$(HANDOFF_PINS) $(HANDOFF_FAULTS)/moved_pin/albatross.lef,m_res_tvalid lies on the north edge)
+	$(PYTHON) tests/faults/make_faults.py wide-macro --netlist $(HANDOFF)/albatross.v --out $(HANDOFF_FAULTS)/wide_macro
+	$(call expect_failure,$(HANDOFF_NO512) --views $(HANDOFF_FAULTS)/wide_macro,found .*32x512)
+	$(PYTHON) tests/faults/handoff_faults.py other-gate $(HANDOFF)/albatross.pg.v --out $(HANDOFF_FAULTS)/other_gate/albatross.pg.v
+	$(call expect_failure,$(HANDOFF_FAULT_PROOF),equivalence: exit 1)
