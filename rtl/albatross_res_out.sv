@@ -37,11 +37,24 @@ module albatross_res_out (
   assign m_res_tdata = tdata_q;
   assign last_record = tdata_q;
 
+  // Until a clock edge has seen rst_n low, the output register and the
+  // sequencer hold a state that no reset made, so the check waits for that
+  // edge. The flag exists only in simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(record_load && tvalid_q))
         else $error("result record loaded over one still waiting");
     end
   end
+`endif
 
 endmodule

@@ -556,9 +556,20 @@ module albatross_seq
     end
   end
 
-  // no port takes a read and a write in one cycle
+  // No port takes a read and a write in one cycle. Until a clock edge has
+  // seen rst_n low, the source and the sink hold a state that no reset made,
+  // so the checks wait for that edge. The flag exists only in simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert ((tb_rd & tb_wr) == 4'd0)
         else $error("transpose buffer read and write in one cycle");
       assert ((mag_rd0 & mag_wr0) == 2'd0)
@@ -567,5 +578,6 @@ module albatross_seq
         else $error("reference phase read and write in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -233,11 +233,24 @@ module albatross_tile_in (
   assign pix1_addr0 = warp_rd ? warp_addr1 : write_addr;
   assign pix_din0 = buffer_go ? buffer_data_q : beat_data_q;
 
+  // Until a clock edge has seen rst_n low, the writer and the resampler hold
+  // a state that no reset made, so the check waits for that edge. The flag
+  // exists only in simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(write && warp_rd))
         else $error("tile write met a warp read on pixel store port 0");
     end
   end
+`endif
 
 endmodule
