@@ -1055,7 +1055,9 @@ module albatross_tb;
         ready_mode = 2;
         wait (m_res_tvalid === 1'b1);
         wait_pass(14, 14);
-        repeat (200) @(posedge core_clk);
+        // Pass 14 ends about 1,060 cycles after STATUS first shows it, so by
+        // 3,000 cycles the waiting record holds its end.
+        repeat (3000) @(posedge core_clk);
         read_status(status);
         if (!status[BUSY] || status[7:4] != 14 || !status[RESULT_WAITING])
           fail($sformatf("STATUS %h while a record waits and the next pair ends", status));
