@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs one testbench run in Poppy, four-state, with the design's flops and
 # memories from a random start (seed N): tools/bench_four_state.sh N +test=reset_min
+# NETLIST=FILE runs that synthesized netlist in place of the RTL.
 set -euo pipefail
 seed=${1:?seed}
 shift
@@ -8,15 +9,16 @@ dir=${BENCH_DIR:-build/bench}
 mkdir -p "$dir"
 files=$dir/four_state.f
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
-python3 - "$kit" > "$files" <<'PY'
+python3 - "$kit" "${NETLIST:-}" > "$files" <<'PY'
 import json
 import sys
-kit = sys.argv[1]
+kit, netlist = sys.argv[1:3]
 design = json.load(open("design.json"))
+sources = [netlist] if netlist else design["files"]
 print(f"{kit}/sky130_fd_sc_hd/verilog/primitives.v")
 print(f"{kit}/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
 print(f"{kit}/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v")
-print("\n".join(design["files"] + design["bench"]["files"]))
+print("\n".join(sources + design["bench"]["files"]))
 PY
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 poppy sim -DFUNCTIONAL -DUNIT_DELAY= -f "$files" --top albatross_tb \
