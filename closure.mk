@@ -17,8 +17,8 @@ CLOSURE_CPUS ?= 14
 CLOSURE_THREADS ?= 2
 CLOSURE_PIN := taskset -c $(CLOSURE_CPUS)
 
-.PHONY: closure closure-paths closure-paths-fault closure-sram-slew closure-sram-slew-fault closure-macros
-closure: closure-paths closure-sram-slew closure-macros
+.PHONY: closure closure-pins closure-paths closure-paths-fault closure-sram-slew closure-sram-slew-fault closure-macros
+closure: closure-paths closure-sram-slew closure-macros closure-pins
 
 # worst setup paths at the slow corner and hold paths at the fast one, in both modes
 CLOSURE_PATH_SETS := func:ss_100C_1v60:setup shift:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ff_n40C_1v95:hold
@@ -90,3 +90,8 @@ closure-macros:
 	$(CLOSURE_PIN) $(PYTHON) scripts/macro_placement.py $(CLOSURE_DEF) --lef $(CLOSURE_MACRO_LEF) --macros $(CLOSURE_MACROS) \
 	  --signoff-report $(CLOSURE_REPORT) --out doc/macro_placement.rst
 	cat doc/macro_placement.rst
+
+# pins of the routed layout by edge, for the integration notes
+.PHONY: closure-pins
+closure-pins:
+	$(CLOSURE_PIN) $(PYTHON) scripts/pin_table.py $(CLOSURE_DEF) --out doc/pin_placement.rst

@@ -186,3 +186,24 @@ handoff-faults: check-handoff-readback
 	$(call expect_failure,$(HANDOFF_NO512) --views $(HANDOFF_FAULTS)/wide_macro,found .*32x512)
 	$(PYTHON) tests/faults/handoff_faults.py other-gate $(HANDOFF)/albatross.pg.v --out $(HANDOFF_FAULTS)/other_gate/albatross.pg.v
 	$(call expect_failure,$(HANDOFF_FAULT_PROOF),equivalence: exit 1)
+
+# Worst setup and hold slack of the paths between the two clocks at the slow
+# and fast corners, on the hand-off netlist, parasitics and constraints. A
+# skew between the clock ports moves these slacks one for one.
+CLOCK_RELATION := $(HANDOFF)/albatross.clock_relation.tsv
+.PHONY: clock-relation
+clock-relation: $(HANDOFF_FILES)
+	printf 'corner\tfrom\tto\tcheck\tslack_ns\tendpoint\n' > $(CLOCK_RELATION)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  spef=$(HANDOFF)/albatross.$$corner.spef; \
+	  $(MAKE) --no-print-directory clock-relation-corner CORNER=$$corner SPEF=$$spef || exit 1; \
+	  cat $(HANDOFF_WORK)/clock_relation.$$corner.tsv >> $(CLOCK_RELATION); \
+	done
+	cat $(CLOCK_RELATION)
+
+.PHONY: clock-relation-corner
+clock-relation-corner:
+	mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_CORNER=$(CORNER) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(SPEF) HANDOFF_SDC=$(HANDOFF)/albatross.func.sdc \
+	  CLOCK_RELATION=$(HANDOFF_WORK)/clock_relation.$(CORNER).tsv \
+	  $(call run_layout,flow/albatross/clock_relation.tcl,$(HANDOFF_WORK)/logs/clock_relation.$(CORNER).log)
