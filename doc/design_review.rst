@@ -4,7 +4,9 @@ Albatross-FMR design review
 The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it; only faults that a case could
 show were kept. A second reading of the plan and the requirements added R2-1
-and R2-2; nothing was run for it. The
+and R2-2; nothing was run for it. A reading of the routed layout, the
+constraints and the run records of the first signed-off layout added R3-1 to
+R3-5. The
 table keeps each fault, the fix now in the specification, and the test or run
 that covers it.
 
@@ -67,3 +69,28 @@ that covers it.
      - A reference that follows an unpaired reference either hangs the input or pairs every later live tile with the previous reference.
      - A reference that completes before the current pair has a complete live tile replaces the stored one and restarts the pair at pass 1; it is held off only while pass 1 reads the slot.
      - case set ``malformed`` (reference replaced before its live tile), compared with the model
+   * - R3-1
+     - medium
+     - The floorplan took its outline from the netlist it read, so an ECO patch or another synthesis setting would move an outline that must never change.
+     - The die and core are fixed figures in the floorplan settings, with the derivation kept in this plan.
+     - ``make check-outline`` in CI (a netlist with 4,000 buffers added gets the same die and core), runs/check_outline_fault.rst
+   * - R3-2
+     - medium
+     - Chains 0 to 6 held about 780 core_clk flops and chain 7 only the 64 axil_clk flops, so a shift took 783 cycles where about 700 would do.
+     - Eight chains of 689 to 695 flops by location; the axil_clk flops end chain 3 behind a lockup latch on core_clk.
+     - scan shift check of every chain on the routed netlist in ``make signoff``; sign-off's ``shift`` timing at ss and ff; equivalence with ``scan_en`` at 0
+   * - R3-3
+     - low
+     - The sequencer sink's output-position assertion fired in a four-state run from a random start, on a state that no reset had made.
+     - The sink's, tile writer's, sequencer's and result output's assertions are armed only once a reset has reached them.
+     - four-state runs of the four reset tests from seeds 1 to 40 (runs/four_state_seeds.rst); seed 25 stays a listed miss, an RTL reset held low from time 0 behind closed clock gates, which the netlist clears
+   * - R3-4
+     - medium
+     - The SRAM address, mask and data inputs were held only by the design-wide 0.75 ns transition limit, beyond the range of the macro's Liberty tables, so its timing there is an extrapolation.
+     - The worst routed transition at each class of SRAM input is reported against the table range, and the figures that rest on extrapolation are named.
+     - runs/closure.rst (routed figures at ss)
+   * - R3-5
+     - low
+     - CI took its thread count from the machine, so the flow's results changed with it.
+     - CI, ``make signoff`` and every sign-off run use eight threads.
+     - two flow runs from the same inputs wrote the same routed DEF; .ci/run and the Makefile
