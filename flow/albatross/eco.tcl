@@ -135,8 +135,7 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/6_eco_antenna.rpt
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+flow_place_fillers $padded_masters
 flow_connect_supplies
 
 # the stage's checks

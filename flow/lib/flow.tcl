@@ -193,3 +193,31 @@ proc flow_add_diodes {pin cell count} {
     }
     puts "eco: $count diodes on [[$iterm getNet] getName] at [get_full_name $pin]"
 }
+
+# Decap and fill cells, with only plain fill cells beside the padded masters:
+# a decap cell abutting and2_0 broke npc.2 as a logic cell did.
+proc flow_place_fillers {padded} {
+    filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    set block [ord::get_db_block]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $padded} continue
+        set box [$inst getBBox]
+        dict set edges [list [$box yMin] [$box xMin]] 1
+        dict set edges [list [$box yMin] [$box xMax]] 1
+    }
+    set beside {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {[dict exists $edges [list [$box yMin] [$box xMax]]] || [dict exists $edges [list [$box yMin] [$box xMin]]]} {
+            lappend beside $inst
+        }
+    }
+    foreach inst $beside {
+        odb::dbInst_destroy $inst
+    }
+    filler_placement {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    puts "flow: [llength $beside] decap cells beside [join $padded {, }] replaced by fill cells"
+}
