@@ -16,7 +16,7 @@ SIGNOFF := signoff run -j $(FLOW_THREADS)
 include tools/tools.mk
 
 # kit
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A
 CELLS := $(KIT)/libs.ref/sky130_fd_sc_hd
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8

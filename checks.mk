@@ -77,16 +77,16 @@ UNIT_AT_WIDTH := fft cordic corr resamp top
 UNIT_PLAIN := sram scan_out_gate
 .PHONY: unit
 unit:
-	@failed=""; \
+	@mkdir -p $(UNIT_BUILD); failed=""; \
 	for test in $(UNIT_AT_WIDTH); do \
-	  tests/unit/$$test/run.sh 16 $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)_$$test.log 2>&1 || failed="$$failed $$test"; \
-	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_$$test.log | tail -n 1; \
+	  tests/unit/$$test/run.sh 16 $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)/$$test.log 2>&1 || failed="$$failed $$test"; \
+	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)/$$test.log | tail -n 1; \
 	done; \
 	for test in $(UNIT_PLAIN); do \
-	  tests/unit/$$test/run.sh $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)_$$test.log 2>&1 || failed="$$failed $$test"; \
-	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_$$test.log | tail -n 1; \
+	  tests/unit/$$test/run.sh $(abspath $(UNIT_BUILD))/$$test > $(UNIT_BUILD)/$$test.log 2>&1 || failed="$$failed $$test"; \
+	  grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)/$$test.log | tail -n 1; \
 	done; \
-	$(MAKE) --no-print-directory -C tests/unit/regs BUILD=$(abspath $(UNIT_BUILD))/regs > $(UNIT_BUILD)_regs.log 2>&1 || failed="$$failed regs"; \
-	grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)_regs.log | tail -n 1; \
+	$(MAKE) --no-print-directory -C tests/unit/regs BUILD=$(abspath $(UNIT_BUILD))/regs > $(UNIT_BUILD)/regs.log 2>&1 || failed="$$failed regs"; \
+	grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)/regs.log | tail -n 1; \
 	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi; \
 	echo "unit tests passed"
