@@ -229,6 +229,16 @@ signoff: $(B)/final.gds handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	exit $$status
 
+# The release: the whole sign-off and the own checks, the hand-off views, and
+# sign-off with its release bars, under which nothing may stay open.
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN).release || status=1; \
+	exit $$status
+
 SIGNOFF_RUN ?= 1
 signoff-quick: $(B)/final.gds
 	$(SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/se_$(SIGNOFF_RUN)
