@@ -80,3 +80,13 @@ pix0 and pix1. Since neighbouring rows lie in different macros, the four
 neighbours of a sample arrive together. The unused port 1 of tb0..tb3, ref0
 and ref1 is tied off with its chip select inactive, and every chip select is
 inactive in scan mode.
+
+Placement
+---------
+
+The table gives each macro's place in the routed layout, read from its DEF,
+with the lower-left corner in die coordinates. North macros stand upright (N)
+and south macros are mirrored about the horizontal axis (FS), as doc/plan.rst
+("Floorplan") describes.
+
+.. include:: macro_placement.rst

@@ -22,9 +22,17 @@ place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      
 signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    no overflow       5     4.81 mm2 core, 47.8%
 signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
 make_signoff (7a91f57)       albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
+closure (1) balanced chains  albatross    GDS     +0.47     0.00      +0.050    no overflow       0     4.81 mm2 core, 47.9%
+closure (2) diode ECO        albatross    GDS     +0.47     0.00      +0.050    no overflow       0     4.81 mm2 core, 47.9%
+closure (3) trees balanced   albatross    GDS     +0.47     0.00      +0.080    no overflow       0     4.81 mm2 core, 47.9%
+closure (4) SRAM drivers     albatross    GDS     +0.48     0.00      +0.083    no overflow       5     4.81 mm2 core, 47.8%
+release_1_0                  albatross    GDS     +0.48     0.00      +0.083    no overflow       0     4.81 mm2 core, 47.8%
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
 macros over the core). The records flow_bringup.rst, place_first_rtl.rst
 and signoff_first.rst describe the runs; flow_checks_fault.rst shows the
-flow's own checks and the floorplan check failing on bad inputs.
+flow's own checks and the floorplan check failing on bad inputs. closure.rst
+describes the closure runs, which failed sign-off's antenna check (1), the
+port clock check (2) and the DRC deck's npc.2 rule (4), and
+release_1_0.rst the release run.

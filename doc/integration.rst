@@ -1,0 +1,158 @@
+Albatross-FMR integration notes
+===============================
+
+Albatross-FMR is delivered as one flat hard block, ``albatross``, for
+sky130hd. It fills a strip of 4,423.36 x 1,115.20 um between the image pipe
+to the north and the stabilization controller to the south. Tiles come in on
+the north edge, result records leave on the south edge, and the AXI4-Lite
+registers, both clocks, both resets and scan enter on the west edge. The
+block draws its supply from met5 straps that the chip joins at the west and
+east edges.
+
+``make handoff`` builds the views from the signed-off routed database into
+build/albatross/handoff:
+
+=============================== ==============================================
+File                            Contents
+=============================== ==============================================
+``albatross.gds``               layout, merged with the kit's cells and the
+                                SRAM macros, as sign-off reads it
+``albatross.lef``               abstract: die-sized, every pin on its edge and
+                                layer, met1 to met4 blocked over the block,
+                                VPWR and VGND on the met5 straps
+``albatross.ss_100C_1v60.lib``  timing model at ss, from the extracted layout
+``albatross.tt_025C_1v80.lib``  timing model at tt
+``albatross.ff_n40C_1v95.lib``  timing model at ff
+``albatross.v``                 final netlist
+``albatross.pg.v``              final netlist with supply pins
+``albatross.ss_100C_1v60.spef`` parasitics at the slow extraction corner
+``albatross.ff_n40C_1v95.spef`` parasitics at the fast extraction corner
+``albatross.func.sdc``          functional constraints, standing alone
+``albatross.shift.sdc``         scan shift constraints, standing alone
+``albatross.clocks.tsv``        mean, early and late clock arrival of each tree
+=============================== ==============================================
+
+The LEF and the three Liberty files are also committed under views/, and
+sign-off compares them with a fresh build. The timing models hold nominal
+delays, since the writer leaves the block's on-chip variation derates out of
+every arc, so the chip must apply its own 5% derate to the block's arcs as it
+does to its own cells. The constraint files name every port budget as a
+number, with both clocks and their relation, and source nothing.
+
+Pins
+----
+
+Signal pins sit on met2 on the north and south edges and on met3 on the west
+edge, 0.14 x 0.485 um (met2) or 0.8 x 0.3 um (met3), on the routing grid. No
+pin lies on the east edge. The table gives each port's edge and the span of
+its pins along that edge, counted from the die's south-west corner.
+
+.. include:: pin_placement.rst
+
+The AXI4-Lite ports spread over most of the west edge, and the clock ports
+stand together near its middle. The scan ports and resets lie among them.
+
+Supply
+------
+
+VPWR and VGND each have 20 met5 straps, 3.2 um wide, running east to west
+across the whole block at a pitch of 54.4 um, VPWR and VGND alternating. Each
+strap ends in a pin shape on the west and the east die edge (40 shapes a net),
+and the chip joins them there. The block's grid below the straps is met4
+north-south at 55.2 um and the met1 rails, and the SRAMs' vccd1 and vssd1 are
+joined from the met5 straps above them. met5 carries nothing else, but it is
+not free for the chip's own routing over the block.
+
+On the sustained workload at tt the block draws 122.0 mW, of which 88.9 mW is
+the macros' share as their Liberty and the stated 6 mW a macro give it (an
+estimate). With ideal supplies at the pin shapes, the worst static drop inside
+the block is 0.68% on VGND (12.3 mV) and 0.62% on VPWR (11.2 mV), both at
+``u_mem_ref1``. The specification allows 3% in all, so the chip's grid up to
+the block's edge pins may drop at most 2.3% of 1.8 V (41 mV) on each net.
+
+Clocks
+------
+
+``core_clk`` (75 MHz) and ``axil_clk`` (37.5 MHz) must come from one divider
+and rise together, since every path between them is timed as synchronous and
+no synchronizer stands on them. Each has its own tree inside the block, and
+the two trees are balanced to each other after routing. Sign-off's mean
+arrival at the registers, with a buf_4 at each clock port as in the
+constraints, is:
+
+============ ================= ================= ===================
+Corner       core_clk (ns)     axil_clk (ns)     axil_clk later (ns)
+============ ================= ================= ===================
+ss_100C_1v60 3.795             3.807             +0.012
+tt_025C_1v80 2.151             2.111             -0.041
+ff_n40C_1v95 1.459             1.407             -0.052
+============ ================= ================= ===================
+
+The spread of arrivals at the registers of one tree is 0.29 ns at most, and
+0.10 ns at the registers on port paths.
+
+The clock table of the hand-off gives the same arrivals without a driver at
+the port, as the timing models see them. The chip must hold the two clock
+ports edge-aligned. The tightest paths between the clocks are hold checks at
+ff, and a skew between the ports moves their slack one for one. On the
+hand-off netlist and parasitics (``make clock-relation``), axil_clk may reach
+its port at most 0.21 ns after core_clk (hold of core_clk to axil_clk paths,
+``u_regs/rdata_q[31]``) and at most 0.36 ns before it (hold of axil_clk to
+core_clk paths, ``u_seq/peak_min_q[10]``). We ask the chip for at most
+0.15 ns either way, which leaves some of that for the difference between
+this extraction and the chip's.
+
+Resets
+------
+
+Both reset ports are active low and asynchronous. Each passes a two-flop
+synchronizer on its own clock for assertion and release, and both clocks must
+run while a reset is low. doc/interface.rst ("Resets") gives the sequence.
+
+============== ===================== =========================================
+Port           Minimum length        Clears
+============== ===================== =========================================
+``core_rst_n`` 3 core_clk cycles     the core pipeline, both streams, the
+                                     pair in progress, the stored tiles and
+                                     the counters; keeps the configuration
+``axil_rst_n`` 2 axil_clk cycles     the register block and the AXI4-Lite
+                                     port; the core finishes the pair in
+                                     progress
+============== ===================== =========================================
+
+Scan
+----
+
+Scan is full scan in eight chains of 689 to 695 flops (5,537 in all), shifted
+at 25 MHz on both clock ports together in the shift mode, with ``scan_en``
+and ``scan_mode`` held at 1. Every chain starts on core_clk flops at its
+``scan_in`` pin. Chain 3 ends on the 64 axil_clk flops behind a lockup latch
+(``scan_lockup_3``, open while core_clk is low), so ``scan_out[3]`` belongs
+to axil_clk and the other seven to core_clk. ``scan_mode`` passes the reset
+ports straight through the synchronizers, holds every macro's chip selects
+inactive and opens the scan output gates; with ``scan_mode`` at 0 every
+``scan_out`` reads 0. In the functional mode both must be tied to 0. The
+shift constraints are ``albatross.shift.sdc``. The scan shift simulation of
+every chain on the routed netlist is ``make check-scan``.
+
+Keep-outs
+---------
+
+The abstract blocks met1 to met4 over the whole die and met5 under the
+straps, so the chip routes nothing across the block below met5 and runs its
+own met5 only between the straps, if at all. The block holds no cell within
+2 um of a macro. The core, and with it every row and tap, ends 10.12 um
+inside the die on the west and east and 10.88 um inside on the north and
+south. The six single-port macros stand flush with the north or south core
+edge, 10.88 um from the die edge, and the four dual-port macros 48.3 um
+further in. The neighbours' cells may abut the die edge, but their routing
+must keep clear of the block's pin shapes on the north and south edges.
+
+Estimates
+---------
+
+Every timing figure through the SRAMs rests on the macro's typical-only
+Liberty, derated by 10% at every corner, and every input of the macro sees a
+transition beyond the range of its tables (runs/closure.rst). The macro power
+behind the drop and the power figure is the stated 6 mW a macro. Both are
+estimates and must be read as such at the chip level.
