@@ -9,8 +9,9 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-``make handoff`` builds the views from the signed-off routed database into
-build/albatross/handoff:
+The figures in these notes come from the release 1.0 run on commit ba889ce
+(runs/release_1_0.rst). ``make handoff`` builds the views from the
+signed-off routed database into build/albatross/handoff:
 
 =============================== ==============================================
 File                            Contents
