@@ -69,7 +69,7 @@ replaced by plain fill cells (108 in the ECO).
 Signed-off layout
 -----------------
 
-The release run (runs/release_1_0.rst) rebuilt this layout from a clean
+The release run on commit ba889ce (runs/release_1_0.rst) rebuilt this layout from a clean
 checkout, and its routed DEF equals the one built in the working tree byte
 for byte. The tables below come from that run's sign-off reports, by
 ``make closure CLOSURE_SIGNOFF=<the run's sign-off folder>``

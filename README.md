@@ -19,7 +19,8 @@ documents; no commit after ba889ce changes what the flow builds.
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the routed layout of release 1.0, drawn from its DEF by
+The picture is the routed layout of release 1.0 (the release run on commit
+ba889ce), drawn from its DEF by
 scripts/picture.py (`make picture-routed`): macros hatched, standard cells
 coloured by unit (resampler green, FFT red, CORDIC orange, correlator purple,
 sequencer brown, register block blue, tile writer cyan, result output pink,
