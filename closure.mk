@@ -35,14 +35,15 @@ closure-paths:
 	cat $(CLOSURE)/paths.rst
 
 # The path report once on each bad copy of the func setup report (cut before
-# its last slack line, one delay changed, its worst path taken out) and once
+# its last slack line, one delay changed, its worst path taken out, a zero
+# pessimism credit line taken out, the first nonzero credit blanked) and once
 # asked for more paths than the report holds.
 CLOSURE_FAULTS := $(CLOSURE)/faults
 CLOSURE_FAULT_SOURCE := $(CLOSURE_TIMING)/func/ss_100C_1v60
 CLOSURE_FAULT_RUN = $(CLOSURE_PIN) $(PYTHON) scripts/closure_paths.py $(CLOSURE_FAULTS)/$(1) --mode func \
   --corner ss_100C_1v60 --check setup --count $(CLOSURE_PATHS)
 closure-paths-fault:
-	for fault in cut edited no_worst; do \
+	for fault in cut edited no_worst no_credit blank_credit; do \
 	  mkdir -p $(CLOSURE_FAULTS)/$$fault/func/ss_100C_1v60; \
 	  cp $(CLOSURE_FAULT_SOURCE)/sta.tsv $(CLOSURE_FAULTS)/$$fault/func/ss_100C_1v60/; \
 	done
@@ -53,9 +54,15 @@ closure-paths-fault:
 	awk 'FNR == NR { if (/^Startpoint: /) count++; if (/slack \(/ && (worst == "" || $$1 + 0 < least)) { least = $$1 + 0; worst = count }; next } /^Startpoint: / { path++ } path != worst' \
 	  $(CLOSURE_FAULT_SOURCE)/setup.rpt $(CLOSURE_FAULT_SOURCE)/setup.rpt \
 	  > $(CLOSURE_FAULTS)/no_worst/func/ss_100C_1v60/setup.rpt
+	awk '!done && /clock reconvergence pessimism$$/ && $$1 == "0.0000" { done = 1; next } 1' \
+	  $(CLOSURE_FAULT_SOURCE)/setup.rpt > $(CLOSURE_FAULTS)/no_credit/func/ss_100C_1v60/setup.rpt
+	awk '!done && /clock reconvergence pessimism$$/ && $$1 != "0.0000" { sub(/-?[0-9]+\.[0-9]+/, "      "); done = 1 } 1' \
+	  $(CLOSURE_FAULT_SOURCE)/setup.rpt > $(CLOSURE_FAULTS)/blank_credit/func/ss_100C_1v60/setup.rpt
 	$(call expect_failure,$(call CLOSURE_FAULT_RUN,cut),no slack line)
 	$(call expect_failure,$(call CLOSURE_FAULT_RUN,edited),is not [0-9])
 	$(call expect_failure,$(call CLOSURE_FAULT_RUN,no_worst),are not the worst slacks)
+	$(call expect_failure,$(call CLOSURE_FAULT_RUN,no_credit),no clock reconvergence pessimism line)
+	$(call expect_failure,$(call CLOSURE_FAULT_RUN,blank_credit),cannot read the clock reconvergence pessimism line)
 	$(call expect_failure,$(CLOSURE_PIN) $(PYTHON) scripts/closure_paths.py $(CLOSURE_TIMING) --mode func --corner ss_100C_1v60 --check setup --count 1000,fewer than the 1000 asked for)
 
 # transitions at the SRAM input pins on sign-off's extracted wires, in the functional mode

@@ -75,16 +75,32 @@ for byte. The tables below come from that run's sign-off reports, by
 ``make closure CLOSURE_SIGNOFF=<the run's sign-off folder>``
 (scripts/closure_paths.py and scripts/sram_pin_slew.py).
 
+Sign-off times the two clock paths of a check at opposite extremes, for
+setup the launch late and the capture early and for hold the reverse, also
+along the buffers they share. The shared part cannot be both at once, so
+sign-off gives that pessimism back on the capture side as a credit (the
+"clock reconvergence pessimism" line of each path). The path tables list the
+credit beside the two latencies. The net skew is the launch latency less the
+capture latency for setup, and the capture latency less the launch latency
+for hold, in both cases less the credit, so a positive skew costs slack. It
+is worked from the reports' four-digit times and can differ by 0.001 ns from
+the rounded columns beside it.
+
 The worst setup paths in ``func`` are the resampler's coordinate multiplier
 and interpolator and the FFT's twiddle multiply, 16 to 20 cells of logic in
-one cycle with the clock arriving 0.37 to 0.39 ns later at the launching flop
-than at the capturing one. In ``shift`` the worst are the core reset port
-through the test-mode bypass to the asynchronous sets of the transpose
-buffer's chip select and write enable registers, bounded at 12 ns and
-carried by a chain of about 56 repeaters across the strip. The worst hold
-paths, the same in both modes, are the scan data inputs of the FFT's input
-registers, one cell behind the sequencer's source registers, where the
-capturing flop's clock arrives 0.19 ns later.
+one cycle. Their launch latency is 0.37 to 0.39 ns above their capture
+latency, but sign-off credits 0.32 to 0.35 ns of that back, so in net the
+launching flop's clock is only 0.03 to 0.07 ns later than the capturing
+one's. On the worst path, launch 3.996 ns and capture 3.625 ns less a credit
+of 0.336 ns leave a net skew of 0.035 ns. In ``shift`` the worst are the
+core reset port through the test-mode bypass to the asynchronous sets of
+the transpose buffer's chip select and write enable registers, bounded at
+12 ns and carried by a chain of about 56 repeaters across the strip. The
+worst hold paths, the same in both modes, are the scan data inputs of the
+FFT's input registers, one cell behind the sequencer's source registers.
+There the capture latency is 0.18 to 0.19 ns above the launch latency, and
+less the credit of 0.068 ns the capturing flop's clock is about 0.12 ns
+later in net, which is still more than half of the 0.20 ns data path.
 
 .. list-table:: Worst setup paths, mode func, ss_100C_1v60
    :header-rows: 1
@@ -95,6 +111,8 @@ capturing flop's clock arrives 0.19 ns later.
      - Group / check
      - Launch latency (ns)
      - Capture latency (ns)
+     - Pessimism credit (ns)
+     - Net skew (ns)
      - Cell arcs (ns)
      - Wires (ns)
      - Cells
@@ -105,6 +123,8 @@ capturing flop's clock arrives 0.19 ns later.
      - core_clk / setup
      - 3.996
      - 3.625
+     - 0.336
+     - 0.035
      - 11.975
      - 0.000
      - 22
@@ -115,6 +135,8 @@ capturing flop's clock arrives 0.19 ns later.
      - core_clk / setup
      - 4.019
      - 3.631
+     - 0.336
+     - 0.052
      - 11.901
      - 0.000
      - 17
@@ -125,6 +147,8 @@ capturing flop's clock arrives 0.19 ns later.
      - core_clk / setup
      - 3.972
      - 3.581
+     - 0.323
+     - 0.068
      - 11.848
      - 0.000
      - 21
@@ -135,6 +159,8 @@ capturing flop's clock arrives 0.19 ns later.
      - core_clk / setup
      - 4.020
      - 3.632
+     - 0.354
+     - 0.034
      - 11.885
      - 0.000
      - 18
@@ -145,6 +171,8 @@ capturing flop's clock arrives 0.19 ns later.
      - core_clk / setup
      - 4.019
      - 3.631
+     - 0.336
+     - 0.053
      - 11.809
      - 0.000
      - 16
@@ -152,6 +180,7 @@ capturing flop's clock arrives 0.19 ns later.
 
 /var/cache/albatross-release/build/signoff/albatross/timing/func/ss_100C_1v60/setup.rpt holds 20 paths in 4 path groups (asynchronous, axil_clk, core_clk, path delay), to 20 distinct endpoint pins.
 Each path group lists an endpoint once.
+The credit is the clock reconvergence pessimism that sign-off removes, and the net skew is the launch latency less the capture latency less the credit, so a positive skew takes slack away.
 The report lists no input pins along the data path, so each cell arc figure includes the wire ahead of that cell, and the wire figure is the last wire, into the endpoint, alone.
 
 .. list-table:: Worst setup paths, mode shift, ss_100C_1v60
@@ -163,6 +192,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - Group / check
      - Launch latency (ns)
      - Capture latency (ns)
+     - Pessimism credit (ns)
+     - Net skew (ns)
      - Cell arcs (ns)
      - Wires (ns)
      - Cells
@@ -171,6 +202,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - ``core_rst_n``
      - ``u_mem_tb1/web0_q$_DFF_PP1_/SET_B``
      - path delay / max_delay, recovery
+     - none
+     - none
      - none
      - none
      - 11.709
@@ -183,6 +216,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - path delay / max_delay, recovery
      - none
      - none
+     - none
+     - none
      - 11.709
      - 0.006
      - 59
@@ -191,6 +226,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - ``core_rst_n``
      - ``u_mem_tb1/read0_latched_q$_DFF_PP0_/RESET_B``
      - path delay / max_delay, recovery
+     - none
+     - none
      - none
      - none
      - 11.709
@@ -203,6 +240,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - path delay / max_delay, recovery
      - none
      - none
+     - none
+     - none
      - 11.709
      - 0.005
      - 59
@@ -211,6 +250,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - ``core_rst_n``
      - ``u_mem_tb3/web0_q$_DFF_PP1_/SET_B``
      - path delay / max_delay, recovery
+     - none
+     - none
      - none
      - none
      - 11.298
@@ -231,6 +272,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - Group / check
      - Launch latency (ns)
      - Capture latency (ns)
+     - Pessimism credit (ns)
+     - Net skew (ns)
      - Cell arcs (ns)
      - Wires (ns)
      - Cells
@@ -241,53 +284,64 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - core_clk / hold
      - 1.354
      - 1.546
+     - 0.068
+     - 0.125
      - 0.196
      - 0.000
      - 1
-     - clock skew of 0.192 ns
+     - clock skew of 0.125 ns
    * - 0.083
      - ``u_seq/u_source/fft_in_re[9]$_DFF_P_``
      - ``u_fft/x_re_q[9]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.354
      - 1.542
+     - 0.068
+     - 0.120
      - 0.192
      - 0.000
      - 1
-     - clock skew of 0.188 ns
+     - clock skew of 0.120 ns
    * - 0.084
      - ``u_seq/u_source/fft_in_re[7]$_DFF_P_``
      - ``u_fft/x_re_q[7]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.354
      - 1.543
+     - 0.068
+     - 0.121
      - 0.194
      - 0.000
      - 1
-     - clock skew of 0.189 ns
+     - clock skew of 0.121 ns
    * - 0.087
      - ``u_seq/u_source/fft_in_re[14]$_DFF_P_``
      - ``u_fft/x_re_q[14]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.359
      - 1.542
+     - 0.068
+     - 0.116
      - 0.192
      - 0.000
      - 1
-     - clock skew of 0.183 ns
+     - clock skew of 0.116 ns
    * - 0.087
      - ``u_seq/u_source/fft_in_re[8]$_DFF_P_``
      - ``u_fft/x_re_q[8]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.358
      - 1.544
+     - 0.068
+     - 0.119
      - 0.195
      - 0.000
      - 1
-     - clock skew of 0.187 ns
+     - clock skew of 0.119 ns
 
 /var/cache/albatross-release/build/signoff/albatross/timing/func/ff_n40C_1v95/hold.rpt holds 15 paths in 3 path groups (asynchronous, axil_clk, core_clk), to 15 distinct endpoint pins.
 Each path group lists an endpoint once.
+The credit is the clock reconvergence pessimism that sign-off removes, and the net skew is the capture latency less the launch latency less the credit, so a positive skew takes slack away.
 The report lists no input pins along the data path, so each cell arc figure includes the wire ahead of that cell, and the wire figure is the last wire, into the endpoint, alone.
 
 .. list-table:: Worst hold paths, mode shift, ff_n40C_1v95
@@ -299,6 +353,8 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - Group / check
      - Launch latency (ns)
      - Capture latency (ns)
+     - Pessimism credit (ns)
+     - Net skew (ns)
      - Cell arcs (ns)
      - Wires (ns)
      - Cells
@@ -309,53 +365,64 @@ The report lists no input pins along the data path, so each cell arc figure incl
      - core_clk / hold
      - 1.354
      - 1.546
+     - 0.068
+     - 0.125
      - 0.196
      - 0.000
      - 1
-     - clock skew of 0.192 ns
+     - clock skew of 0.125 ns
    * - 0.083
      - ``u_seq/u_source/fft_in_re[9]$_DFF_P_``
      - ``u_fft/x_re_q[9]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.354
      - 1.542
+     - 0.068
+     - 0.120
      - 0.192
      - 0.000
      - 1
-     - clock skew of 0.188 ns
+     - clock skew of 0.120 ns
    * - 0.084
      - ``u_seq/u_source/fft_in_re[7]$_DFF_P_``
      - ``u_fft/x_re_q[7]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.354
      - 1.543
+     - 0.068
+     - 0.121
      - 0.194
      - 0.000
      - 1
-     - clock skew of 0.189 ns
+     - clock skew of 0.121 ns
    * - 0.087
      - ``u_seq/u_source/fft_in_re[14]$_DFF_P_``
      - ``u_fft/x_re_q[14]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.359
      - 1.542
+     - 0.068
+     - 0.116
      - 0.192
      - 0.000
      - 1
-     - clock skew of 0.183 ns
+     - clock skew of 0.116 ns
    * - 0.087
      - ``u_seq/u_source/fft_in_re[8]$_DFF_P_``
      - ``u_fft/x_re_q[8]$_DFF_P_/SCD``
      - core_clk / hold
      - 1.358
      - 1.544
+     - 0.068
+     - 0.119
      - 0.195
      - 0.000
      - 1
-     - clock skew of 0.187 ns
+     - clock skew of 0.119 ns
 
 /var/cache/albatross-release/build/signoff/albatross/timing/shift/ff_n40C_1v95/hold.rpt holds 10 paths in 2 path groups (axil_clk, core_clk), to 10 distinct endpoint pins.
 Each path group lists an endpoint once.
+The credit is the clock reconvergence pessimism that sign-off removes, and the net skew is the capture latency less the launch latency less the credit, so a positive skew takes slack away.
 The report lists no input pins along the data path, so each cell arc figure includes the wire ahead of that cell, and the wire figure is the last wire, into the endpoint, alone.
 
 The sign-off reports list input pins of the data path only at the endpoint,
@@ -505,4 +572,5 @@ The SRAM timing rests on the typical-only Liberty at every corner, so no
 corner of the macro itself was judged. The hand-off views were read back by
 a small top but no chip routed to the abstract. The clock trees' depth was
 compared on four-thread runs only, and no attempt was made to bring the core
-tree back to 15 levels.
+tree back to 15 levels. The pessimism credit is taken from sign-off's report
+as it stands, and we did not trace where each pair of clock paths parts.

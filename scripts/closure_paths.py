@@ -26,8 +26,8 @@ CAPTURE_CHECKS = {
     "clock gating hold time": "clock gating hold",
     "output external delay": "output",
 }
-CAPTURE_TERMS = {"clock uncertainty", "clock reconvergence pessimism", "time borrowed from endpoint",
-                 "time given to endpoint"}
+CREDIT = "clock reconvergence pessimism"
+CAPTURE_TERMS = {"clock uncertainty", CREDIT, "time borrowed from endpoint", "time given to endpoint"}
 DATA_TERMS = {"time borrowed from startpoint", "time given to startpoint"}
 LATENCY_TERMS = {"clock source latency", "clock network delay (propagated)", "clock network delay (ideal)"}
 
@@ -70,6 +70,7 @@ class TimingPath:
         self.data = []
         self.capture = []
         self.arrival = self.required = self.slack = None
+        self.credit = None
 
     def fail(self, message):
         raise ReportError(f"{self.source}: path at line {self.start_line}: {message}")
@@ -153,8 +154,12 @@ def read_report(path):
             if row.text == "data required time" and len(row.numbers) == 1:
                 item.required = row
                 break
-            classify_row(row, driver_count, load_count) or fail(at - 1, "unknown line in the capture path")
+            if not classify_row(row, driver_count, load_count):
+                if CREDIT in line:
+                    fail(at - 1, "cannot read the clock reconvergence pessimism line")
+                fail(at - 1, "unknown line in the capture path")
             item.capture.append(row)
+        read_credit(item)
 
         # summary: required, arrival, slack
         expected = [("dashes", None), ("data required time", 1), ("data arrival time", 1), ("dashes", None)]
@@ -191,6 +196,24 @@ def read_report(path):
         check_sums(item, summary)
         paths.append(item)
     return paths
+
+
+def read_credit(item):
+    # Sign-off removes clock reconvergence pessimism on every clocked check,
+    # so a check without the line is a report that can't tell the skew.
+    credits = [row for row in item.capture if row.text == CREDIT]
+    if len(credits) > 1:
+        item.fail(f"{len(credits)} clock reconvergence pessimism lines in the capture path")
+    if not credits:
+        if item.capture and item.capture[0].kind == "edge":
+            item.fail("no clock reconvergence pessimism line in the capture path of a clocked check")
+        return
+    row = credits[0]
+    credit = row.delay if item.path_type == "max" else -row.delay
+    if credit < 0:
+        item.fail(f"line {row.number}: clock reconvergence pessimism {row.delay:.4f} on a {item.path_type} path "
+                  "would add pessimism")
+    item.credit = credit
 
 
 def header_name(line, key):
@@ -317,7 +340,16 @@ def describe(item, macro_cell):
     data_delay = item.arrival.time - start - (external or 0.0)
     cell_delay = sum(row.delay for row in drivers)
     wire_delay = sum(row.delay for row in loads)
-    result = [kind, launch, capture, cell_delay, wire_delay, len(cells)]
+
+    # A positive skew takes slack away: the launch clock late for setup, the
+    # capture clock late for hold, less the pessimism that sign-off removes.
+    skew = None
+    if launch is not None and capture is not None:
+        if item.credit is None:
+            item.fail("clock latencies at both ends but no clock reconvergence pessimism line")
+        skew = launch - capture if item.path_type == "max" else capture - launch
+        skew -= item.credit
+    result = [kind, launch, capture, item.credit, skew, cell_delay, wire_delay, len(cells)]
 
     # what bounds the path: its ends first, then what takes the time
     parts = []
@@ -340,9 +372,6 @@ def describe(item, macro_cell):
         delay = [row.delay for row in item.capture if row.text == "output external delay"][0]
         parts.append(f"output delay of {abs(delay):.3f} ns")
 
-    skew = None
-    if launch is not None and capture is not None:
-        skew = launch - capture if item.path_type == "max" else capture - launch
     run = longest = 0
     run_delay = longest_delay = 0.0
     for row in cells:
@@ -446,13 +475,14 @@ def main():
     print("   :header-rows: 1")
     print()
     header = ["Slack (ns)", "Startpoint", "Endpoint", "Group / check", "Launch latency (ns)",
-              "Capture latency (ns)", "Cell arcs (ns)", "Wires (ns)", "Cells", "Limited by"]
+              "Capture latency (ns)", "Pessimism credit (ns)", "Net skew (ns)", "Cell arcs (ns)", "Wires (ns)",
+              "Cells", "Limited by"]
     for index, text in enumerate(header):
         print(f"   {'*' if index == 0 else ' '} - {text}")
-    for path, (kind, launch, capture, cell_delay, wire_delay, cells, limit) in rows:
+    for path, (kind, launch, capture, credit, skew, cell_delay, wire_delay, cells, limit) in rows:
         values = [f"{path.slack.time:.3f}", literal(path.startpoint), literal(path.data[-1].pin),
-                  f"{path.group} / {kind}", figure(launch), figure(capture), f"{cell_delay:.3f}",
-                  f"{wire_delay:.3f}", str(cells), limit]
+                  f"{path.group} / {kind}", figure(launch), figure(capture), figure(credit), figure(skew),
+                  f"{cell_delay:.3f}", f"{wire_delay:.3f}", str(cells), limit]
         for index, text in enumerate(values):
             print(f"   {'*' if index == 0 else ' '} - {text}")
     print()
@@ -471,6 +501,11 @@ def main():
     if len(chosen) < args.count:
         print(f"The {args.count} worst paths reach only {len(chosen)} distinct endpoints, "
               f"so the report holds fewer than {args.count} distinct paths here.")
+    if any(result[4] is not None for _, result in rows):
+        order = "launch latency less the capture latency" if side == "max" else \
+            "capture latency less the launch latency"
+        print(f"The credit is the clock reconvergence pessimism that sign-off removes, and the net skew is the "
+              f"{order} less the credit, so a positive skew takes slack away.")
     inner_loads = [row for path, _ in rows for row in path.data[:-1] if row.kind == "load"]
     if not inner_loads:
         print("The report lists no input pins along the data path, so each cell arc figure includes the "
