@@ -64,6 +64,14 @@ check-faults: $(BENCH_BUILD)/workload.log
 	$(PYTHON) tests/faults/make_faults.py drop-reset rtl/albatross_regs.sv bresp_q --list design.json --out $(FAULTS)/drop_reset
 	$(call expect_failure,$(FAULT_XPROP),s_axil_bresp is)
 
+# The tile writer's unit test once on a writer that lets the tile stream
+# run while warp_hold is high (R4-6).
+FAULT_TILE_IN = RTL=$(FAULTS)/tile_in_hold tests/unit/tile_in/run.sh $(abspath $(FAULTS))/tile_in_hold/unit
+.PHONY: unit-faults
+unit-faults:
+	$(PYTHON) tests/faults/make_faults.py drop-term rtl/albatross_tile_in.sv free_for '&& !hold' --out $(FAULTS)/tile_in_hold
+	$(call expect_failure,$(FAULT_TILE_IN),s_tile_tready high in the cycle after warp_hold)
+
 # scan shift through every chain, of the placed netlist unless SCAN_NETLIST names another
 SCAN_NETLIST ?= $(B)/3_place.v
 .PHONY: check-scan
@@ -74,7 +82,7 @@ check-scan:
 # wrapper and scan output gate, and the top-level smoke test
 UNIT_BUILD := $(CHECKS)/unit
 UNIT_AT_WIDTH := fft cordic corr resamp top
-UNIT_PLAIN := sram scan_out_gate
+UNIT_PLAIN := sram scan_out_gate tile_in
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_BUILD); failed=""; \

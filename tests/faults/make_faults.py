@@ -105,6 +105,25 @@ def drop_reset(args):
     print(f"{copy}: {args.register} without reset; {out / 'rtl.f'} selects it")
 
 
+def drop_term(args):
+    # The term goes from the one function of that name; the rest of the file stays.
+    source = Path(args.rtl)
+    text = source.read_text()
+    functions = list(re.finditer(rf"\bfunction\b[^;]*?\b{re.escape(args.function)}\s*\(.*?\bendfunction\b", text, re.S))
+    if len(functions) != 1:
+        fail(f"{source}: {len(functions)} functions {args.function}, expected one")
+    body = functions[0]
+    term = r"\s*".join(re.escape(word) for word in args.term.split())
+    inner, count = re.subn(rf"\s*{term}(?=\s*[;)])", "", body.group(0))
+    if count != 1:
+        fail(f"{source}: {count} terms '{args.term}' at the end of an expression in {args.function}, expected one")
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / source.name
+    copy.write_text(text[:body.start()] + inner + text[body.end():])
+    print(f"{copy}: {args.function} without '{args.term}'")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -132,6 +151,13 @@ def main():
     command.add_argument("--list", required=True, help="file list, or design.json, in which the copy replaces the original")
     command.add_argument("--out", required=True)
     command.set_defaults(run=drop_reset)
+
+    command = commands.add_parser("drop-term", help="an RTL copy with one term taken out of a function")
+    command.add_argument("rtl")
+    command.add_argument("function")
+    command.add_argument("term", help="the term with its operator, such as '&& !hold'")
+    command.add_argument("--out", required=True, help="folder of the copy")
+    command.set_defaults(run=drop_term)
 
     args = parser.parse_args()
     try:
