@@ -55,6 +55,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 -include checks.mk
 include closure.mk
 include handoff.mk
+include trees.mk
 
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:
@@ -224,7 +225,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(B)/final.gds handoff
 	@status=0; \
 	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	for step in checks check-floorplan check-port-clocks check-handoff; do \
+	for step in checks check-floorplan check-port-clocks check-handoff tree-figures; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
 	exit $$status

@@ -1,0 +1,327 @@
+# albatross: clock and reset distribution on sign-off's extraction, at one corner and mode
+
+source flow/lib/flow.tcl
+set corner [flow_env TREE_CORNER]
+set mode [flow_env TREE_MODE]
+set out [flow_env TREE_OUT]
+
+flow_read_technology
+read_liberty [flow_env LIB_$corner]
+read_liberty [flow_env MACRO_LIB]
+
+# Sign-off's database has an older schema than this tool reads, so the
+# layout comes from the DEF that sign-off wrote beside it.
+set layout [flow_env TREE_LAYOUT]
+read_def $layout
+
+# The timer's path divider can't be set from this script's commands, so
+# the SPEF must use the layout's own.
+set spef [flow_env TREE_SPEF]
+set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+if {$divider ne "/"} {
+    error "tree_figures: $spef has the path divider $divider, the layout uses /"
+}
+read_spef $spef
+
+# constraints of the mode, with the trees built and propagated
+set sdc [flow_env TREE_SDC]
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+
+# The SDC asked for clock arrivals before its loads were set, and the
+# timer keeps each net's reduced model from then on, so the parasitics are
+# read again.
+read_spef $spef
+
+# An instance's name without the escapes before its dividers, as the
+# timer and sign-off's tables write it
+proc plain {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# What a cell's input on a clock net is: a tree cell, a sink or a diode
+proc tree_role {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        return [expr {$pin in {clk0 clk1} ? "sram" : "other"}]
+    }
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+        return diode
+    }
+    set cell [get_lib_cells -quiet */[$master getName]]
+    if {$cell eq ""} {
+        return other
+    }
+    if {[get_property $cell is_buffer]} {
+        return buffer
+    }
+    if {[get_property $cell is_inverter]} {
+        return inverter
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        return [expr {$pin eq "CLK" ? "gate" : "other"}]
+    }
+    if {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+        return register
+    }
+    return other
+}
+
+# a cell's output on a net, or none
+proc tree_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Every cell of a clock's network from its port with its depth, the
+# number of cells from the port up to and including it, and every sink
+# with the depth of its net: 0 at the port's own net. The tree builder
+# leaves inverters with no output on some nets as extra load; these are
+# cells of the network but lie on no path to a sink.
+proc tree_walk {clock} {
+    set queue [list [list [[[ord::get_db_block] findBTerm $clock] getNet] 0 $clock]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net depth driver
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [plain $inst]/[[$iterm getMTerm] getName]
+            set role [tree_role $iterm]
+            if {$role in {buffer inverter gate}} {
+                set output [tree_output $inst]
+                if {$output eq ""} {
+                    set role load
+                } else {
+                    lappend queue [list [$output getNet] [expr {$depth + 1}] [plain $inst]]
+                }
+                lappend ::tree_cells [list $clock [plain $inst] [[$inst getMaster] getName] $role [expr {$depth + 1}] $driver]
+            } elseif {$role in {register sram}} {
+                lappend ::tree_sinks [list $clock $role $name $depth $driver [sta::db_to_sta_pin $iterm]]
+            } elseif {$role ne "diode"} {
+                error "tree_figures: $name ([[$inst getMaster] getName]) on the $clock network is no tree cell and no sink"
+            }
+        }
+    }
+}
+
+# Early and late arrival of a clock's rise at a pin
+proc rise_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "tree_figures: no rising arrival of $clock at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# clock networks
+set tree_cells {}
+set tree_sinks {}
+foreach clock {core_clk axil_clk} {
+    tree_walk $clock
+}
+
+set driven {}
+set handle [open $out.sinks.tsv w]
+puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
+puts $handle [join {clock kind pin depth driver rise_early_ns rise_late_ns} "\t"]
+foreach sink $tree_sinks {
+    lassign $sink clock kind name depth driver pin
+    puts $handle [join [list $clock $kind $name $depth $driver {*}[rise_arrival $clock $pin]] "\t"]
+    dict incr driven $driver
+}
+close $handle
+
+set handle [open $out.cells.tsv w]
+puts $handle "# layout $layout, $corner"
+puts $handle [join {clock instance cell role depth driver sinks} "\t"]
+foreach cell $tree_cells {
+    set instance [lindex $cell 1]
+    puts $handle [join [list {*}$cell [expr {[dict exists $driven $instance] ? [dict get $driven $instance] : 0}]] "\t"]
+}
+close $handle
+
+# Deepest gate of core_clk, counting the cells before it, and each
+# clock's deepest sink
+set gate_depth {-1 -}
+foreach cell $tree_cells {
+    lassign $cell clock instance master role depth
+    if {$clock eq "core_clk" && $role eq "gate" && $depth - 1 > [lindex $gate_depth 0]} {
+        set gate_depth [list [expr {$depth - 1}] $instance]
+    }
+}
+set sink_depth [dict create core_clk {-1 -} axil_clk {-1 -}]
+foreach sink $tree_sinks {
+    lassign $sink clock kind name depth
+    if {$depth > [lindex [dict get $sink_depth $clock] 0]} {
+        dict set sink_depth $clock [list $depth $name]
+    }
+}
+if {[lindex $gate_depth 0] < 0} {
+    error "tree_figures: core_clk reaches no clock gate"
+}
+dict for {clock deepest} $sink_depth {
+    if {[lindex $deepest 0] < 0} {
+        error "tree_figures: $clock reaches no sink"
+    }
+}
+
+# A clock net read without parasitics would time as a bare pin.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    error "tree_figures: cannot read report_parasitic_annotation"
+}
+set tree_drivers [lmap cell $tree_cells { expr {[lindex $cell 3] ne "load" ? [lindex $cell 1] : [continue]} }]
+foreach line [split $text "\n"] {
+    set driver [string map {\\ {}} [string trim $line]]
+    if {[regexp {^(.*)/[A-Z]+$} $driver -> driver_inst] && $driver_inst in $tree_drivers || $driver in {core_clk axil_clk}} {
+        error "tree_figures: the clock net of $driver has no parasitics in $spef"
+    }
+}
+
+# The core logic reset starts at the run flop (core_logic_rst_n in the
+# register block) in the functional mode, and at the reset port in shift,
+# where scan_mode selects the bypass.
+set block [ord::get_db_block]
+if {$mode eq "shift"} {
+    set reset_source core_rst_n
+    set reset_net [[$block findBTerm core_rst_n] getNet]
+} else {
+    set found [lmap inst [$block getInsts] {
+        expr {[string match {u_regs/u_core/core_run_q*} [plain $inst]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        error "tree_figures: [llength $found] instances match u_regs/u_core/core_run_q*"
+    }
+    set reset_flop [lindex $found 0]
+    set reset_source [plain $reset_flop]
+    set output [$reset_flop findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "tree_figures: $reset_source has no Q output on a net"
+    }
+    set reset_net [$output getNet]
+}
+
+# Longest string of cells from the source to each asynchronous reset pin;
+# a net is walked again whenever a longer string reaches it.
+set longest [dict create [$reset_net getId] 0]
+set queue [list [list $reset_net 0]]
+set reset_pins {}
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    if {[dict get $longest [$net getId]] > $depth} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+        set cell [get_lib_cells -quiet */[$master getName]]
+        if {$cell eq ""} {
+            error "tree_figures: [plain $inst] ([$master getName]) on the reset has no timing view"
+        }
+        if {[get_property $cell is_sequential]} {
+            if {$pin in {RESET_B SET_B}} {
+                set name [plain $inst]/$pin
+                if {![dict exists $reset_pins $name] || [dict get $reset_pins $name] < $depth} {
+                    dict set reset_pins $name $depth
+                }
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set next [$output getNet]
+            if {![dict exists $longest [$next getId]] || [dict get $longest [$next getId]] < $depth + 1} {
+                dict set longest [$next getId] [expr {$depth + 1}]
+                lappend queue [list $next [expr {$depth + 1}]]
+            }
+        }
+    }
+}
+if {![dict size $reset_pins]} {
+    error "tree_figures: $reset_source reaches no RESET_B or SET_B pin"
+}
+set reset_depth {-1 -}
+dict for {name depth} $reset_pins {
+    if {$depth > [lindex $reset_depth 0]} {
+        set reset_depth [list $depth $name]
+    }
+}
+
+# Every asynchronous reset pin on a net, as the timer names it
+set async_pins {}
+set reached {}
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend async_pins [sta::db_to_sta_pin $iterm]
+        if {[dict exists $reset_pins [plain $inst]/$pin]} {
+            lappend reached [sta::db_to_sta_pin $iterm]
+        }
+    }
+}
+
+# Reset delay: from the run flop's clock pin, clock to output included, or
+# in shift from time 0 at the port, which has no input delay, as the
+# set_max_delay bound counts it. Then the worst recovery slack over every
+# reset pin.
+if {$mode eq "shift"} {
+    set from [get_ports core_rst_n]
+    set start 0.0
+} else {
+    set from [sta::db_to_sta_pin [$reset_flop findITerm CLK]]
+    set start [lindex [rise_arrival core_clk $from] 1]
+}
+set ends [find_timing_paths -from $from -to $reached -path_delay max -group_path_count [llength $reached] \
+    -endpoint_path_count 1]
+if {![llength $ends]} {
+    error "tree_figures: no timed path from $reset_source to its reset pins"
+}
+set reset_delay {-1 -}
+foreach end $ends {
+    set points [get_property $end points]
+    set delay [expr {[get_property [lindex $points end] arrival] - $start}]
+    if {$delay > [lindex $reset_delay 0]} {
+        set reset_delay [list $delay [get_full_name [get_property $end endpoint]]]
+    }
+}
+set recovery {}
+foreach end [find_timing_paths -to $async_pins -path_delay max -group_path_count [llength $async_pins] -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$recovery eq "" || $slack < [lindex $recovery 0]} {
+        set recovery [list $slack [get_full_name [get_property $end endpoint]]]
+    }
+}
+if {$recovery eq ""} {
+    error "tree_figures: no timed path to a reset pin"
+}
+
+set handle [open $out.figures.tsv w]
+puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
+puts $handle [join {figure value place} "\t"]
+puts $handle [join [list sinks [llength $tree_sinks] core_clk,axil_clk] "\t"]
+puts $handle [join [list tree_cells [llength $tree_cells] core_clk,axil_clk] "\t"]
+puts $handle [join [list gate_depth {*}$gate_depth] "\t"]
+puts $handle [join [list core_sink_depth {*}[dict get $sink_depth core_clk]] "\t"]
+puts $handle [join [list axil_sink_depth {*}[dict get $sink_depth axil_clk]] "\t"]
+puts $handle [join [list reset_source $reset_source -] "\t"]
+puts $handle [join [list reset_pins [dict size $reset_pins] -] "\t"]
+puts $handle [join [list reset_depth {*}$reset_depth] "\t"]
+puts $handle [join [list reset_delay_ns [format %.4f [lindex $reset_delay 0]] [lindex $reset_delay 1]] "\t"]
+puts $handle [join [list recovery_slack_ns [format %.4f [lindex $recovery 0]] [lindex $recovery 1]] "\t"]
+close $handle
+puts "tree_figures: $corner $mode, [llength $tree_sinks] sinks, [llength $tree_cells] tree cells,\
+    [dict size $reset_pins] reset pins from $reset_source"

@@ -1,0 +1,190 @@
+Clock and reset tree figures
+============================
+
+The block has two clock trees, core_clk with four unit clock gates and
+axil_clk, and one core logic reset, which leaves the run flop of the
+register block and passes the scan bypass mux (core_logic_rst_n in
+albatross_regs_core). ``make tree-figures`` (trees.mk) measures them on
+sign-off's extraction. Three layout sessions of
+flow/albatross/tree_figures.tcl read sign-off's layout and the SPEF of one
+corner, at ss_100C_1v60 in the functional and the shift mode and at
+ff_n40C_1v95 in the functional mode. Each walks both clock networks from
+their ports and the reset from its source, and writes its figures, every
+clock sink with its rising arrival, and every cell of the networks.
+scripts/tree_figures.py joins these tables with sign-off's power table of
+the sustained workload and holds each figure to the targets of the redone
+trees. A target that stays missed needs a ``clock_tree:FIGURE`` row in
+signoff/pending, and a row whose figure is met fails the run.
+
+Sign-off's database has an older schema than the layout tool reads
+(ORD-0054, schema 0.129 against 0.139), so the sessions read the DEF that
+sign-off's export wrote beside it in the same step. The three sessions take
+about 5 s together.
+
+Release 1.0
+-----------
+
+The Makefile did not include trees.mk at the time, so on the release layout
+the target ran with both files named::
+
+   make -f Makefile -f trees.mk tree-figures SIGNOFF_OUT=build/r10/signoff TREES=build/trees/r10 \
+     FLOW_CPUS=8-11 FLOW_THREADS=4
+
+It printed::
+
+   figure             value   unit   target          status  place
+   gate_depth         10      cells  <= 8            FAIL    u_cg_fft/u_icg
+   core_sink_depth    17      cells  <= 12           FAIL    u_fft/u_stage_a/delay_re[6][0]$_DFF_P_/CLK
+   core_mean          3.795   ns     <= 3.3          FAIL    5474 core_clk registers
+   core_spread        0.290   ns     <= 0.25         FAIL    5474 core_clk registers
+   gap_ss             +0.012  ns     |value| <= 0.1  met     axil_clk 3.807 less core_clk 3.795
+   gap_ff             -0.052  ns     |value| <= 0.1  met     axil_clk 1.407 less core_clk 1.459
+   reset_depth        57      cells  <= 16           FAIL    u_mem_tb3/read0_latched_q$_DFF_PP0_/RESET_B
+   reset_delay        11.778  ns     <= 5            FAIL    u_mem_tb1/csb0_q$_DFF_PP1_/SET_B
+   tree_power         9.823   mW     < 9.823         FAIL    706 cells, gates in
+   axil_sink_depth    21      cells  -               -       u_regs/rresp_q[0]$_DFFE_PP0P_/CLK
+   core_spread_sram   0.408   ns     -               -       with SRAM clock pins
+   reset_delay_shift  11.717  ns     -               -       u_mem_tb1/csb0_q$_DFF_PP1_/SET_B
+   recovery_func      1.144   ns     -               -       u_mem_tb1/web0_q$_DFF_PP1_/SET_B
+   recovery_shift     0.590   ns     -               -       u_mem_tb1/web0_q$_DFF_PP1_/SET_B
+   power_buffers      9.790   mW     -               -       701 buffers, inverters
+   power_gates        0.032   mW     -               -       4 clock gates
+   power_loads        0.001   mW     -               -       1 with no output
+   sinks_per_leaf     11.93   sinks  -               -       466 leaf buffers, inverters
+
+   tree cell   core_clk  axil_clk
+   clkinv_4    171       0
+   buf_12      117       0
+   buf_8       64        0
+   clkinv_16   54        1
+   inv_6       44        2
+   inv_16      35        7
+   inv_4       24        3
+   clkbuf_2    7         15
+   buf_6       21        0
+   buf_16      20        0
+   inv_12      15        3
+   clkbuf_16   17        0
+   clkbuf_8    13        0
+   clkinv_8    13        0
+   clkinv_2    10        0
+   inv_8       10        0
+   buf_1       7         0
+   buf_4       7         0
+   buf_2       6         0
+   clkbuf_4    6         0
+   bufbuf_8    3         0
+   clkbuf_1    2         0
+   clkinvlp_4  2         0
+   inv_2       2         0
+   FAIL gate_depth 10 cells misses its target (<= 8)
+   FAIL core_sink_depth 17 cells misses its target (<= 12)
+   FAIL core_mean 3.795 ns misses its target (<= 3.3)
+   FAIL core_spread 0.290 ns misses its target (<= 0.25)
+   FAIL reset_depth 57 cells misses its target (<= 16)
+   FAIL reset_delay 11.778 ns misses its target (<= 5)
+   FAIL tree_power 9.823 mW misses its target (< 9.823)
+
+Seven of the nine targets are missed, as expected of the layout that the
+redone trees replace. The tree power bar is release 1.0's own figure as
+this script measures it, 9.823 mW (9.8228 before rounding). Each figure is
+held as printed, so release 1.0 itself does not pass the bar.
+
+Earlier readings of release 1.0's reports and this measurement:
+
+================== =============== =========== ================================================
+Figure             Earlier reading Measured    Counted here
+================== =============== =========== ================================================
+gate depth         10              10          tree cells from the port before a gate's CLK pin
+core sink depth    17              17          cells from the port, the gate counted
+core mean          3.795 ns        3.795 ns    midway early and late rise, 5474 registers
+core spread        0.29 ns         0.290 ns    the same arrivals, largest less smallest
+gap at ss          +0.01 ns        +0.012 ns   axil_clk mean less core_clk mean
+gap at ff          -0.052 ns       -0.052 ns   the same on the ff library and SPEF
+reset depth        about 60        57          cells after the run flop, the mux counted
+reset delay        11.8 ns         11.778 ns   from the run flop's clock pin to the reset pin
+recovery, func     1.15 ns         1.144 ns    worst over every reset pin
+recovery, shift    0.59 ns         0.590 ns    worst over every reset pin
+tree power         about 10 mW     9.823 mW    706 cells, gates in
+================== =============== =========== ================================================
+
+Spread. Only the midway between the early and the late arrival at the 5474
+flop and latch clock pins, without the SRAM clock pins, gives 0.29 ns. The
+late arrivals alone spread 0.304 ns and the early ones 0.275 ns. With the 20
+SRAM clock pins the midway arrivals spread 0.408 ns, since the clk1 pins of
+u_mem_tb3 and u_mem_tb1 see the clock first, at 3.535 ns. This is also the
+set of sinks of sign-off's own sink table. We keep the SRAM figure beside
+it as core_spread_sram.
+
+Reset depth. Sign-off's worst recovery path, to u_mem_tb1/web0_q, lists the
+bypass mux and 56 buffers after the run flop, 57 cells, so the earlier
+figure of about 60 was rounded. The deepest pins reach 57 as well. From the
+reset port in shift the string is two cells longer, the port buffer and
+one rebuffer ahead of the same mux.
+
+Reset delay and recovery. The layout tool's timer reads each stage of the
+reset string up to 0.1 ps later than sign-off's report, 2.7 ps over the 57
+cells, and so finds 11.778 ns to web0_q against sign-off's 11.775 ns and
+recovery slacks about 2 ps below sign-off's in both modes. The clock side
+agrees: every flop's midway arrival is within 0.7 ps of sign-off's sink
+table. The one exception is the lockup latch scan_lockup_3, 21 ps apart,
+since sign-off takes the fall at its GATE_N and we take the rise.
+
+Tree power. The earlier figure of 686 tree buffers is the count of the cells
+that the tree builder named (clkbuf_*), which draw 9.765 mW. We count every
+cell that the two networks drive between the ports and the sinks, so the 15
+delay buffers at the root of axil_clk (0.025 mW) and the four clock gates
+(0.032 mW) are in, and also one clkinvlp_4 that the tree builder left on a
+core_clk net with no output (0.001 mW). Sign-off computes power at
+tt_025C_1v80, and each cell's figure holds the switching of the net it
+drives, the sinks' clock pins included, but not the sinks' own internal
+power. The 466 leaf buffers and inverters drive 11.93 sinks on average (460
+on core_clk with 11.94, six on axil_clk with 10.67). The axil_clk sinks sit
+21 cells deep, 15 of them the delay buffers that balance the two trees.
+
+Fault run
+---------
+
+``make tree-figures-fault`` runs the three sessions, copies their tables,
+pushes the functional reset delay to 99 ns in the copy, and runs the script
+with an empty pending list, so that no row can cover the pushed figure. It
+passes only when the script fails and names that figure::
+
+   make -f Makefile -f trees.mk tree-figures-fault SIGNOFF_OUT=build/r10/signoff TREES=build/trees/r10 \
+     FLOW_CPUS=8-11 FLOW_THREADS=4
+
+   fault: python3 scripts/tree_figures.py build/trees/r10/fault --power build/r10/signoff/power/instances.tsv --pending build/trees/r10/fault/pending --rst build/trees/r10/fault/tree_figures.rst
+   FAIL core_spread 0.290 ns misses its target (<= 0.25)
+   FAIL reset_depth 57 cells misses its target (<= 16)
+   FAIL reset_delay 99.000 ns misses its target (<= 5)
+   FAIL tree_power 9.823 mW misses its target (< 9.823)
+
+The target exited 0. Run once more with a copy of the script whose reset
+delay bound was 500 ns, it ended in ``fault not caught`` and exit 2, so the
+target itself can fail. We also gave the script other bad inputs by hand,
+on the release tables:
+
+=========================================== ====== ==========================================================
+Input                                       Exit   Message
+=========================================== ====== ==========================================================
+a clock_tree row for each missed figure     0      PASS clock and reset trees
+and a row for gap_ss, which is met          1      gap_ss is met, and the pending row ... must go
+and a row naming no figure                  1      the pending row clock_tree:skew names no figure
+ff sinks table removed                      1      ... ff_n40C_1v95.func.sinks.tsv is missing
+ss sinks table cut after 3000 lines         1      ... holds 2998 sinks, the figures count 5558
+reset_depth row taken out of the shift run  1      ... has no figure reset_depth
+gate depth written as a word                1      'ten' is not a number
+power table cut after 1000 lines            1      ... has no row for the tree cell clkbuf_0_core_clk
+=========================================== ====== ==========================================================
+
+What was not checked
+--------------------
+
+The sessions ran twice on four threads and once on one, and the nine
+tables came out the same byte for byte. The
+flow's default of eight threads was not run. ``make tree-figures`` was
+not run from ``make signoff``, since the Makefile does not include trees.mk
+yet, and on release 1.0 it fails on the seven missed targets. The script
+looks up the timer's pin of a database pin (sta::db_to_sta_pin), which the
+layout tool has and OpenROAD itself lacks, so it runs only through
+``run_layout``.

@@ -1,0 +1,41 @@
+# Clock and reset distribution of the signed-off layout, on sign-off's extraction
+# The Makefile includes this file after tools/tools.mk and checks.mk.
+
+SIGNOFF_OUT ?= build/signoff/albatross
+TREES ?= build/trees
+TREE_POWER = $(SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: tree-tables tree-figures tree-figures-fault
+
+# one layout session for each corner and mode: corner, mode
+define tree_session
+	TREE_CORNER=$(1) TREE_MODE=$(2) TREE_LAYOUT=$(SIGNOFF_OUT)/layout/final.def \
+	  TREE_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef TREE_SDC=constraints/$(2).sdc TREE_OUT=$(TREES)/$(1).$(2) \
+	  $(call run_layout,flow/albatross/tree_figures.tcl,$(TREES)/logs/$(1).$(2).log)
+endef
+
+# Clock figures come from the slow corner in the functional mode, and from
+# the fast one for the gap between the trees. The shift session gives the
+# reset from its port.
+tree-tables:
+	rm -f $(TREES)/*.tsv
+	mkdir -p $(TREES)/logs
+	$(call tree_session,ss_100C_1v60,func)
+	$(call tree_session,ss_100C_1v60,shift)
+	$(call tree_session,ff_n40C_1v95,func)
+
+tree-figures: tree-tables
+	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst
+
+# The figures once with the functional reset delay pushed to 99 ns and no
+# pending row, which must fail on that figure.
+TREE_FAULT := $(TREES)/fault
+TREE_FAULT_RUN = $(PYTHON) scripts/tree_figures.py $(TREE_FAULT) --power $(TREE_POWER) --pending $(TREE_FAULT)/pending \
+  --rst $(TREE_FAULT)/tree_figures.rst
+tree-figures-fault: tree-tables
+	rm -rf $(TREE_FAULT) && mkdir -p $(TREE_FAULT)
+	cp $(TREES)/*.tsv $(TREE_FAULT)/
+	awk -F'\t' -v OFS='\t' '$$1 == "reset_delay_ns" { $$2 = "99.0000" } 1' \
+	  $(TREES)/ss_100C_1v60.func.figures.tsv > $(TREE_FAULT)/ss_100C_1v60.func.figures.tsv
+	: > $(TREE_FAULT)/pending
+	$(call expect_failure,$(TREE_FAULT_RUN),FAIL reset_delay 99.000 ns misses)
