@@ -39,6 +39,14 @@ define run_antenna_check
 	test -f $(2) || { echo "$(3): no antenna report"; exit 1; }
 endef
 
+# OpenROAD itself, where the hand-off must extract and time the layout as
+# sign-off does: script, log
+define run_openroad
+	$(PIN) $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -40 $(2); exit 1; }
+	! grep -E '$(UNMATCHED)' $(2) || { echo "$(2): a constraint or query matches nothing"; exit 1; }
+endef
+
 # equivalence of a layout netlist with the RTL: the reference keeps every
 # port but the scan outputs, which the netlist copy drops too, and scan_en
 # is held at 0. The checker refuses paths through links and inputs in its
