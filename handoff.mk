@@ -36,7 +36,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/albatross.,gds lef v pg.v clocks.tsv \
 handoff: $(HANDOFF_FILES)
 
 # Stamps of the pattern rules stay, so that a stage redoes on a change alone.
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corner.$(corner).stamp) \
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corner.$(corner).stamp $(HANDOFF_WORK)/extract.$(corner).stamp) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).stamp)
 
 # GDS as sign-off reads it
@@ -66,18 +66,33 @@ $(HANDOFF_WORK)/func.views.sdc: constraints/func.sdc
 	test "$$(grep -c '^set_driving_cell' $<)" -eq 1 || { echo "$<: not one set_driving_cell line"; exit 1; }
 	grep -v '^set_driving_cell' $< > $@
 
-# extraction, parasitics and the timing model at each corner, one session a corner
-$(HANDOFF_WORK)/corner.%.stamp: $(HANDOFF_FROM)/final.def $(HANDOFF_WORK)/func.views.sdc FORCE
-	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_corner.tcl scripts/handoff_views.py \
-	  $(HANDOFF_WORK)/func.views.sdc $(LIB_$*) $(MACRO_LIB) $(RC_RULES_$*)
-$(HANDOFF)/albatross.%.lib $(HANDOFF)/albatross.%.spef: $(HANDOFF_WORK)/corner.%.stamp
+# Parasitics at each corner by OpenROAD's extraction, as sign-off extracts
+# the layout. The layout tool's own extraction of the same rules gave the
+# nets about a quarter more capacitance.
+$(HANDOFF_WORK)/extract.%.stamp: $(HANDOFF_FROM)/final.def FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.def flow/lib/flow.tcl flow/albatross/handoff_extract.tcl \
+	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(RC_RULES_$*)
+$(HANDOFF)/albatross.%.spef: $(HANDOFF_WORK)/extract.%.stamp
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
-	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_RULES=$(RC_RULES_$*) HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
+	$(HANDOFF_SESSION) HANDOFF_RULES=$(RC_RULES_$*) HANDOFF_SPEF=$@ \
+	  $(call run_openroad,flow/albatross/handoff_extract.tcl,$(HANDOFF_WORK)/logs/extract.$*.log)
+	sed -i 's/^\*DATE ".*"$$/*DATE ""/' $@
+
+# The timing model at each corner, one session a corner: with several
+# corners loaded, the model of a fast corner gets slow delays. The model is
+# kept only where the session's log names the one cell library of its corner.
+$(HANDOFF_WORK)/corner.%.stamp: $(HANDOFF_FROM)/final.def $(HANDOFF_WORK)/func.views.sdc $(HANDOFF)/albatross.%.spef FORCE
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_corner.tcl scripts/handoff_views.py \
+	  $(HANDOFF_WORK)/func.views.sdc $(LIB_$*) $(MACRO_LIB) $(HANDOFF_SPEF_$*)
+$(HANDOFF)/albatross.%.lib: $(HANDOFF_WORK)/corner.%.stamp
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
 	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/func.views.sdc HANDOFF_LIB=$(HANDOFF_WORK)/albatross.$*.raw.lib \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/clocks.$*.tsv \
 	  $(call run_layout,flow/albatross/handoff_corner.tcl,$(HANDOFF_WORK)/logs/corner.$*.log)
 	$(PYTHON) scripts/handoff_views.py lib $(HANDOFF_WORK)/albatross.$*.raw.lib --cell albatross \
-	  --generator "make handoff (flow/albatross/handoff_corner.tcl, scripts/handoff_views.py) from the routed layout and its extraction at $*" \
+	  --session-log $(HANDOFF_WORK)/logs/corner.$*.log --library $(basename $(notdir $(LIB_$*))) \
+	  --generator "make handoff (flow/albatross/handoff_extract.tcl, handoff_corner.tcl, scripts/handoff_views.py) from the routed layout and OpenROAD's extraction at $*" \
 	  --out $(HANDOFF)/albatross.$*.lib
 
 # Each tree's mean arrival at the registers and the arrival at its reference
@@ -106,13 +121,15 @@ handoff-views: $(HANDOFF)/albatross.lef $(foreach corner,$(HANDOFF_CORNERS),$(HA
 check-handoff: check-handoff-readback check-handoff-arcs check-handoff-pins check-handoff-equivalence check-handoff-no512
 
 # Read-back: a top places the abstract and times the block's ports from the
-# slow and fast models with the specification's budgets; the same netlist,
-# parasitics and constraints timed flat, and sign-off's port slack of the
-# same layout, stand beside it. The flat sessions also show that the
-# constraints of both modes read on the netlist alone, with nothing left
-# unmatched.
+# slow and fast models with the specification's budgets. The same netlist,
+# parasitics and constraints timed flat in sign-off's timer, and sign-off's
+# own netlist, parasitics and constraints timed there too, stand beside it;
+# the flat timing must lie within 20 ps of sign-off on each port's own worst
+# path. The flat sessions also show that the constraints of both modes read
+# on the netlist alone, with nothing left unmatched. HANDOFF_SIGNOFF is
+# sign-off's folder of the same layout.
 READBACK = $(HANDOFF_WORK)/readback
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)/timing/func
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 define handoff_top_session
 	$(PYTHON) scripts/handoff_top.py sdc $(HANDOFF)/albatross.func.sdc --clocks $(HANDOFF)/albatross.clocks.tsv \
 	  --corner $(2) --generator "make check-handoff-readback (scripts/handoff_top.py)" --out $(1)/top.$(2).sdc
@@ -120,11 +137,18 @@ define handoff_top_session
 	  $(call run_layout,flow/albatross/handoff_readback.tcl,$(1)/top.$(2).log)
 endef
 define handoff_flat_session
-	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) \
-	  HANDOFF_SDC=$(HANDOFF)/albatross.$(3).sdc HANDOFF_SLACK=$(1)/$(3).$(2).tsv \
-	  $(call run_layout,flow/albatross/handoff_flat.tcl,$(1)/$(3).$(2).log)
+	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(or $(4),$(HANDOFF_SPEF_$(2))) \
+	  HANDOFF_SDC=$(HANDOFF)/albatross.$(3).sdc HANDOFF_PATHS=$(1)/$(3).$(2).tsv \
+	  $(call run_openroad,flow/albatross/handoff_flat.tcl,$(1)/$(3).$(2).log)
 endef
-READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --signoff $(HANDOFF_SIGNOFF)
+define handoff_signoff_session
+	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(2).spef \
+	  HANDOFF_SDC=$(HANDOFF_SIGNOFF)/timing/func/$(2)/effective.sdc HANDOFF_SDC_UNITS="-time ns -capacitance fF" \
+	  HANDOFF_PATHS=$(1)/signoff.$(2).tsv \
+	  $(call run_openroad,flow/albatross/handoff_flat.tcl,$(1)/signoff.$(2).log)
+endef
+READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --signoff $(HANDOFF_SIGNOFF)/timing/func \
+  --retimed $(READBACK)/signoff.ss_100C_1v60.tsv $(READBACK)/signoff.ff_n40C_1v95.tsv
 check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(HANDOFF_MODEL_ss_100C_1v60) $(HANDOFF_MODEL_ff_n40C_1v95)
 	mkdir -p $(READBACK)
 	$(PYTHON) scripts/handoff_top.py verilog $(HANDOFF)/albatross.v --generator "make check-handoff-readback (scripts/handoff_top.py)" \
@@ -134,6 +158,8 @@ check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(HANDOFF_MODEL_ss_100C_
 	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,func)
 	$(call handoff_flat_session,$(READBACK),ff_n40C_1v95,func)
 	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,shift)
+	$(call handoff_signoff_session,$(READBACK),ss_100C_1v60)
+	$(call handoff_signoff_session,$(READBACK),ff_n40C_1v95)
 	$(READBACK_COMPARE) --top $(READBACK)/top.ss_100C_1v60.tsv $(READBACK)/top.ff_n40C_1v95.tsv \
 	  --flat $(READBACK)/func.ss_100C_1v60.tsv $(READBACK)/func.ff_n40C_1v95.tsv --table $(READBACK)/slack.txt
 
@@ -163,7 +189,9 @@ check-handoff-no512: $(HANDOFF_FILES)
 	$(HANDOFF_NO512) --views $(HANDOFF) --views $(VIEWS)
 
 # Each check of the views once on a bad input: a setup check 8 ns later in
-# the slow model, a dropped arc, a pin on the wrong edge, a 512x32 macro in
+# the slow model, one port's net half as heavy again in the slow parasitics,
+# the fast model taken from a session with all three corners loaded (that of
+# the constraints), a dropped arc, a pin on the wrong edge, a 512x32 macro in
 # the hand-off netlist and a gate of another function in the netlist with
 # supply pins. The target passes only when every check fails for the reason
 # its fault plants.
@@ -171,12 +199,19 @@ HANDOFF_FAULTS ?= $(FAULTS)/handoff
 HANDOFF_FAULT_PROOF = $(MAKE) --no-print-directory check-handoff-equivalence \
   HANDOFF_PROOF_NETLIST=$(HANDOFF_FAULTS)/other_gate/albatross.pg.v HANDOFF_PROOF_FOLDER=$(HANDOFF_FAULTS)/other_gate
 handoff-faults: check-handoff-readback
-	mkdir -p $(addprefix $(HANDOFF_FAULTS)/,late_setup dropped_arc moved_pin wide_macro other_gate)
+	mkdir -p $(addprefix $(HANDOFF_FAULTS)/,late_setup heavy_net all_corners dropped_arc moved_pin wide_macro other_gate)
 	$(PYTHON) tests/faults/handoff_faults.py late-setup $(HANDOFF_MODEL_ss_100C_1v60) 's_tile_tdata[8]' --add 8.0 \
 	  --out $(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib
 	cp $(READBACK)/top.v $(HANDOFF_FAULTS)/late_setup/top.v
 	$(call handoff_top_session,$(HANDOFF_FAULTS)/late_setup,ss_100C_1v60,HANDOFF_MODEL_ss_100C_1v60=$(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib)
 	$(call expect_failure,$(READBACK_COMPARE) --top $(HANDOFF_FAULTS)/late_setup/top.ss_100C_1v60.tsv --flat $(READBACK)/func.ss_100C_1v60.tsv,s_tile_tdata\[8\] misses its setup budget)
+	$(PYTHON) tests/faults/handoff_faults.py heavy-net $(HANDOFF_SPEF_ss_100C_1v60) 's_axil_rdata[27]' --scale 1.5 \
+	  --out $(HANDOFF_FAULTS)/heavy_net/albatross.ss_100C_1v60.spef
+	$(call handoff_flat_session,$(HANDOFF_FAULTS)/heavy_net,ss_100C_1v60,func,$(HANDOFF_FAULTS)/heavy_net/albatross.ss_100C_1v60.spef)
+	$(call expect_failure,$(READBACK_COMPARE) --top $(READBACK)/top.ss_100C_1v60.tsv --flat $(HANDOFF_FAULTS)/heavy_net/func.ss_100C_1v60.tsv,s_axil_rdata\[27\] setup at ss_100C_1v60: the flat timing)
+	$(call expect_failure,$(PYTHON) scripts/handoff_views.py lib $(HANDOFF_WORK)/albatross.ff_n40C_1v95.raw.lib --cell albatross \
+	  --session-log $(HANDOFF_WORK)/logs/sdc.func.log --library $(basename $(notdir $(LIB_ff_n40C_1v95))) \
+	  --generator handoff-faults --out $(HANDOFF_FAULTS)/all_corners/albatross.ff_n40C_1v95.lib,the session holds the cell libraries)
 	$(PYTHON) tests/faults/handoff_faults.py dropped-arc $(HANDOFF_MODEL_ff_n40C_1v95) s_tile_tvalid hold_rising \
 	  --out $(HANDOFF_FAULTS)/dropped_arc/albatross.ff_n40C_1v95.lib
 	$(call expect_failure,$(HANDOFF_ARCS) $(HANDOFF_FAULTS)/dropped_arc/albatross.ff_n40C_1v95.lib,s_tile_tvalid has no hold_rising arc to core_clk)

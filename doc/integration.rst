@@ -21,17 +21,35 @@ File                            Contents
 ``albatross.lef``               abstract: die-sized, every pin on its edge and
                                 layer, met1 to met4 blocked over the block,
                                 VPWR and VGND on the met5 straps
-``albatross.ss_100C_1v60.lib``  timing model at ss, from the extracted layout
+``albatross.ss_100C_1v60.lib``  timing model at ss, from the layout and its
+                                parasitics at ss
 ``albatross.tt_025C_1v80.lib``  timing model at tt
 ``albatross.ff_n40C_1v95.lib``  timing model at ff
 ``albatross.v``                 final netlist
 ``albatross.pg.v``              final netlist with supply pins
 ``albatross.ss_100C_1v60.spef`` parasitics at the slow extraction corner
+``albatross.tt_025C_1v80.spef`` parasitics at the typical extraction corner
 ``albatross.ff_n40C_1v95.spef`` parasitics at the fast extraction corner
 ``albatross.func.sdc``          functional constraints, standing alone
 ``albatross.shift.sdc``         scan shift constraints, standing alone
 ``albatross.clocks.tsv``        mean, early and late clock arrival of each tree
 =============================== ==============================================
+
+The parasitics come from OpenROAD's extraction of the routed layout, the
+extraction that sign-off runs, with the kit's maximum, typical and minimum
+rules for ss, tt and ff. The rules hold no via resistance, so each via takes
+the resistance of its cut layer from the kit's technology LEF for
+sky130_fd_sc_hd (9.3 ohms a cut for mcon, 4.5 for via, 3.41 for via2 and
+via3, 0.38 for via4). Each timing model is written from the parasitics of
+its own corner in a session that loads that corner alone. On the release 1.0
+layout the three SPEF files equal sign-off's net by net, and the hand-off
+netlist, constraints and parasitics, timed flat in sign-off's timer, lie
+within 2 ps of sign-off on the worst path of every port at ss and ff (run
+record "Hand-off views and their checks", section "Parasitics"). The SPEF
+files and models of release 1.0 came from the layout tool's own extraction,
+which gave the nets about a quarter more capacitance and moved port paths at
+ss by -0.18 to +0.17 ns against sign-off. The committed models are rebuilt
+from the next layout.
 
 The LEF and the three Liberty files are also committed under views/, and
 sign-off compares them with a fresh build. The timing models hold nominal

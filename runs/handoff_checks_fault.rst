@@ -4,41 +4,129 @@ Hand-off views and their checks
 ``make handoff`` was developed on a copy of the routed layout that
 runs/signoff_first.rst signs off, and then run on the release layout, where
 sign-off's ``[[rebuilt]]`` check found the committed LEF and the three
-Liberty files equal to the rebuilt ones. With two threads the whole hand-off
-takes about 20 s, each corner's extraction and timing model about 7 s. A
-second build from nothing gave the same LEF, Liberty, SDC and clock table
-byte for byte, and so did the slow corner with one thread.
+Liberty files equal to the rebuilt ones. Its parasitics then came from the
+layout tool's own extraction, which moved port paths by up to 0.22 ns against
+sign-off. The hand-off now extracts the layout with OpenROAD as sign-off does,
+and the read-back holds the flat timing within 20 ps of sign-off on every
+port (section "Parasitics").
+
+With two threads ``make handoff`` takes about 50 s, each corner's extraction
+about 10 s of it. A second build from nothing gave every file of the
+hand-off byte for byte, the SPEF files included, whose date line the build
+blanks.
+
+Parasitics
+----------
+
+The hand-off extracted each corner in the layout tool with the kit's
+maximum, typical or minimum rules, and sign-off extracts the layout anew in
+OpenROAD with the same rules. We compared the two SPEF files of the release
+layout net by net (32,981 nets in both). Resistance agreed within a few
+percent, but the layout tool's extraction gave more capacitance to ground
+and less to the neighbours:
+
+============ =============== ================ ================== ==================
+Corner       Net cap, median Ground cap, sum  Coupling cap, sum  Resistance, median
+============ =============== ================ ================== ==================
+ss_100C_1v60 +25.6%          +29.5%           -19.2%             -3.1%
+ff_n40C_1v95 +21.1%          +24.3%           -20.6%             -2.1%
+============ =============== ================ ================== ==================
+
+Figures are the layout tool's extraction against sign-off's. On the 189
+nets of the compared ports the median was +10.2% at ss, from -7.6% to
++61.9%. Some nets at ss (capacitance in fF, ground and coupling in brackets):
+
+==================== ====================== ====================== ===============
+Net                  Layout tool            Sign-off               Resistance (ohm)
+==================== ====================== ====================== ===============
+``s_axil_rdata[27]`` 137.0 (120.9 + 16.1)   128.7 (95.2 + 33.5)    1257 / 1261
+``s_axil_rdata[31]`` 74.7 (74.5 + 0.2)      64.7 (63.6 + 1.1)      666 / 667
+``m_res_tdata[56]``  3.63 (1.60 + 2.03)     3.29 (1.22 + 2.07)     55.3 / 55.1
+``s_tile_tdata[1]``  1.77 (1.47 + 0.31)     1.56 (1.26 + 0.30)     38.8 / 39.9
+==================== ====================== ====================== ===============
+
+The cut resistances were not the cause. Sign-off sets them before its
+extraction because the technology LEF that it reads has none, and the
+values equal the RESISTANCE of the cut layers in the kit's technology LEF
+for sky130_fd_sc_hd (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38
+ohms), which the layout tool reads too. With those set to 0 its extraction
+gave the median net 36% of its resistance, so it counts them. No option of
+the layout tool's extraction came near sign-off's: a context one layer deep
+gave +24.0% at the median, and one of its older engines +13.1%. The
+difference lies in its capacitance model.
+
+The timer mattered as well. The read-back timed the flat column in the
+layout tool, which counts an output's budget from the early arrival at the
+reference register. Each port's own worst path, flat less sign-off (ns):
+
+================== ========== =================== ======= =================== =======
+Parasitics         Timer      ss_100C_1v60        >20 ps  ff_n40C_1v95        >20 ps
+================== ========== =================== ======= =================== =======
+layout tool's      layout     -0.217 to +0.167    337     -0.086 to +0.030    169
+layout tool's      OpenROAD   -0.183 to +0.167    223     -0.025 to +0.030    13
+OpenROAD's         layout     -0.168 to +0.002    205     -0.066 to +0.002    150
+OpenROAD's         OpenROAD   -0.002 to +0.002    0       -0.002 to +0.002    0
+================== ========== =================== ======= =================== =======
+
+Each corner counts 372 port slacks (186 ports with paths, setup and hold).
+The first row was the hand-off of release 1.0; there ``s_axil_rdata[27]``
+came out 0.122 ns short at ss in setup, and ``s_axil_wvalid`` 0.183 ns short
+with OpenROAD's timer (its path to ``u_regs/command_q[0]``).
+
+So the hand-off now writes its SPEF files in OpenROAD
+(``flow/albatross/handoff_extract.tcl``): it reads the kit's technology,
+cell and macro LEF and the layout's DEF, stops if a cut layer from mcon to
+via4 has no resistance, and extracts with the corner's rules. The three
+files equal sign-off's net by net, with no difference in any net's
+capacitance or resistance. The layout tool still writes the timing models,
+from these files. The read-back times the hand-off netlist, constraints and
+parasitics flat in OpenROAD, and sign-off's own netlist, parasitics and
+constraints there too. That second timing gives each input's own worst
+path, which sign-off's table lacks where another start is worse at the same
+endpoint; it must agree with the table within 2 ps on every path the table
+holds. The 2 ps that remain come from the register that the core_clk budgets
+count from, chosen at all three corners in the hand-off and at each corner
+alone in sign-off.
+
+Each corner's views are written in a session of their own: one OpenROAD
+session extracts a corner, and one layout tool session, which loads only
+that corner's cell library, writes its model. The session names the cell
+libraries it holds, and ``scripts/handoff_views.py`` keeps a model only where
+that is the one library of its corner. The constraints' session holds all
+three, which the faults below use.
 
 Release layout
 --------------
 
-On the release layout every check of the views passed (``make signoff`` of
-the release run runs ``make check-handoff``). The read-back against the
-first sign-off run of the release (differences in ns, top less the other)::
+With the hand-off built as above from the release layout
+(``HANDOFF_FROM=build/r10``, and ``HANDOFF_SIGNOFF`` set to sign-off's
+folder of that layout) and the models rebuilt into our own folder, every
+check of the views passed. The
+read-back printed (differences in ns, top or flat less the other)::
 
-   interface      corner        check ports worst top          top-flat >20 ps      top-sign-off listed >20 ps
-   AXI4-Lite      ff_n40C_1v95  hold     84    +0.131  +0.000 to +0.022      9  -0.049 to +0.022     52      3
-   AXI4-Lite      ff_n40C_1v95  setup    84   +12.354  -0.004 to +0.021      9  -0.777 to +0.017     44      3
-   AXI4-Lite      ss_100C_1v60  hold     84    +0.531  -0.003 to +0.053     35  -0.048 to +0.180     53     40
-   AXI4-Lite      ss_100C_1v60  setup    84    +8.343  -0.004 to +0.055     35  -2.476 to +0.010     45     34
-   result output  ff_n40C_1v95  hold     66    +0.278  +0.005 to +0.064     65  -0.023 to +0.022     66      3
-   result output  ff_n40C_1v95  setup    66    +6.729  +0.007 to +0.060     65  -0.007 to +0.024     66      2
-   result output  ss_100C_1v60  hold     66    +0.991  +0.015 to +0.168     65  -0.043 to +0.057     66      8
-   result output  ss_100C_1v60  setup    66    +4.880  +0.017 to +0.164     65  -0.054 to +0.053     66     19
-   tile input     ff_n40C_1v95  hold     36    +0.165  +0.004 to +0.055      1  -0.008 to +0.035     36     15
-   tile input     ff_n40C_1v95  setup    36    +5.927  +0.007 to +0.051      1  -0.018 to +0.023     36      2
-   tile input     ss_100C_1v60  hold     36    +0.686  +0.015 to +0.145      1  -0.001 to +0.083     36     34
-   tile input     ss_100C_1v60  setup    36    +3.718  +0.017 to +0.142      1  -0.098 to +0.046     36     15
-   PASS read-back: 208 ports of the tile input, result output and AXI4-Lite timed at ff_n40C_1v95, ss_100C_1v60; every budget met, the top at most 100 ps above the flat timing and sign-off
+   interface      corner        check ports worst top          top-flat >20 ps     flat-sign-off >20 ps      top-sign-off >20 ps listed
+   AXI4-Lite      ff_n40C_1v95  hold     84    +0.118  -0.004 to +0.007      0  -0.000 to +0.000      0  -0.005 to +0.007      0     49
+   AXI4-Lite      ff_n40C_1v95  setup    84   +12.342  -0.003 to +0.003      0  -0.000 to +0.000      0  -0.003 to +0.004      0     41
+   AXI4-Lite      ss_100C_1v60  hold     84    +0.483  -0.017 to +0.019      0  +0.000 to +0.000      0  -0.017 to +0.019      0     51
+   AXI4-Lite      ss_100C_1v60  setup    84    +8.386  -0.005 to +0.011      0  +0.000 to +0.000      0  -0.005 to +0.011      0     42
+   result output  ff_n40C_1v95  hold     66    +0.263  +0.000 to +0.004      0  -0.002 to +0.002      0  -0.002 to +0.006      0     66
+   result output  ff_n40C_1v95  setup    66    +6.734  -0.004 to +0.008      0  -0.002 to +0.002      0  -0.002 to +0.005      0     66
+   result output  ss_100C_1v60  hold     66    +0.951  -0.003 to +0.015      0  -0.002 to +0.002      0  -0.005 to +0.017      0     66
+   result output  ss_100C_1v60  setup    66    +4.931  -0.006 to +0.017      0  -0.002 to +0.002      0  -0.004 to +0.015      0     66
+   tile input     ff_n40C_1v95  hold     36    +0.162  +0.001 to +0.004      0  -0.002 to +0.002      0  -0.001 to +0.006      0     36
+   tile input     ff_n40C_1v95  setup    36    +5.951  -0.004 to +0.008      0  -0.002 to +0.002      0  -0.001 to +0.006      0     36
+   tile input     ss_100C_1v60  hold     36    +0.648  -0.001 to +0.016      0  -0.002 to +0.002      0  -0.002 to +0.018      0     36
+   tile input     ss_100C_1v60  setup    36    +3.830  -0.004 to +0.017      0  -0.002 to +0.002      0  -0.002 to +0.016      0     36
+   read-back: sign-off's views timed again agree with its table within 2 ps on 685 of 685 paths
+   PASS read-back: 208 ports of the tile input, result output and AXI4-Lite timed at ff_n40C_1v95, ss_100C_1v60; every budget met, the flat timing within 20 ps of sign-off on each port's own worst path, the top at most 100 ps above the flat timing and sign-off
 
-The differences above 20 ps have the causes given below for the first
-layout: sign-off's table lists an input only where it starts the worst path
-to some endpoint (AXI4-Lite setup at ss, down to -2.476 ns), the hand-off
-parasitics are the layout tool's extraction where sign-off extracts anew,
-and the layout tool's flat timing counts output budgets from the early
-reference arrival (result output at ss, up to 0.164 ns above the flat
-column). The rest of this record describes the development on the first
-layout.
+The "listed" column counts the ports whose own worst path stands in
+sign-off's table. The top, timed from the new models, lies within 20 ps of
+sign-off too. ``make check-handoff`` took about 2 min with two threads, of
+which the read-back took about 1 min 40 s.
+
+The release run itself passed the earlier read-back, which compared against
+sign-off's table alone and timed the flat column in the layout tool.
 
 Read-back on the first layout
 -----------------------------
@@ -107,7 +195,8 @@ The differences that remain above 20 ps have three causes.
   2.90 to 3.20 ns flat, 3.045 ns mid-way in sign-off), so the differences sit
   in the wires of the port paths, such as ``s_axil_rdata[31]`` (hold at ss,
   +0.146 ns) and ``s_axil_rdata[27]`` (setup at ss, -0.172 ns). Sign-off's
-  own parasitics were not at hand to compare wire by wire.
+  own parasitics were not at hand to compare wire by wire then; section
+  "Parasitics" gives the cause, found later on the release layout.
 - The layout tool's flat timing counts an output's budget from the early
   arrival at the reference register less the credit for the shared part of
   the tree, where OpenSTA takes the late arrival, so the flat column lies up
@@ -150,34 +239,60 @@ Each check on a bad input
 -------------------------
 
 ``make handoff-faults`` plants one fault for each check and passes only when
-each check fails for that reason (53 s)::
+each check fails for that reason. On the first layout it took 53 s. On the
+release layout with the hand-off of section "Parasitics" it passed in
+3 min 8 s with two threads, the read-back's sessions included::
 
-   s_tile_tdata[8] misses its setup budget at ss_100C_1v60 by 3.465 ns
+   s_tile_tdata[8] misses its setup budget at ss_100C_1v60 by 2.991 ns
    FAIL read-back: 1 faults
+   s_axil_rdata[27] setup at ss_100C_1v60: the flat timing's +11.0713 ns lies -0.2235 ns off sign-off's +11.2948 ns
+   s_axil_rdata[27] hold at ss_100C_1v60: the flat timing's +2.5804 ns lies +0.1100 ns off sign-off's +2.4704 ns
+   FAIL read-back: 2 faults
+   handoff_views: .../logs/sdc.func.log: the session holds the cell libraries sky130_fd_sc_hd__ff_n40C_1v95 sky130_fd_sc_hd__ss_100C_1v60 sky130_fd_sc_hd__tt_025C_1v80, not sky130_fd_sc_hd__ff_n40C_1v95 alone
    .../dropped_arc/albatross.ff_n40C_1v95.lib: s_tile_tvalid has no hold_rising arc to core_clk
    m_res_tvalid lies on the north edge, not the south
-   found .../wide_macro/synth.v:381831: sky130_sram_2kbyte_1rw1r_32x512_8 \u_mem_tb0/u_macro  (.din0({net5877,
+   found .../wide_macro/synth.v:382211: sky130_sram_2kbyte_1rw1r_32x512_8 \u_mem_tb0/u_macro  (.din0({u_mem_tb0_u_macro_din0_31_driven710,
    equivalence: exit 1
 
 =================== ======================================================= ====== ======
 Check               Bad input                                               Good   Bad
 =================== ======================================================= ====== ======
-read-back           setup arcs of ``s_tile_tdata[8]`` 8 ns later (ss)       PASS   FAIL
+read-back, budgets  setup arcs of ``s_tile_tdata[8]`` 8 ns later (ss)       PASS   FAIL
+read-back, 20 ps    capacitance of ``s_axil_rdata[27]`` times 1.5 (ss)      PASS   FAIL
+one corner          fast model from the constraints' session of 3 corners   PASS   FAIL
 port arcs           hold arc of ``s_tile_tvalid`` dropped (ff)              PASS\* FAIL
 abstract pins       ``m_res_tvalid`` mirrored to the north edge             PASS   FAIL
 no 512x32           ``u_mem_tb0/u_macro`` a 32x512 macro in the netlist     PASS   FAIL
 equivalence         gate ``_20749_`` an or2 in place of an and2             PASS   FAIL
 =================== ======================================================= ====== ======
 
-\* with the layout's own constraints, as above.
+\* with the layout's own constraints on the first layout; on the release
+layout with the constraints in the tree.
 
 The equivalence fault runs the proof through a second make call, which finds
 the target only once the Makefile includes handoff.mk.
 
+The read-back's check of the second timing against sign-off's table was made
+to fail once by hand, with the flat timing of the heavier ``s_axil_rdata[27]``
+given in place of the second timing at ss::
+
+   read-back: sign-off's views timed again agree with its table within 2 ps on 683 of 685 paths
+   s_axil_rdata[27] setup at ss_100C_1v60: sign-off's table gives +11.2948 ns from u_regs/rdata_q[27]$_DFFE_PP0P_/Q to s_axil_rdata[27], its views timed again +11.071 ns
+
 Not checked
 -----------
 
-The typical model is checked for its arcs alone and read back at no corner,
-and the shift-mode SDC is written and read but times no check. The abstract
-was placed in the top but not routed to, so no router has judged its pins
-against the full obstructions of met1 to met4.
+The typical model and SPEF are checked for their arcs and reading alone and
+read back at no corner, and the shift-mode SDC is written and read but times
+no check. The abstract was placed in the top but not routed to, so no router
+has judged its pins against the full obstructions of met1 to met4.
+
+The models of section "Parasitics" were written into our own folder and not
+into views/, which still holds those of the layout tool's extraction; until
+they are rebuilt from the next layout, sign-off's ``[[rebuilt]]`` check
+finds them unequal to a fresh hand-off. That both timers annotate the SPEF
+files fully was seen by hand only: each leaves 407 drivers unannotated, of
+nets with no wire (unused ports and macro outputs, tie cells), and the
+read-back asserts nothing on it. ``make clock-relation`` on the new
+parasitics gives 0.24 ns for axil_clk late and 0.32 ns for it early, where
+the integration notes give 0.21 and 0.36 ns from the former ones.

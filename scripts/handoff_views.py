@@ -103,7 +103,17 @@ def lef(args):
     print(f"handoff_views: {args.out}, met5 blocked by {len(boxes)} strap rectangles, {len(holes)} supply pin shapes open")
 
 
+def one_corner(log, library):
+    # With several corners loaded, the model of a fast corner gets slow delays.
+    found = re.findall(r"^handoff: cell libraries (.*)$", Path(log).read_text(), re.M)
+    if len(found) != 1:
+        fail(f"{log}: {len(found)} lines name the session's cell libraries, not one")
+    if found[0].split() != [library]:
+        fail(f"{log}: the session holds the cell libraries {found[0] or 'none'}, not {library} alone")
+
+
 def liberty(args):
+    one_corner(args.session_log, args.library)
     text = read_tool_output(args.raw)
     check_clean(text, args.raw)
     cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
@@ -160,6 +170,8 @@ def main():
     command = commands.add_parser("lib", help="timing model of one corner")
     command.add_argument("raw")
     command.add_argument("--cell", required=True)
+    command.add_argument("--session-log", required=True, help="log of the session that wrote the model")
+    command.add_argument("--library", required=True, help="name of the one cell library of the corner")
     command.add_argument("--generator", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=liberty)

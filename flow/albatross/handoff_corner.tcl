@@ -1,13 +1,16 @@
-# albatross hand-off at one corner: extraction, SPEF and the timing model
+# albatross hand-off at one corner: the timing model from the layout and
+# the parasitics of handoff_extract.tcl
 
 set corner $::env(HANDOFF_CORNER)
 set flow_corners [list $corner]
 source flow/albatross/setup.tcl
 flow_load final
 
-extract_parasitics -ext_model_file [flow_env HANDOFF_RULES]
-write_spef [flow_env HANDOFF_SPEF]
+# One corner's library alone: with several, a fast model gets slow delays.
+puts "handoff: cell libraries [lsort [lmap library [get_libs sky130_fd_sc_hd__*] {get_name $library}]]"
+
 read_spef [flow_env HANDOFF_SPEF]
+report_parasitic_annotation
 
 # The SDC's copy has no driving cells: the model would count the clock
 # port's driver into every arc, and the chip drives the pins itself.

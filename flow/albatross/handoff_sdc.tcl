@@ -4,6 +4,7 @@
 set flow_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 source flow/albatross/setup.tcl
 flow_load final
+puts "handoff: cell libraries [lsort [lmap library [get_libs sky130_fd_sc_hd__*] {get_name $library}]]"
 foreach corner $flow_corners {
     read_spef -corner $corner [flow_env HANDOFF_SPEF_$corner]
 }

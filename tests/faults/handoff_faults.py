@@ -103,6 +103,44 @@ def other_gate(args):
     fail(f"{args.netlist}: no and2 that drives a register")
 
 
+def heavy_net(args):
+    # Every capacitance of one net, to ground and to its neighbours, and its total
+    lines = Path(args.spef).read_text().splitlines(keepends=True)
+    index = None
+    for line in lines:
+        if line.startswith("*D_NET"):
+            break
+        fields = line.split()
+        if len(fields) == 2 and fields[0].startswith("*") and fields[1].replace("\\", "") == args.net:
+            index = fields[0]
+    if index is None:
+        fail(f"{args.spef}: no net {args.net} in the name map")
+    changed = 0
+    inside = section = None
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if line.startswith("*D_NET"):
+            inside = fields[1] == index
+            if inside:
+                lines[number] = f"*D_NET {index} {float(fields[2]) * args.scale:.6g}\n"
+            continue
+        if not inside:
+            continue
+        if line.startswith("*END"):
+            break
+        if line.startswith("*"):
+            section = fields[0]
+            continue
+        if section == "*CAP" and len(fields) in (3, 4):
+            fields[-1] = f"{float(fields[-1]) * args.scale:.6g}"
+            lines[number] = " ".join(fields) + "\n"
+            changed += 1
+    if changed == 0:
+        fail(f"{args.spef}: net {args.net} has no capacitance")
+    Path(args.out).write_text("".join(lines))
+    print(f"{args.out}: {changed} capacitances of {args.net} times {args.scale}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -113,6 +151,13 @@ def main():
     command.add_argument("--add", type=float, required=True, help="ns added to every value of the setup arcs")
     command.add_argument("--out", required=True)
     command.set_defaults(run=late_setup)
+
+    command = commands.add_parser("heavy-net", help="parasitics with one net's capacitance scaled")
+    command.add_argument("spef")
+    command.add_argument("net")
+    command.add_argument("--scale", type=float, required=True, help="factor on each capacitance of the net")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=heavy_net)
 
     command = commands.add_parser("dropped-arc", help="a timing model without one arc of a port")
     command.add_argument("liberty")

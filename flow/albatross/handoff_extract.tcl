@@ -1,0 +1,24 @@
+# albatross hand-off at one corner: parasitics of the routed layout, by
+# OpenROAD's extraction as sign-off runs it
+
+source flow/lib/flow.tcl
+
+read_lef [flow_env TECH_LEF]
+read_lef [flow_env CELL_LEF]
+read_lef [flow_env MACRO_LEF]
+read_def [flow_path final.def]
+
+# The extraction rules hold no via resistance; it comes from the RESISTANCE
+# of each cut layer in the kit's technology LEF. A technology LEF without
+# it would leave every via at 0 ohms.
+foreach name {mcon via via2 via3 via4} {
+    set ohms [[[ord::get_db_tech] findLayer $name] getResistance]
+    if {$ohms <= 0} {
+        error "handoff: cut layer $name has no resistance in [flow_env TECH_LEF]"
+    }
+    puts "handoff: $name $ohms ohms a cut"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [flow_env HANDOFF_RULES]
+write_spef [flow_env HANDOFF_SPEF]
