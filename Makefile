@@ -144,8 +144,25 @@ $(B)/eco_diodes.txt: $(B)/antenna.stamp
 # are balanced again on extracted wires. FINAL_STAGE=5_route takes the final
 # views from the route stage.
 export ECO_DIODES ?= $(B)/eco_diodes.txt
-$(B)/eco.stamp: $(B)/5_route.odb $(ECO_DIODES) FORCE
-	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES)
+
+# The ECO reads the routed layout's parasitics as sign-off extracts them,
+# by OpenROAD: the router's own extraction gives a quarter more capacitance
+# to ground (runs/handoff_checks_fault.rst), which put the clock branches
+# it balanced up to 0.13 ns off sign-off's.
+export ECO_SPEF ?= $(B)/route_parasitics
+ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+$(B)/route_parasitics.stamp: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ $(B)/5_route.def flow/lib/flow.tcl flow/albatross/extract.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	  $(foreach corner,$(ECO_CORNERS),$(RC_RULES_$(corner)))
+$(ECO_SPEF)/%.spef: $(B)/route_parasitics.stamp
+	mkdir -p $(ECO_SPEF) $(B)/logs
+	EXTRACT_DEF=$(B)/5_route.def EXTRACT_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
+	  $(call run_openroad,flow/albatross/extract.tcl,$(B)/logs/5_route_extract.$*.log)
+.SECONDARY: $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
+
+$(B)/eco.stamp: $(B)/5_route.odb $(ECO_DIODES) $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef) FORCE
+	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES) \
+	  $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
 $(B)/6_eco.odb: $(B)/eco.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/eco.tcl,$(B)/logs/6_eco.log)

@@ -70,12 +70,12 @@ $(HANDOFF_WORK)/func.views.sdc: constraints/func.sdc
 # the layout. The layout tool's own extraction of the same rules gave the
 # nets about a quarter more capacitance.
 $(HANDOFF_WORK)/extract.%.stamp: $(HANDOFF_FROM)/final.def FORCE
-	@$(STAMP) $@ $(HANDOFF_FROM)/final.def flow/lib/flow.tcl flow/albatross/handoff_extract.tcl \
+	@$(STAMP) $@ $(HANDOFF_FROM)/final.def flow/lib/flow.tcl flow/albatross/extract.tcl \
 	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(RC_RULES_$*)
 $(HANDOFF)/albatross.%.spef: $(HANDOFF_WORK)/extract.%.stamp
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
-	$(HANDOFF_SESSION) HANDOFF_RULES=$(RC_RULES_$*) HANDOFF_SPEF=$@ \
-	  $(call run_openroad,flow/albatross/handoff_extract.tcl,$(HANDOFF_WORK)/logs/extract.$*.log)
+	EXTRACT_DEF=$(HANDOFF_FROM)/final.def EXTRACT_RULES=$(RC_RULES_$*) EXTRACT_SPEF=$@ \
+	  $(call run_openroad,flow/albatross/extract.tcl,$(HANDOFF_WORK)/logs/extract.$*.log)
 	sed -i 's/^\*DATE ".*"$$/*DATE ""/' $@
 
 # The timing model at each corner, one session a corner: with several
@@ -92,7 +92,7 @@ $(HANDOFF)/albatross.%.lib: $(HANDOFF_WORK)/corner.%.stamp
 	  $(call run_layout,flow/albatross/handoff_corner.tcl,$(HANDOFF_WORK)/logs/corner.$*.log)
 	$(PYTHON) scripts/handoff_views.py lib $(HANDOFF_WORK)/albatross.$*.raw.lib --cell albatross \
 	  --session-log $(HANDOFF_WORK)/logs/corner.$*.log --library $(basename $(notdir $(LIB_$*))) \
-	  --generator "make handoff (flow/albatross/handoff_extract.tcl, handoff_corner.tcl, scripts/handoff_views.py) from the routed layout and OpenROAD's extraction at $*" \
+	  --generator "make handoff (flow/albatross/extract.tcl, handoff_corner.tcl, scripts/handoff_views.py) from the routed layout and OpenROAD's extraction at $*" \
 	  --out $(HANDOFF)/albatross.$*.lib
 
 # Each tree's mean arrival at the registers and the arrival at its reference

@@ -74,7 +74,7 @@ came out 0.122 ns short at ss in setup, and ``s_axil_wvalid`` 0.183 ns short
 with OpenROAD's timer (its path to ``u_regs/command_q[0]``).
 
 So the hand-off now writes its SPEF files in OpenROAD
-(``flow/albatross/handoff_extract.tcl``): it reads the kit's technology,
+(``flow/albatross/extract.tcl``): it reads the kit's technology,
 cell and macro LEF and the layout's DEF, stops if a cut layer from mcon to
 via4 has no resistance, and extracts with the corner's rules. The three
 files equal sign-off's net by net, with no difference in any net's

@@ -12,19 +12,51 @@ estimate_parasitics -placement
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
-# Trees for core_clk and axil_clk. The SRAM clock pins hang on the core
-# tree with the flops. Skew is bounded, since the port budgets follow the
-# mean arrival, and the bound stays near the clock check's 2% of the
-# period. A bound of 0.2 ns made the core tree 4.4 ns deep against 3.2 ns
-# here. The router's own tree command, with the bound, stands in the hook.
+# core_clk trunk on the centre channel, from the west pins to eight taps,
+# with a stage at most every 1,100 um
+lassign [flow_build_trunk [flow_clock_root_net core_clk] 8 1100 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16 \
+    core_clk_trunk] trunk_cells trunk_nets tap_nets gate_branches
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+puts "cts: trunk of [llength $trunk_cells] cells to [llength $tap_nets] taps"
+
+# The tree builder makes the trees below the taps and the gates, and the
+# axil_clk tree.
+set gate_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gate_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set ::tree_nets [lmap net [concat $tap_nets $gate_nets [list [flow_clock_root_net axil_clk]]] { $net getName }]
 set ::tree_skew 0.25
 if {[info exists ::env(FLOW_CTS_HOOK)]} {
     source $::env(FLOW_CTS_HOOK)
 } else {
-    clock_tree_synthesis
+    clock_tree_synthesis -clk_nets $::tree_nets
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Every branch of the core tree, tap or gate, gets delay cells at its root
+# that bring it to 0.2 ns after the latest one, and its driver is sized.
+# The ECO sizes the same cells again on the extraction, either way. An edge
+# of 0.25 ns at ss is about the 150 ps that sign-off allows at a register's
+# clock pin at tt.
+unset_dont_touch [lmap inst $trunk_cells { $inst getName }]
+unset_dont_touch [lmap net $trunk_nets { $net getName }]
+flow_balance_branches [concat $tap_nets $gate_branches] core_clk ss_100C_1v60 0.03 0.25 0.2 $clock_delay_cells \
+    $clock_driver_sizes {estimate_parasitics -placement}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
 
 # A clock net that drives registers straight from a gate or a port has no
 # tree, which the clock check fails; small gated groups can be left so.

@@ -10,7 +10,8 @@ read_sdc [flow_env FLOW_SDC]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
-# Sign-off's own parasitics where a run left them, else the flow's extraction.
+# OpenROAD's extraction of the routed layout, as sign-off extracts it, where
+# the make step left it, else the router's own.
 set spef_folder [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
 proc eco_parasitics {} {
     global spef_folder flow_corners
@@ -48,6 +49,13 @@ if {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) ne ""} {
     }
     close $handle
 }
+
+# The branches of the core trunk were balanced on placement estimates, and
+# on the extraction their mean arrivals spread by about 0.25 ns at ss. Their
+# delay cells and drivers take new sizes on the extraction, and their nets
+# are routed again with the other changed ones.
+flow_balance_branches [flow_trunk_branches core_clk_trunk] core_clk ss_100C_1v60 0.03 0.25 0 $clock_delay_cells \
+    $clock_driver_sizes {}
 
 # The trees were balanced at the clock tree stage on placement estimates,
 # which read the long core tree slower than extraction does (0.5 ns at ss on
@@ -91,10 +99,15 @@ if {$missed} {
     flow_repair_static_tree scan_en
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized.
+# Unchanged cells are locked while the new and resized ones are legalized,
+# fixed trunk cells that were resized among them.
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -1,5 +1,5 @@
 # albatross hand-off at one corner: the timing model from the layout and
-# the parasitics of handoff_extract.tcl
+# the parasitics of extract.tcl
 
 set corner $::env(HANDOFF_CORNER)
 set flow_corners [list $corner]

@@ -43,8 +43,52 @@ foreach inst [concat [get_cells *_driver*] $capture] {
 }
 flow_connect_supplies
 
+# The core logic reset runs on a trunk along the centre channel, like the
+# clock, with groups of at most 16 reset pins on a buffer at each tap. The
+# AXI4-Lite reset, whose registers stand at both ends of the register
+# block, gets a trunk of two taps. Both are built ahead of timing-driven
+# placement, which would buffer them again.
+set reset_nets [flow_reset_nets]
+if {[llength $reset_nets] != 2} {
+    error "place: [llength $reset_nets] reset nets, not the core and AXI4-Lite ones"
+}
+lassign $reset_nets core_reset axil_reset
+lassign [flow_build_trunk $core_reset 4 1100 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 core_reset_trunk] \
+    trunk_cells trunk_nets reset_taps
+lassign [flow_build_trunk $axil_reset 2 1100 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 axil_reset_trunk] \
+    axil_cells axil_nets axil_taps
+lappend trunk_cells {*}$axil_cells
+lappend trunk_nets {*}$axil_nets
+lappend reset_taps {*}$axil_taps
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+create_ndr -name reset_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net [concat $trunk_nets $reset_taps] {
+    assign_ndr -ndr reset_trunk -net [$net getName]
+}
+set reset_cells $trunk_cells
+set index 0
+foreach tap $reset_taps {
+    lappend reset_cells {*}[flow_build_buffer_tree $tap 16 {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} reset_group_$index]
+    incr index
+}
+
+# Repair would buffer the long trunk nets against switching neighbours
+# as well, which no limit asks for: that strung about 50 repeaters into
+# the reset of release 1.0. The trees' nets and cells are kept as built.
+set reset_nets [lsort -unique [concat $trunk_nets $reset_taps [lmap inst $reset_cells { flow_output_net $inst }]]]
+set_dont_touch [lmap inst $reset_cells { $inst getName }]
+set_dont_touch [lmap net $reset_nets { $net getName }]
+puts "place: reset trees of [llength $reset_cells] cells"
+
 # timing-driven placement from the first one
 global_placement -incremental -timing_driven -density $placement_density
+
+# Clock gates stand at the centre of the registers that they drive.
+puts "place: [flow_place_clock_gates sky130_fd_sc_hd__sdlclkp_*] clock gates placed"
+detailed_placement
 estimate_parasitics -placement
 
 # Repair leaves nets under case analysis alone, and scan_en needs its

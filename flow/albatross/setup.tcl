@@ -6,6 +6,7 @@ source flow/lib/macros.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
+source flow/lib/trunk.tcl
 
 set design_top albatross
 set flow_build [flow_env FLOW_BUILD]
@@ -29,3 +30,28 @@ set asynchronous_inputs {core_rst_n axil_rst_n}
 # so they keep a site free on each side in every legalization from the
 # clock tree on.
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# Cells that balance the branches of the clock trunk at their roots.
+set clock_delay_cells {
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__bufbuf_16
+    sky130_fd_sc_hd__bufbuf_8 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1
+    sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
+
+# Sizes that a branch's driver may take, by kind.
+set clock_driver_sizes {
+    inverter {
+        sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__inv_16
+        sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_4
+    }
+    buffer {
+        sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_16
+        sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4
+    }
+    other {}
+}

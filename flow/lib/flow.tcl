@@ -111,10 +111,11 @@ proc flow_dbu {microns} {
 # Repair of limits with a port's case analysis lifted: repair and timing
 # leave nets under case analysis alone, and scan_en needs its buffer tree
 # all the same. Timing repair may shrink that tree again, so this comes
-# after it.
+# after it. The margin covers the moves and routes that follow: without it
+# a tree buffer came out at 0.85 ns against the 0.75 ns limit.
 proc flow_repair_static_tree {port} {
     unset_case_analysis [get_ports $port]
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports $port]
 }
 

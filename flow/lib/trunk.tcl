@@ -1,0 +1,440 @@
+# Trunks of clock and reset buffers along the centre channel, clock gates
+# at their registers, and small buffer trees by location
+
+# Middle of the channel between the north and south macro rows, in microns.
+proc flow_channel_y {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set south_top [$core yMin]
+    set north_bottom [$core yMax]
+    foreach inst [flow_macros] {
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle} {
+            set south_top [expr {max($south_top, [$box yMax])}]
+        } elseif {[$box yMin] > $middle} {
+            set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        }
+    }
+    return [flow_microns [expr {($south_top + $north_bottom) / 2}]]
+}
+
+# Loads of a net, each with its location in microns.
+proc flow_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[flow_pin_center $iterm]]
+        }
+    }
+    return $loads
+}
+
+proc flow_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc flow_sta_pins {loads} {
+    return [lmap load $loads { sta::db_to_sta_pin [lindex $load 0] }]
+}
+
+proc flow_centroid {loads} {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+# Each clock gate moves to the centre of the registers that it drives.
+proc flow_place_clock_gates {pattern} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set loads [flow_net_loads [[$inst findITerm GCLK] getNet]]
+        if {![llength $loads]} continue
+        flow_move_cell $inst {*}[flow_centroid $loads]
+        incr moved
+    }
+    return $moved
+}
+
+# A new cell at a location, driving the given loads, which it takes off
+# their net; its input joins that net.
+proc flow_insert_cell {master_name name loads location} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType [[[lindex $loads 0 0] getNet] getSigType]
+    set source [[lindex $loads 0 0] getNet]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $source
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    flow_move_cell $inst {*}$location
+    return $inst
+}
+
+proc flow_is_clock_gate {iterm} {
+    return [expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# A balanced trunk on the channel from a net's driver: a chain of inverters
+# to the middle of the taps, then at each branch point one inverter for
+# each half of the taps below it, down to the tap points. Every tap is the
+# same number of stages and the same length of wire from the driver, and
+# each load that is not a clock gate goes to the tap nearest it along the
+# channel. The clock gates come off the chain, each by a buffer of its own,
+# since a gate and its tree take about as long as the trunk levels below
+# the middle. Returns the trunk's cells, its nets, the tap nets and
+# the nets into the gates.
+proc flow_build_trunk {net tap_count spacing inverter buffer prefix} {
+    set y [flow_channel_y]
+    set loads [flow_net_loads $net]
+    set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
+    set x0 [lindex $xs 0]
+    set pitch [expr {([lindex $xs end] - $x0) / $tap_count}]
+    set taps {}
+    for {set tap 0} {$tap < $tap_count} {incr tap} {
+        lappend taps [expr {$x0 + ($tap + 0.5) * $pitch}]
+    }
+    set gates {}
+    foreach load $loads {
+        if {[flow_is_clock_gate [lindex $load 0]]} {
+            lappend gates $load
+            continue
+        }
+        set tap [expr {min($tap_count - 1, max(0, int(([lindex $load 1] - $x0) / $pitch)))}]
+        dict lappend members $tap $load
+    }
+
+    # The chain to the middle has enough stages to keep the count of
+    # inversions to every tap even.
+    set ::flow_trunk_cells {}
+    set ::flow_trunk_nets {}
+    set ::flow_trunk_taps {}
+    lassign [flow_driver_location $net] driver_x driver_y
+    set middle [expr {([lindex $taps 0] + [lindex $taps end]) / 2}]
+    set length [expr {abs($middle - $driver_x) + abs($y - $driver_y)}]
+    set stages [expr {max(1, int(ceil($length / $spacing)))}]
+    set levels [expr {int(round(log($tap_count) / log(2)))}]
+    if {($stages + $levels) % 2} {
+        incr stages
+    }
+    # The gates come off the last upright net of the chain, where it ends,
+    # each by a buffer of its own.
+    set gate_stage [expr {$stages % 2 ? $stages - 2 : $stages - 1}]
+    set gate_nets {}
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set share [expr {double($stage) / $stages}]
+        set location [list [expr {$driver_x + $share * ($middle - $driver_x)}] [expr {$driver_y + $share * ($y - $driver_y)}]]
+        if {$stage == $gate_stage + 1} {
+            set index 0
+            foreach gate $gates {
+                set cell [flow_insert_cell $buffer ${prefix}_gate_$index [list $gate] $location]
+                lappend ::flow_trunk_cells $cell
+                lappend gate_nets [flow_output_net $cell]
+                incr index
+            }
+        }
+        if {$stage == $stages} break
+        set loads [lmap load [flow_net_loads $net] {
+            expr {[string match ${prefix}_gate_* [[[lindex $load 0] getInst] getName]] ? [continue] : $load}
+        }]
+        set cell [flow_insert_cell $inverter ${prefix}_root_$stage $loads $location]
+        set net [flow_output_net $cell]
+        lappend ::flow_trunk_cells $cell
+        lappend ::flow_trunk_nets $net
+    }
+    flow_trunk_node $net $members [lsort -integer [dict keys $members]] $taps $y $inverter $prefix
+    return [list $::flow_trunk_cells $::flow_trunk_nets $::flow_trunk_taps $gate_nets]
+}
+
+proc flow_trunk_node {net members indices taps y inverter name} {
+    lappend ::flow_trunk_nets $net
+    set here [expr {([lindex $taps [lindex $indices 0]] + [lindex $taps [lindex $indices end]]) / 2}]
+    set half [expr {[llength $indices] / 2}]
+    foreach side {0 1} part [list [lrange $indices 0 $half-1] [lrange $indices $half end]] {
+        set loads [concat {*}[lmap index $part { dict get $members $index }]]
+        if {[llength $part] > 1} {
+            set cell [flow_insert_cell $inverter ${name}_$side $loads [list $here $y]]
+            lappend ::flow_trunk_cells $cell
+            flow_trunk_node [flow_output_net $cell] $members $part $taps $y $inverter ${name}_$side
+            continue
+        }
+
+        # A tap's loads north and south of the channel get a driver each.
+        foreach half {south north} {
+            set group [lmap load $loads {
+                expr {([lindex $load 2] > $y) == ($half eq "north") ? $load : [continue]}
+            }]
+            if {![llength $group]} continue
+            set cell [flow_insert_cell $inverter ${name}_${side}_$half $group [list $here $y]]
+            lappend ::flow_trunk_cells $cell
+            lappend ::flow_trunk_taps [flow_output_net $cell]
+        }
+    }
+}
+
+# A cell's kind by its Liberty: buffer, inverter or other.
+proc flow_cell_kind {master} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+        return buffer
+    }
+    if {$cell ne "" && [get_property $cell is_inverter]} {
+        return inverter
+    }
+    return other
+}
+
+# Whether a cell is a buffer or an inverter, by its Liberty.
+proc flow_is_repeater {master} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+# Sinks below a clock net, through buffers, inverters and clock gates.
+proc flow_clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[flow_is_repeater $master] || [flow_is_clock_gate $iterm]} {
+            set out [flow_output_net $inst]
+            if {$out ne "NULL"} {
+                lappend sinks {*}[flow_clock_sinks $out]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc flow_mean_arrival {sinks clock corner} {
+    set total 0.0
+    set count 0
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 [sta::db_to_sta_pin $iterm]]
+        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            error "flow: no rising arrival of $clock at [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+        set total [expr {$total + ($early + $late) / 2}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc flow_max_slew {sinks} {
+    return [tcl::mathfunc::max 0.0 {*}[lmap iterm $sinks { get_property [sta::db_to_sta_pin $iterm] slew_max }]]
+}
+
+# Branches of a tree get delay cells at their roots that bring them to the
+# latest branch's mean arrival plus headroom, each the slowest that does not
+# pass it, so that each branch has a cell that a later pass can size either
+# way. With no headroom no cell is added. Then each branch's delay cells
+# and the cell that drives it (sizes gives the choices for inverter and
+# buffer) take, one by one, the size that brings the branch's mean arrival nearest
+# that goal without passing it by more than the tolerance, and without an
+# edge slower than max_slew at a register. A sample of each branch's sinks stands in for the
+# branch while sizes are tried.
+proc flow_balance_branches {nets clock corner tolerance max_slew headroom delay_cells sizes estimate} {
+    set branches {}
+    foreach net $nets {
+        set sinks [lmap iterm [flow_clock_sinks $net] { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
+        if {![llength $sinks]} continue
+        set step [expr {max(1, [llength $sinks] / 80)}]
+        set sample [lmap index [lsearch -all $sinks *] { expr {$index % $step ? [continue] : [lindex $sinks $index]} }]
+        lappend branches [list $net $sinks $sample]
+    }
+    set means [lmap branch $branches { flow_mean_arrival [lindex $branch 1] $clock $corner }]
+    set latest [expr {[tcl::mathfunc::max {*}$means] + $headroom}]
+    set added 0
+    foreach branch $branches mean $means {
+        lassign $branch net sinks sample
+        puts [format "balance: branch %s, %d sinks, %.3f ns" [$net getName] [llength $sinks] $mean]
+        if {$headroom <= 0} continue
+        set offset [expr {$mean - [flow_mean_arrival $sample $clock $corner]}]
+        for {set stage 0} {$stage < 3 && $latest - $mean > $tolerance} {incr stage} {
+            set name [string map {/ _ \\ _ [ _ ] _} [$net getName]]_delay$stage
+            set loads [flow_net_loads $net]
+            set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [flow_sta_pins $loads] \
+                -buffer_name $name -net_name $name -location [flow_centroid $loads]]]
+            lassign [flow_best_size $inst $delay_cells $sample $clock $corner [expr {$latest - $offset}] $max_slew $estimate \
+                [expr {$latest - $offset + $tolerance}]] best trial
+            if {$best eq "" || abs($latest - $offset - $trial) >= abs($latest - $mean)} {
+                remove_buffers [list [$inst getName]]
+                {*}$estimate
+                break
+            }
+            set mean [expr {$trial + $offset}]
+            incr added
+        }
+    }
+
+    # Passes until every branch is within tolerance, since a cell's new size
+    # moves the other branches on the same trunk net a little.
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set means [lmap branch $branches { flow_mean_arrival [lindex $branch 1] $clock $corner }]
+        puts [format "balance: pass %d, branches from %.3f to %.3f ns" $pass [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+        if {[tcl::mathfunc::max {*}[lmap mean $means { expr {abs($latest - $mean)} }]] <= $tolerance} break
+        foreach branch $branches mean $means {
+            if {abs($latest - $mean) <= $tolerance} continue
+            lassign $branch net sinks sample
+            set prefix [string map {/ _ \\ _ [ _ ] _} [$net getName]]_delay
+            set tunable [lsort -decreasing [lmap inst [[ord::get_db_block] getInsts] {
+                expr {[string match $prefix* [$inst getName]] ? $inst : [continue]}
+            }]]
+            lappend tunable [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+            foreach inst $tunable {
+                set offset [expr {[flow_mean_arrival $sinks $clock $corner] - [flow_mean_arrival $sample $clock $corner]}]
+                set master [[$inst getMaster] getName]
+                set choices [expr {[string match *_delay* [$inst getName]] ? $delay_cells : [dict get $sizes [flow_cell_kind $master]]}]
+                flow_best_size $inst [concat [list $master] $choices] $sample $clock $corner [expr {$latest - $offset}] \
+                    $max_slew $estimate [expr {$latest - $offset + $tolerance}]
+            }
+        }
+    }
+
+    set means [lmap branch $branches { flow_mean_arrival [lindex $branch 1] $clock $corner }]
+    foreach branch $branches mean $means {
+        puts [format "balance: branch %s now %.3f ns" [[lindex $branch 0] getName] $mean]
+    }
+    puts [format "balance: %d branches of %s from %.3f to %.3f ns at %s, %d delay cells added" [llength $branches] $clock \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $corner $added]
+}
+
+# The size among cells that brings the sample's mean arrival nearest the
+# goal with no edge over max_slew at the sample, nor over twice that at the
+# cell's own loads, nor a mean over the ceiling where one is given. A new
+# size keeps the wires' estimates, which move too little to count. The
+# instance is left in that size, or in its own where none passes. Returns
+# the size and the sample's mean.
+proc flow_best_size {inst cells sample clock corner goal max_slew estimate {ceiling ""}} {
+    set own [[$inst getMaster] getName]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best ""
+    set best_mean 0.0
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set trial [flow_mean_arrival $sample $clock $corner]
+        set loads [lmap load [flow_net_loads [flow_output_net $inst]] { lindex $load 0 }]
+        if {[flow_max_slew $sample] > $max_slew || [flow_max_slew $loads] > 2 * $max_slew} continue
+        if {$ceiling ne "" && $trial > $ceiling} continue
+        if {$best eq "" || abs($goal - $trial) < abs($goal - $best_mean)} {
+            set best $cell
+            set best_mean $trial
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? $own : $best}]]
+    $inst setDoNotTouch $kept
+    {*}$estimate
+    return [list $best $best_mean]
+}
+
+# A buffer tree by location below a net: loads are halved across their
+# longer side until a group has at most fanout loads within 300 um, each
+# group gets a buffer at its centre (the first of cells, the next ones on
+# the levels above), and the buffers are grouped by count the same way,
+# level by level, until the driver has at most fanout loads.
+# A root buffer at the driver takes those when one is named. Returns the
+# buffers.
+proc flow_build_buffer_tree {net fanout cells prefix {root ""}} {
+    set made {}
+    set level 0
+    while {[llength [set loads [flow_net_loads $net]]] > $fanout} {
+        set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+        set index 0
+        foreach group [flow_split_loads $loads $fanout [expr {$level ? 1e9 : 300}]] {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [flow_sta_pins $group] \
+                -location [flow_centroid $group] -buffer_name ${prefix}_${level}_$index -net_name ${prefix}_${level}_${index}_out]
+            lappend made [sta::sta_to_db_inst $buffer]
+            incr index
+        }
+        incr level
+    }
+    if {$root ne ""} {
+        set buffer [insert_buffer -buffer_cell $root -load_pins [flow_sta_pins [flow_net_loads $net]] \
+            -location [flow_driver_location $net] -buffer_name ${prefix}_root -net_name ${prefix}_root_out]
+        lappend made [sta::sta_to_db_inst $buffer]
+    }
+    return $made
+}
+
+# Groups of at most fanout loads, none wider or higher than span microns.
+proc flow_split_loads {loads fanout span} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $fanout && max($width, $height) <= $span || [llength $loads] == 1} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [flow_split_loads [lrange $sorted 0 $half-1] $fanout $span] \
+        [flow_split_loads [lrange $sorted $half end] $fanout $span]]
+}
+
+# Nets into asynchronous reset and set pins, the one with most loads first.
+proc flow_reset_nets {} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin {RESET_B SET_B} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict incr counts [[$iterm getNet] getName]
+            }
+        }
+    }
+    set nets [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    return [lmap {name count} $nets { [ord::get_db_block] findNet $name }]
+}
+
+# Nets at the roots of a trunk's branches: those of its cells that drive no
+# other cell of the trunk.
+proc flow_trunk_branches {prefix} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^${prefix}_(gate_\[0-9\]+|\[01\](_\[01\])*(_north|_south)?)\$" [$inst getName]]} continue
+        set net [flow_output_net $inst]
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp "^${prefix}_(gate_\[0-9\]+|root_\[0-9\]+|\[01\](_\[01\])*(_north|_south)?)\$" [[$iterm getInst] getName]]} {
+                set inner 1
+            }
+        }
+        if {!$inner} {
+            lappend branches $net
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $branches]
+}
+
+# Mean arrival of each branch's registers, for the log.
+proc flow_report_branches {nets clock corner} {
+    foreach net $nets {
+        set sinks [lmap iterm [flow_clock_sinks $net] { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
+        puts [format "branch %s %d %.3f" [$net getName] [llength $sinks] [flow_mean_arrival $sinks $clock $corner]]
+    }
+}
