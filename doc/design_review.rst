@@ -6,9 +6,13 @@ alone, by working concrete cases through it; only faults that a case could
 show were kept. A second reading of the plan and the requirements added R2-1
 and R2-2; nothing was run for it. A reading of the routed layout, the
 constraints and the run records of the first signed-off layout added R3-1 to
-R3-5. The
-table keeps each fault, the fix now in the specification, and the test or run
-that covers it.
+R3-5. A reading of release 1.0's sign-off reports and records added R4-1 to
+R4-7. Before the clock and reset distribution of release 1.1 was scripted,
+its plan went to a reviewer who had no part in it, with the requirements;
+the cases worked through on the first layout built from it (timing runs of
+sign-off's netlist and parasitics) added R5-1 to R5-9. The table keeps each
+fault, the fix now in the specification, and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +98,88 @@ that covers it.
      - CI took its thread count from the machine, so the flow's results changed with it.
      - CI, ``make signoff`` and every sign-off run use eight threads.
      - two flow runs from the same inputs wrote the same routed DEF; .ci/run and the Makefile
+   * - R4-1
+     - medium
+     - The clock structure was the tree builder's own with a skew bound: the resampler's gate sat ten cells of six kinds from the core_clk port, its registers seventeen, the mean arrival was 3.8 ns at ss and 686 tree buffers drew 9.8 mW.
+     - A trunk of inverters along the centre channel to eight taps, split north and south, the gates at the centre of their registers and fed from the chain, the tree builder below the taps and gates only, and the branches balanced on the extraction (the plan, "Clock and reset distribution").
+     - ``make tree-figures`` in ``make signoff`` (sign-off's extraction at ss and ff), runs/clock_reset_tree.rst
+   * - R4-2
+     - medium
+     - The core logic reset reached the transpose buffer's chip select registers through about sixty repeaters in series, 11.8 ns at ss, with 0.59 ns of recovery slack against the 12 ns bound in ``shift``.
+     - A trunk of ``inv_16`` on the same channel with groups of at most 16 pins, its nets and cells kept from repair, which buffers long nets against switching neighbours.
+     - ``make tree-figures`` (reset depth, delay, recovery slack in both modes), runs/clock_reset_tree.rst
+   * - R4-3
+     - medium
+     - The hand-off SPEF came from the router's own extraction, 25% more ground and 19% less coupling capacitance than sign-off's, so port slacks differed from sign-off by -0.22 to +0.17 ns at ss.
+     - The hand-off extracts with OpenROAD as sign-off does, and its flat timing runs in OpenROAD.
+     - ``make check-handoff`` (each port's own worst path within 20 ps of sign-off at ss and ff), runs/handoff_checks_fault.rst
+   * - R4-4
+     - low
+     - The closure record read launch against capture latency without the clock reconvergence credit, so it gave 0.37 ns of skew on the worst ``func`` path where sign-off counts 0.035 ns.
+     - A credit column and net skew in the path tables, generated from the reports, and the text corrected.
+     - runs/closure.rst, ``make closure-paths-fault``
+   * - R4-5
+     - low
+     - The README said that a tag marks release 1.0, and the repository as it landed holds no tag.
+     - Each release is named by its commit in the README and the runs table.
+     - README and runs/table.rst
+   * - R4-6
+     - medium
+     - A tile writer whose ``free_for`` lost its ``&& !hold`` term passed every test, although a reference tile in progress then streams on during the warp read.
+     - A unit test of the tile writer against a small sequencer model that checks the ports every cycle.
+     - ``make unit`` (tests/unit/tile_in), ``make unit-faults``, runs/tile_in_fault.rst
+   * - R4-7
+     - low
+     - The macro map ran over one page.
+     - One table with a row for each macro, placement included.
+     - doc/memory_map.rst
+   * - R5-1
+     - medium
+     - The branches were balanced on placement estimates only; on sign-off's extraction the first layout's branch means spread from 2.848 to 3.177 ns and its registers by 0.383 ns at ss.
+     - The ECO sizes each branch's delay cells and driver again on OpenROAD's extraction of the routed layout, which equals sign-off's.
+     - ``make tree-figures`` (spread), runs/clock_reset_tree.rst
+   * - R5-2
+     - medium
+     - A delay cell at the root of a four-register branch drove the registers itself, and their clock pins saw 178 ps at tt against sign-off's 150 ps.
+     - A size is taken only where the branch's registers see at most 0.25 ns at ss and the cell's own loads at most 0.5 ns.
+     - sign-off's clocks check (clock-pin slew at tt)
+   * - R5-3
+     - medium
+     - One buffer drove a group of 15 AXI4-Lite reset pins spread over 1.56 mm, 1.09 ns at ss against the 0.75 ns limit.
+     - Groups are also split wherever they span more than 300 um, and the AXI4-Lite reset has a trunk of its own with two taps.
+     - sign-off's electrical check
+   * - R5-4
+     - medium
+     - Clock tree power was 9.986 mW against a target below 9.823 mW, with leaves of about ten sinks.
+     - The tree builder makes leaves of up to 24 sinks.
+     - ``make tree-figures`` (clock tree power from sign-off's workload power)
+   * - R5-5
+     - low
+     - axil_clk was 0.111 ns later than core_clk at ss, since the ECO balanced the trees to within the target itself.
+     - The ECO balances the trees to within 0.05 ns on the extraction.
+     - ``make tree-figures`` (gap at ss and ff)
+   * - R5-6
+     - low
+     - The plan said the trunk is balanced at every corner, but gate branches and taps scale differently from ss to ff (ratios 2.65 and 2.32), so balance at ss leaves the gated registers about 0.1 ns early at ff and hold repair adds cells.
+     - The plan says that the taps are balanced with each other at every corner and the branches at ss only; hold at ff is met by repair.
+     - sign-off's hold at ff
+   * - R5-7
+     - high
+     - The reset trunk's nets were left to repair, which strung 10 to 13 buffers into each trunk wire: 52 cells and 11.83 ns to a reset pin, and the reset assertion then reached ``s_tile_tready`` after the next edge.
+     - The reset trees' nets and cells are kept from repair.
+     - ``make tree-figures`` (reset depth and delay)
+   * - R5-8
+     - medium
+     - No check timed what a reset asserted mid-pass does after the reset pins, since the timer does not follow reset-to-output arcs unless asked.
+     - A timing figure with those arcs on, from the reset source to the output ports, the clock gate enables and the SRAM chip selects and write enables.
+     - ``make tree-figures`` (reset assertion slack)
+   * - R5-9
+     - low
+     - The integration notes gave release 1.0's clock arrivals (3.795 ns at ss), 0.77 ns longer than the redone trees.
+     - The clock table is made again from the hand-off views of the new layout.
+     - doc/integration.rst, ``make handoff`` (clock arrival table)
+   * - R5-10
+     - low
+     - The register block stands 1.5 to 1.9 mm from the west edge, next to the sequencer, and not in the 200 um band that the floorplan gives it, so its port paths cross the strip.
+     - None in release 1.1. The AXI4-Lite ports meet their 12 ns budgets with room, and the placement was left as it is.
+     - open, listed in the README

@@ -47,13 +47,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Every branch of the core tree, tap or gate, gets delay cells at its root
-# that bring it to 0.2 ns after the latest one, and its driver is sized.
+# that bring it to 0.1 ns after the latest one, and its driver is sized.
 # The ECO sizes the same cells again on the extraction, either way. An edge
 # of 0.25 ns at ss is about the 150 ps that sign-off allows at a register's
 # clock pin at tt.
 unset_dont_touch [lmap inst $trunk_cells { $inst getName }]
 unset_dont_touch [lmap net $trunk_nets { $net getName }]
-flow_balance_branches [concat $tap_nets $gate_branches] core_clk ss_100C_1v60 0.03 0.25 0.2 $clock_delay_cells \
+flow_balance_branches [concat $tap_nets $gate_branches] core_clk ss_100C_1v60 0.03 0.25 0.1 $clock_delay_cells \
     $clock_driver_sizes {estimate_parasitics -placement}
 set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]

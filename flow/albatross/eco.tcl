@@ -63,7 +63,7 @@ flow_balance_branches [flow_trunk_branches core_clk_trunk] core_clk ss_100C_1v60
 # the earlier one's, until the mean arrivals are within about one delay
 # cell. The nets at the roots are routed again.
 set delay_cells_before [concat [flow_delay_cells core_clk] [flow_delay_cells axil_clk]]
-flow_balance_trees core_clk axil_clk ss_100C_1v60 0.1 sky130_fd_sc_hd__clkbuf_2 {}
+flow_balance_trees core_clk axil_clk ss_100C_1v60 0.05 sky130_fd_sc_hd__clkbuf_2 {}
 set delay_cells_after [concat [flow_delay_cells core_clk] [flow_delay_cells axil_clk]]
 set root_nets {}
 if {$delay_cells_after ne $delay_cells_before} {
