@@ -27,7 +27,8 @@ tree-tables:
 tree-figures: tree-tables
 	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst
 
-# The figures once with the functional reset delay pushed to 99 ns and no
+# The figures once with the functional reset delay pushed to 99 ns, and
+# once with the reset's assertion slack pulled to -0.5 ns, each with no
 # pending row, which must fail on that figure.
 TREE_FAULT := $(TREES)/fault
 TREE_FAULT_RUN = $(PYTHON) scripts/tree_figures.py $(TREE_FAULT) --power $(TREE_POWER) --pending $(TREE_FAULT)/pending \
@@ -39,3 +40,6 @@ tree-figures-fault: tree-tables
 	  $(TREES)/ss_100C_1v60.func.figures.tsv > $(TREE_FAULT)/ss_100C_1v60.func.figures.tsv
 	: > $(TREE_FAULT)/pending
 	$(call expect_failure,$(TREE_FAULT_RUN),FAIL reset_delay 99.000 ns misses)
+	awk -F'\t' -v OFS='\t' '$$1 == "reset_assert_slack_ns" { $$2 = "-0.5000" } 1' \
+	  $(TREES)/ss_100C_1v60.func.figures.tsv > $(TREE_FAULT)/ss_100C_1v60.func.figures.tsv
+	$(call expect_failure,$(TREE_FAULT_RUN),FAIL reset_assert_slack -0.500 ns misses)

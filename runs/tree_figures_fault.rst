@@ -10,7 +10,9 @@ flow/albatross/tree_figures.tcl read sign-off's layout and the SPEF of one
 corner, at ss_100C_1v60 in the functional and the shift mode and at
 ff_n40C_1v95 in the functional mode. Each walks both clock networks from
 their ports and the reset from its source, and writes its figures, every
-clock sink with its rising arrival, and every cell of the networks.
+clock sink with its rising arrival, and every cell of the networks. The
+functional sessions also time the reset's assertion in the middle of a
+pass (see Reset assertion below).
 scripts/tree_figures.py joins these tables with sign-off's power table of
 the sustained workload and holds each figure to the targets of the redone
 trees. A target that stays missed needs a ``clock_tree:FIGURE`` row in
@@ -18,8 +20,8 @@ signoff/pending, and a row whose figure is met fails the run.
 
 Sign-off's database has an older schema than the layout tool reads
 (ORD-0054, schema 0.129 against 0.139), so the sessions read the DEF that
-sign-off's export wrote beside it in the same step. The three sessions take
-about 5 s together.
+sign-off's export wrote beside it in the same step. The three sessions and
+the script take about 8 s together.
 
 Release 1.0
 -----------
@@ -142,6 +144,59 @@ power. The 466 leaf buffers and inverters drive 11.93 sinks on average (460
 on core_clk with 11.94, six on axil_clk with 10.67). The axil_clk sinks sit
 21 cells deep, 15 of them the delay buffers that balance the two trees.
 
+Reset assertion
+---------------
+
+The recovery figures cover the reset up to the reset pins, but nothing
+timed what the reset does after them when it asserts in the middle of a
+pass. The timer does not follow a RESET_B or SET_B pin through to Q unless
+its preset and clear arcs are on. With them on, the functional sessions
+now time every path from the run flop's clock pin and keep the worst setup
+slack to the output ports, the GATE pins of the four clock gates and the
+csb0, csb1 and web0 pins of the SRAM macros as ``reset_assert_slack``,
+held to at least 0 ns. The other register data pins that the assertion
+reaches are shown beside it with no target, since the value they capture
+then is discarded. Either the register is in reset itself, or it has no
+reset and the sequencer's reset flushes its datapath. A session fails if
+an end is none of these, or if no path reaches a port, a clock gate, an
+SRAM select or a data pin, as happens with the arcs left off.
+
+We ran it on the sign-off output of the current layout::
+
+   make tree-figures SIGNOFF_OUT=build/signoff/se_26 TREES=/var/cache/albatross-build/trees_f9 \
+     FLOW_CPUS=12-14 FLOW_THREADS=2
+
+   reset_delay            4.213   ns     <= 5            met     u_mem_mag1/csb1_q$_DFF_PP1_/SET_B
+   reset_assert_slack     1.163   ns     >= 0            met     m_res_tdata[8]
+   tree_power             9.304   mW     < 9.823         met     823 cells, gates in
+   ...
+   reset_assert_other     -2.620  ns     -               -       u_fft/u_stage_b/delay_im[0][14]$_DFF_P_/D
+   reset_assert_negative  112     pins   -               -       of 2736 register data pins
+   ...
+   PASS clock and reset trees: every figure met or pending (/var/cache/albatross-build/trees_f9)
+
+A scratch session on the same tables split the worst slack by kind of end.
+The earlier readings were taken on an earlier layout with the same arcs on.
+
+==================== ================= ============ ===========================
+End                  Earlier layout    se_26        Worst at
+==================== ================= ============ ===========================
+output ports         1.265 ns          1.162 ns     m_res_tdata[8]
+clock gate enables   5.63 to 6.27 ns   5.670 ns     u_cg_corr/u_icg/GATE
+SRAM selects         6.35 to 7.02 ns   6.160 ns     u_mem_ref0/u_macro/csb0
+data pins below 0 ns 81                112 of 2736  u_fft/u_stage_b/delay_im[0][14]
+==================== ================= ============ ===========================
+
+The worst csb1 is 6.389 ns (u_mem_mag1) and the worst web0 6.903 ns
+(u_mem_ref1). The earlier worst output was s_tile_tready, budget 6.0 ns.
+The session writes the slack to 0.1 ps, 1.1625 ns, which the script
+prints as 1.163 ns. Of the 112 data pins below 0 ns, 66 are D pins of FFT
+datapath flops without reset (worst -2.620 ns), 32 are D pins of sequencer
+flops that are in reset themselves (-0.831 ns), and 14 are the enable pins
+of u_mem_tb3's data input register (-0.179 ns). At ff_n40C_1v95 the held figure is 4.959 ns at s_tile_tready
+and no data pin is below 0 ns. That session writes its figures but the
+script does not read them.
+
 Fault run
 ---------
 
@@ -177,8 +232,32 @@ gate depth written as a word                1      'ten' is not a number
 power table cut after 1000 lines            1      ... has no row for the tree cell clkbuf_0_core_clk
 =========================================== ====== ==========================================================
 
+The target now also pulls the functional reset assertion slack to -0.5 ns
+in a second copy, with the reset delay as measured, and must fail on that
+figure. On the sign-off output of the current layout both faults were
+caught and the target exited 0::
+
+   make tree-figures-fault SIGNOFF_OUT=build/signoff/se_26 TREES=/var/cache/albatross-build/trees_f9 \
+     FLOW_CPUS=12-14 FLOW_THREADS=2
+
+   FAIL reset_delay 99.000 ns misses its target (<= 5)
+   ...
+   FAIL reset_assert_slack -0.500 ns misses its target (>= 0)
+
+By hand on the second copy, a ``clock_tree:reset_assert_slack`` row turned
+the figure to pending and the run passed, and with the row
+reset_assert_slack_ns taken out of the ff session's figures the script
+failed with ``has no figure reset_assert_slack_ns``. A copy of the session
+script with the preset and clear arcs left off failed with ``no path from
+u_regs/u_core/core_run_q$_DFF_P_ ends at a port pin``.
+
 What was not checked
 --------------------
+
+Release 1.0 was not run again with the reset assertion figure, so the
+table and fault run of release 1.0 above lack it. The new figure ran on
+two threads only. Only the worst path to each end is timed, with the
+timer's graph-based delays.
 
 The sessions ran twice on four threads and once on one, and the nine
 tables came out the same byte for byte. The

@@ -20,6 +20,8 @@ RUNS = [FUNC, SHIFT, FAST]
 
 FIGURE_NAMES = ["sinks", "tree_cells", "gate_depth", "core_sink_depth", "axil_sink_depth", "reset_source",
                 "reset_pins", "reset_depth", "reset_delay_ns", "recovery_slack_ns"]
+# the functional sessions only, with the reset source a register
+ASSERT_NAMES = ["reset_assert_slack_ns", "reset_assert_other_ns", "reset_assert_negative"]
 SINK_COLUMNS = ["clock", "kind", "pin", "depth", "driver", "rise_early_ns", "rise_late_ns"]
 CELL_COLUMNS = ["clock", "instance", "cell", "role", "depth", "driver", "sinks"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -66,7 +68,8 @@ def read_run(trees, run):
         if row["figure"] in figures:
             fail(f"{path}: {row['figure']} twice")
         figures[row["figure"]] = (row["value"], row["place"])
-    missing = [name for name in FIGURE_NAMES if name not in figures]
+    names = FIGURE_NAMES + (ASSERT_NAMES if run.endswith(".func") else [])
+    missing = [name for name in names if name not in figures]
     if missing:
         fail(f"{path} has no figure {', '.join(missing)}")
 
@@ -168,6 +171,7 @@ def main():
          0.1, "|x|<="),
         ("reset_depth", *value(figures, "reset_depth", int), "{:d}", "cells", 16, "<="),
         ("reset_delay", *value(figures, "reset_delay_ns"), "{:.3f}", "ns", 5.0, "<="),
+        ("reset_assert_slack", *value(figures, "reset_assert_slack_ns"), "{:.3f}", "ns", 0.0, ">="),
         ("tree_power", sum(power.values()), f"{len(cells)} cells, gates in", "{:.3f}", "mW",
          RELEASE_1_0_TREE_POWER_MW, "<"),
     ]
@@ -178,6 +182,10 @@ def main():
         ("reset_delay_shift", *value(shift_figures, "reset_delay_ns"), "{:.3f}", "ns"),
         ("recovery_func", *value(figures, "recovery_slack_ns"), "{:.3f}", "ns"),
         ("recovery_shift", *value(shift_figures, "recovery_slack_ns"), "{:.3f}", "ns"),
+        # What a register captures while the reset asserts is discarded: it
+        # is in reset itself, or its datapath is flushed by the sequencer's reset.
+        ("reset_assert_other", *value(figures, "reset_assert_other_ns"), "{:.3f}", "ns"),
+        ("reset_assert_negative", *value(figures, "reset_assert_negative", int), "{:d}", "pins"),
         ("power_buffers", power["buffer"] + power["inverter"], f"{counts['buffer'] + counts['inverter']} buffers, inverters",
          "{:.3f}", "mW"),
         ("power_gates", power["gate"], f"{counts['gate']} clock gates", "{:.3f}", "mW"),
@@ -191,7 +199,8 @@ def main():
     for name, measured, place, style, unit, limit, test in held:
         # Figures are held as printed, so that the table and the verdict agree.
         shown_value = float(style.format(measured))
-        met = {"<=": shown_value <= limit, "<": shown_value < limit, "|x|<=": abs(shown_value) <= limit}[test]
+        met = {"<=": shown_value <= limit, "<": shown_value < limit, ">=": shown_value >= limit,
+               "|x|<=": abs(shown_value) <= limit}[test]
         target = f"{test.replace('|x|', '|value| ')} {limit:g}"
         if met and name in pending:
             status = "FAIL"

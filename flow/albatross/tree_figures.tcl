@@ -260,10 +260,29 @@ dict for {name depth} $reset_pins {
     }
 }
 
-# Every asynchronous reset pin on a net, as the timer names it
+# Every asynchronous reset pin on a net, as the timer names it, and the
+# clock gate enables and SRAM selects that a reset asserted mid-pass
+# must reach within the cycle
 set async_pins {}
 set reached {}
+set assert_ends {}
+set pin_count 0
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set held_pins {csb0 sram csb1 sram web0 sram}
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]} {
+        set held_pins {GATE gate}
+    } else {
+        set held_pins {}
+    }
+    foreach {pin kind} $held_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set assert_ends [plain $inst]/$pin $kind
+        }
+    }
+    incr pin_count [llength [$inst getITerms]]
     foreach pin {RESET_B SET_B} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -309,6 +328,53 @@ if {$recovery eq ""} {
     error "tree_figures: no timed path to a reset pin"
 }
 
+# Reset asserted mid-pass: the timer follows a reset pin through to Q only
+# with preset and clear arcs on. Held are the output ports, clock gate
+# enables and SRAM selects. Other register data pins are only shown, since
+# what they capture then is discarded: the register is in reset itself, or
+# has no reset and its datapath is flushed by the sequencer's reset.
+if {$mode eq "func"} {
+    set ::sta_preset_clear_arcs_enabled 1
+    set recovery_pins [lmap pin $async_pins { get_full_name $pin }]
+    set held {}
+    set other {}
+    set data_pins 0
+    set negative 0
+    set kinds {}
+    foreach end [find_timing_paths -from $from -path_delay max -group_path_count $pin_count -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $end slack]
+        if {$name in $recovery_pins} continue
+        if {[get_property $pin is_port]} {
+            set kind port
+        } elseif {[dict exists $assert_ends $name]} {
+            set kind [dict get $assert_ends $name]
+        } elseif {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_sequential]} {
+            incr data_pins
+            incr negative [expr {$slack < 0}]
+            if {$other eq "" || $slack < [lindex $other 0]} {
+                set other [list $slack $name]
+            }
+            continue
+        } else {
+            error "tree_figures: the reset's assertion ends at $name, which is no port, clock gate, SRAM select or register"
+        }
+        dict incr kinds $kind
+        if {$held eq "" || $slack < [lindex $held 0]} {
+            set held [list $slack $name]
+        }
+    }
+    foreach kind {port gate sram} {
+        if {![dict exists $kinds $kind]} {
+            error "tree_figures: with preset and clear arcs on, no path from $reset_source ends at a $kind pin"
+        }
+    }
+    if {$other eq ""} {
+        error "tree_figures: with preset and clear arcs on, no path from $reset_source ends at a register data pin"
+    }
+}
+
 set handle [open $out.figures.tsv w]
 puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
 puts $handle [join {figure value place} "\t"]
@@ -322,6 +388,11 @@ puts $handle [join [list reset_pins [dict size $reset_pins] -] "\t"]
 puts $handle [join [list reset_depth {*}$reset_depth] "\t"]
 puts $handle [join [list reset_delay_ns [format %.4f [lindex $reset_delay 0]] [lindex $reset_delay 1]] "\t"]
 puts $handle [join [list recovery_slack_ns [format %.4f [lindex $recovery 0]] [lindex $recovery 1]] "\t"]
+if {$mode eq "func"} {
+    puts $handle [join [list reset_assert_slack_ns [format %.4f [lindex $held 0]] [lindex $held 1]] "\t"]
+    puts $handle [join [list reset_assert_other_ns [format %.4f [lindex $other 0]] [lindex $other 1]] "\t"]
+    puts $handle [join [list reset_assert_negative $negative "of $data_pins register data pins"] "\t"]
+}
 close $handle
 puts "tree_figures: $corner $mode, [llength $tree_sinks] sinks, [llength $tree_cells] tree cells,\
     [dict size $reset_pins] reset pins from $reset_source"
