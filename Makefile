@@ -263,7 +263,7 @@ signoff-quick: $(B)/final.gds
 
 # picture of the routed layout for the documents
 picture-routed: $(B)/final.def
-	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< doc/figures/routed.png --width 1200
+	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< doc/figures/routed.png --width 1200 --trunks
 
 # picture of the placed layout for the documents
 picture: $(B)/3_place.odb

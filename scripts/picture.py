@@ -23,6 +23,9 @@ UNITS = [
 ]
 OTHER = 0xbcbd22
 MACRO = 0x404040
+# trunks drawn over the cells, as wires from each trunk cell to its loads
+TRUNKS = [("core_reset_trunk", 0xff00ff), ("core_clk_trunk", 0x000000)]
+TRUNK_WIDTH = {"core_reset_trunk": 12.0, "core_clk_trunk": 5.0}
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)")
 
 
@@ -31,6 +34,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("image", type=Path)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--trunks", action="store_true", help="draw the clock and reset trunks")
     args = parser.parse_args()
 
     lef = Lef([os.environ["CELL_LEF"], os.environ["MACRO_LEF"]])
@@ -38,7 +42,7 @@ def main():
     drawing = db.Layout()
     drawing.dbu = 0.01
     top = drawing.create_cell("placed")
-    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)]
+    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)] + TRUNKS
     layers = {name: drawing.layer(index, 0) for index, (name, _) in enumerate(colours)}
 
     # Gates that synthesis named by number take the unit of the registers
@@ -67,6 +71,22 @@ def main():
         else:
             layer = layers[unit_of[name] or "other"]
         top.shapes(layer).insert(db.DBox(x0, y0, x1, y1))
+    if args.trunks:
+        drawn = 0
+        for prefix, _ in TRUNKS:
+            for terms in layout.nets.values():
+                drivers = [inst for inst, pin in terms if inst.startswith(prefix + "_") and pin in ("X", "Y")]
+                if not drivers:
+                    continue
+                start = db.DBox(*box(layout, lef, drivers[0])).center()
+                for inst, pin in terms:
+                    if inst == drivers[0] or inst not in layout.components or layout.components[inst][1] is None:
+                        continue
+                    end = db.DBox(*box(layout, lef, inst)).center()
+                    top.shapes(layers[prefix]).insert(db.DPath([start, db.DPoint(end.x, start.y), end], TRUNK_WIDTH[prefix]))
+                    drawn += 1
+        if not drawn:
+            raise SystemExit(f"picture: no trunk wires found in {args.def_file}")
     die = db.DBox(*layout.die)
     top.shapes(layers["die"]).insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2,
                                                db.DPoint(die.left, die.top), die.p1], 2.0))
