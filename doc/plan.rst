@@ -582,6 +582,112 @@ in order in a chain, so no chain ends on a first stage. Each ``scan_out`` is
 gated by ``scan_mode``, so in the functional mode, where the constraints hold
 ``scan_en`` and ``scan_mode`` at 0, no functional path reaches a scan port.
 
+Clock and reset distribution
+----------------------------
+
+The core clock has 5,494 sinks: 5,474 flops and latches and the 20 clock
+pins of the ten macros. About 4,000 of the flops sit behind the four clock
+gates (resampler 1,534, FFT 1,847, CORDIC 507, correlator 131) and the rest
+hang on core_clk directly, spread over the whole strip. The clock enters at
+the west edge, so the flops at the east end are 4.4 mm of wire away, and
+that distance sets the insertion delay of every register, since all of them
+must see the same arrival.
+
+**Trunk.** The trunk runs east along the middle of the centre channel. Its
+height is found from the macro rows (halfway between the top of the south
+row and the bottom of the north row, 557.6 um), so it stays clear of every
+macro. The sinks' span is cut into eight taps of equal width (550 um). The
+trunk reaches them as a binary tree laid along the channel: a chain of
+inverters from the port to the middle of the taps, then at each branch point
+one inverter for each half of the taps below it, with wires of 1,100 and
+550 um. At the last level each tap gets two inverters, one for its sinks
+north of the channel and one for those south of it, so the tree below a tap
+spans half the core height. Every tap is the same number of stages and the
+same length of wire (about 3,800 um) from the port.
+
+The stage spacing comes from the slow corner. ``clkinv_16`` has an input of
+38 fF and at ss takes about 0.12 ns plus 0.68 ns per pF of load. Wire on met3
+and met4 adds about 0.2 fF per um, so a stage of 1,100 um carries
+0.22 pF of wire plus two inputs and takes about 0.33 ns with edges of about
+0.3 ns, well inside the 0.75 ns limit. The chain to the middle (2,190 um)
+would need two such stages, but the count of inversions to each tap must be
+even, so it takes three of about 730 um. The trunk is then six inverters
+from the port to each tap half, about 2.0 ns at ss by this estimate (2.1 to
+2.5 ns in the tree stage's own timing, where edges at the branch points are
+slower). A buffer trunk (``clkbuf_16``) was slower by half, since a buffer
+stage at ss takes 0.4 to 0.75 ns on the same loads.
+
+The trunk is routed on met3 and met4, the clock layers, with a rule of double
+width and double spacing, which halves the wire's resistance and its coupling
+to neighbours. Its cells are placed by the script and fixed.
+
+**Clock gates.** Each gate stands at the centre of the registers it drives,
+found from their placed locations after timing-driven placement. A gate
+(0.5 ns) and its tree (1.1 to 1.2 ns for 1,500 to 1,850 flops across
+1,000 um) take longer than a tap's local tree (0.8 to 1.0 ns), so the gates
+leave the trunk early: each gate has a buffer of its own on the last upright
+net of the chain, where that net ends (x = 1,470 um, 0.8 ns from the port),
+and is at most five cells from the port.
+
+**Tree builder.** The tree builder builds only the trees below the sixteen
+tap halves and the four gates, and the axil_clk tree, with leaves of up to 24
+sinks. The macros' clock pins hang on the taps like the flops.
+
+**Balance.** The branches (tap halves and gates) are then brought to one mean
+arrival at ss. Each gets delay cells at its root, the slowest that do not
+pass 0.1 ns after the latest branch, so that every branch has a cell that can
+be sized either way, and then its delay cells and its driver take, one at a
+time, the size that comes nearest to that goal without passing it by more
+than 30 ps or giving a register's clock pin an edge slower than 0.25 ns (about
+the 150 ps that sign-off allows at tt). The routed layout is extracted by
+OpenROAD as sign-off extracts it, and the ECO sizes the same cells again on
+those parasitics, where the branches had moved apart by up to 0.3 ns. The
+axil_clk tree is brought to within 0.05 ns of the core tree's mean arrival by
+delay cells at its root. The taps are balanced with each other at every
+corner, being the same cells and wires, but the gate branches and the taps
+scale differently from ss to ff, so the balance holds at ss and the spread
+at ff (0.21 ns) is left to hold repair.
+
+**Core logic reset.** The core logic reset (the mux in the register block
+that selects ``core_run_q`` in operation and the synchronized port in
+``scan_mode``) drives 527 reset and set pins across the strip. It follows the
+same channel as a second trunk of ``inv_16`` with four taps on a 1,100 um
+pitch, each split north and south, two chain stages and two branch levels.
+Below each tap half the reset pins are cut in halves across the longer side
+of their spread until a group has at most 16 pins within 300 um, each group
+gets a ``buf_8`` at its centre, and the group buffers are grouped the same
+way on ``buf_16``. Every reset pin is thus seven cells from the mux. The
+router's repair buffers long nets against switching neighbours, which no limit
+asks for, and on release 1.0 that strung about fifty repeaters into the
+reset, so the reset trees' nets and cells are kept from repair. At ss each
+stage takes 0.3 to 0.7 ns, and the reset reaches its farthest pin 4.2 ns
+after ``core_run_q`` is clocked. That leaves the reset's assertion inside the
+cycle at the output ports, the clock gate enables and the SRAM selects (at
+least 1.1 ns of slack), which is what bounds its delay. The scan bypass takes
+the same tree from the mux, so in ``shift`` the reset port is bounded by its
+12 ns as before. The AXI4-Lite reset (61 pins, at both ends of the register
+block) has a trunk of two taps with groups on the same rules.
+
+**Targets.** These figures are read at ss on sign-off's extraction by
+``make tree-figures``, which ``make signoff`` runs:
+
+========================================================= ============
+Figure                                                    Target
+========================================================= ============
+cells from the core_clk port to a clock gate              at most 8
+cells from the core_clk port to any register or SRAM pin  at most 12
+mean core_clk arrival at the registers                    at most 3.3 ns
+spread of arrivals in the core tree                       at most 0.25 ns
+mean arrival of axil_clk less core_clk, at ss and ff      within 0.1 ns
+cells from the core logic reset source to any reset pin   at most 16
+delay of that reset to any reset pin                      at most 5.0 ns
+slack of the reset's assertion at ports, gates and SRAMs  at least 0 ns
+clock tree power on the sustained workload                below 9.823 mW
+========================================================= ============
+
+Release 1.1 measures 5 and 11 cells, 3.166 ns, 0.184 ns, -0.063 and
+-0.055 ns, 7 cells, 4.213 ns, +1.163 ns and 9.304 mW (runs/clock_reset_tree.rst).
+
 RTL freeze
 ----------
 
