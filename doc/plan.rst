@@ -599,11 +599,11 @@ row and the bottom of the north row, 557.6 um), so it stays clear of every
 macro. The sinks' span is cut into eight taps of equal width (550 um). The
 trunk reaches them as a binary tree laid along the channel: a chain of
 inverters from the port to the middle of the taps, then at each branch point
-one inverter for each half of the taps below it, with wires of 1,100 and
-550 um. At the last level each tap gets two inverters, one for its sinks
+one inverter for each half of the taps below it, with wires of 1,100, 550
+and 275 um down to the taps. At the last level each tap gets two inverters, one for its sinks
 north of the channel and one for those south of it, so the tree below a tap
 spans half the core height. Every tap is the same number of stages and the
-same length of wire (about 3,800 um) from the port.
+same length of wire (about 4,100 um) from the port.
 
 The stage spacing comes from the slow corner. ``clkinv_16`` has an input of
 38 fF and at ss takes about 0.12 ns plus 0.68 ns per pF of load. Wire on met3
