@@ -9,8 +9,8 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-The figures in these notes come from the release 1.0 run on commit ba889ce
-(runs/release_1_0.rst). ``make handoff`` builds the views from the
+The figures in these notes come from the release 1.1 run on commit 7f90f1f
+(runs/release_1_1.rst). ``make handoff`` builds the views from the
 signed-off routed database into build/albatross/handoff:
 
 =============================== ==============================================
@@ -41,15 +41,14 @@ rules for ss, tt and ff. The rules hold no via resistance, so each via takes
 the resistance of its cut layer from the kit's technology LEF for
 sky130_fd_sc_hd (9.3 ohms a cut for mcon, 4.5 for via, 3.41 for via2 and
 via3, 0.38 for via4). Each timing model is written from the parasitics of
-its own corner in a session that loads that corner alone. On the release 1.0
-layout the three SPEF files equal sign-off's net by net, and the hand-off
-netlist, constraints and parasitics, timed flat in sign-off's timer, lie
-within 2 ps of sign-off on the worst path of every port at ss and ff (run
-record "Hand-off views and their checks", section "Parasitics"). The SPEF
-files and models of release 1.0 came from the layout tool's own extraction,
-which gave the nets about a quarter more capacitance and moved port paths at
-ss by -0.18 to +0.17 ns against sign-off. The committed models are rebuilt
-from the next layout.
+its own corner in a session that loads that corner alone. The three SPEF
+files equal sign-off's net by net, and the hand-off netlist, constraints and
+parasitics, timed flat in sign-off's timer, lie within 20 ps of sign-off on
+the worst path of every port at ss and ff, which ``make check-handoff``
+holds (run record "Hand-off views and their checks", section "Parasitics").
+The SPEF files and models of release 1.0 came from the layout tool's own
+extraction, which gave the nets about a quarter more capacitance and moved
+port paths at ss by -0.18 to +0.17 ns against sign-off.
 
 The LEF and the three Liberty files are also committed under views/, and
 sign-off compares them with a fresh build. The timing models hold nominal
@@ -95,31 +94,35 @@ Clocks
 ``core_clk`` (75 MHz) and ``axil_clk`` (37.5 MHz) must come from one divider
 and rise together, since every path between them is timed as synchronous and
 no synchronizer stands on them. Each has its own tree inside the block, and
-the two trees are balanced to each other after routing. Sign-off's mean
-arrival at the registers, with a buf_4 at each clock port as in the
-constraints, is:
+the two trees are balanced to each other after routing. core_clk runs on a
+trunk of inverters along the centre channel to sixteen tap halves and the
+four clock gates (doc/plan.rst, "Clock and reset distribution"). Sign-off's
+mean arrival at the registers of release 1.1, with a buf_4 at each clock port
+as in the constraints, is:
 
 ============ ================= ================= ===================
 Corner       core_clk (ns)     axil_clk (ns)     axil_clk later (ns)
 ============ ================= ================= ===================
-ss_100C_1v60 3.795             3.807             +0.012
-tt_025C_1v80 2.151             2.111             -0.041
-ff_n40C_1v95 1.459             1.407             -0.052
+ss_100C_1v60 3.165             3.103             -0.062
+tt_025C_1v80 1.801             1.742             -0.059
+ff_n40C_1v95 1.228             1.174             -0.055
 ============ ================= ================= ===================
 
-The spread of arrivals at the registers of one tree is 0.29 ns at most, and
-0.10 ns at the registers on port paths.
+The spread of arrivals at the core_clk registers is 0.184 ns at ss and
+0.207 ns at ff, and the registers on port paths are within 0.16 ns of the
+mean that the port budgets count from.
 
-The clock table of the hand-off gives the same arrivals without a driver at
-the port, as the timing models see them. The chip must hold the two clock
-ports edge-aligned. The tightest paths between the clocks are hold checks at
-ff, and a skew between the ports moves their slack one for one. On the
-hand-off netlist and parasitics (``make clock-relation``), axil_clk may reach
-its port at most 0.21 ns after core_clk (hold of core_clk to axil_clk paths,
-``u_regs/rdata_q[31]``) and at most 0.36 ns before it (hold of axil_clk to
-core_clk paths, ``u_seq/peak_min_q[10]``). We ask the chip for at most
-0.15 ns either way, which leaves some of that for the difference between
-this extraction and the chip's.
+The clock table of the hand-off gives the arrivals without a driver at the
+port, as the timing models see them (2.886 ns for core_clk at ss). The chip
+must hold the two clock ports edge-aligned. The tightest paths between the
+clocks are hold checks at ff, and a skew between the ports moves their slack
+one for one. On the hand-off netlist and parasitics (``make clock-relation``),
+axil_clk may reach its port at most 0.33 ns after core_clk (hold of core_clk
+to axil_clk paths, ``u_regs/rdata_q[27]``) but only 0.03 ns before it (hold
+of axil_clk to core_clk paths, ``u_regs/u_core/core_run_q``). We ask the chip
+to bring axil_clk to its port no earlier than core_clk and at most 0.15 ns
+after it. Release 1.0 allowed 0.36 ns either side; the hold at
+``core_run_q`` is the block's worst and is listed as open.
 
 Resets
 ------
