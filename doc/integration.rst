@@ -81,10 +81,10 @@ north-south at 55.2 um and the met1 rails, and the SRAMs' vccd1 and vssd1 are
 joined from the met5 straps above them. met5 carries nothing else, but it is
 not free for the chip's own routing over the block.
 
-On the sustained workload at tt the block draws 122.0 mW, of which 88.9 mW is
+On the sustained workload at tt the block draws 121.5 mW, of which 88.9 mW is
 the macros' share as their Liberty and the stated 6 mW a macro give it (an
 estimate). With ideal supplies at the pin shapes, the worst static drop inside
-the block is 0.68% on VGND (12.3 mV) and 0.62% on VPWR (11.2 mV), both at
+the block is 0.68% on VGND (12.2 mV) and 0.62% on VPWR (11.1 mV), both at
 ``u_mem_ref1``. The specification allows 3% in all, so the chip's grid up to
 the block's edge pins may drop at most 2.3% of 1.8 V (41 mV) on each net.
 
