@@ -27,6 +27,7 @@ closure (2) diode ECO        albatross    GDS     +0.47     0.00      +0.050    
 closure (3) trees balanced   albatross    GDS     +0.47     0.00      +0.080    no overflow       0     4.81 mm2 core, 47.9%
 closure (4) SRAM drivers     albatross    GDS     +0.48     0.00      +0.083    no overflow       5     4.81 mm2 core, 47.8%
 release_1_0 (ba889ce)        albatross    GDS     +0.48     0.00      +0.083    no overflow       0     4.81 mm2 core, 47.8%
+release_1_1 (7f90f1f)        albatross    GDS     +0.50     0.00      +0.035    155 gcells over   0     4.81 mm2 core, 47.8%
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
