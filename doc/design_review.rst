@@ -8,7 +8,7 @@ and R2-2; nothing was run for it. A reading of the routed layout, the
 constraints and the run records of the first signed-off layout added R3-1 to
 R3-5. A reading of release 1.0's sign-off reports and records added R4-1 to
 R4-7. Before the clock and reset distribution of release 1.1 was scripted,
-its plan went to a reviewer who had no part in it, with the requirements;
+its plan and the requirements were reviewed apart from the work on it, and
 the cases worked through on the first layout built from it (timing runs of
 sign-off's netlist and parasitics) added R5-1 to R5-9. The table keeps each
 fault, the fix now in the specification, and the test or run that covers

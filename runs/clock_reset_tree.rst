@@ -205,10 +205,10 @@ release 1.1 are flops without reset in the FFT datapath, sequencer flops
 that are in reset themselves, and the enables of one SRAM data register;
 the value they capture is discarded.
 
-Cases worked through by the reviewer
-------------------------------------
+Cases worked through in the review
+----------------------------------
 
-On the first layout with the trunk (version 4) the reviewer's cases held
+On the first layout with the trunk (version 4) the review's cases held
 except where the review table says otherwise (doc/design_review.rst, R5-1
 to R5-10). Held: hold at ff between taps and gated units (worst 0.114 ns),
 the port budgets that count from the mean arrival at every corner (at most
