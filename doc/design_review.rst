@@ -10,7 +10,7 @@ R3-5. A reading of release 1.0's sign-off reports and records added R4-1 to
 R4-7. Before the clock and reset distribution of release 1.1 was scripted,
 its plan and the requirements were reviewed apart from the work on it, and
 the cases worked through on the first layout built from it (timing runs of
-sign-off's netlist and parasitics) added R5-1 to R5-9. The table keeps each
+sign-off's netlist and parasitics) added R5-1 to R5-10. The table keeps each
 fault, the fix now in the specification, and the test or run that covers
 it.
 
