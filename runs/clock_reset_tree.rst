@@ -196,6 +196,42 @@ are those of 7f90f1f)::
    sinks_per_leaf         8.79    sinks  -               -       632 leaf buffers, inverters
 
 
+Tree buffers and inverters by size, release 1.1 (release 1.0 had 701,
+most of them clkinv_4, buf_12, buf_8 and clkinv_16)::
+
+   tree cell        core_clk  axil_clk
+   buf_2            169       0
+   clkbuf_2         97        9
+   clkinv_8         81        4
+   clkinv_16        52        2
+   buf_12           42        1
+   buf_6            43        0
+   buf_4            40        0
+   inv_16           38        2
+   inv_12           38        0
+   clkinv_4         36        0
+   inv_6            25        2
+   clkbuf_4         21        0
+   inv_4            17        2
+   buf_8            15        0
+   inv_8            15        0
+   inv_2            12        0
+   clkinv_2         11        0
+   clkbuf_16        7         0
+   buf_16           4         2
+   bufbuf_8         5         0
+   clkbuf_8         5         0
+   clkdlybuf4s25_1  5         0
+   clkdlybuf4s18_2  2         0
+   inv_1            2         0
+   buf_1            1         0
+   bufbuf_16        1         0
+   clkdlybuf4s50_2  1         0
+   clkinvlp_2       1         0
+   clkinvlp_4       1         0
+   dlygate4sd2_1    1         0
+   dlygate4sd3_1    1         0
+
 The reset assertion figure is the worst setup slack, with the timer's
 preset and clear arcs on, from ``core_run_q`` to the output ports, the clock
 gate enables and the SRAM chip selects and write enables. On release 1.0 it
