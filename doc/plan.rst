@@ -699,3 +699,124 @@ outline above: a core of 4,403.12 x 1,093.44 um in a die of
 fixed in flow/albatross/outline.tcl, and the specification holds the die to
 at most 4,932,932 um2. A later RTL change needs a reason from a report, a
 review or a failing test, and must fit this outline, which never grows.
+
+Release 1.2: clock gates open during the core reset
+---------------------------------------------------
+
+**The fault.** The four unit clock gates take their enables from the
+sequencer's ``clock_en_q``, which the core logic reset clears. While the
+reset is asserted the gates are therefore closed, and the registers behind
+them (about 4,000 flops in the FFT, CORDIC, resampler and correlator) are
+cleared only through their asynchronous reset pins. Silicon clears them,
+since those pins are level-sensitive. An RTL simulation does not: an
+``always_ff @(posedge clk or negedge rst_n)`` block runs its reset branch on
+an edge, so a start that holds ``core_logic_rst_n`` low from time 0 with the
+gates closed never clears them. In release 1.1 this left four-state seed 25
+of 1 to 40 failing in each of the four reset tests and 35 of 300 two-state
+``reset_min`` starts failing, and the sign-off bench passes only because its
+own start is not one of them.
+
+**The change.** Each gate is enabled by its unit enable or by the core logic
+reset being asserted:
+
+.. code-block:: systemverilog
+
+   assign core_logic_rst = ~core_logic_rst_n;
+   // at each gate
+   .enable (fft_clock_en | core_logic_rst),
+
+Every gated register then sees clock edges for as long as the reset lasts,
+and the domain behaves the same however the reset arrives. In the layout this
+is one ``or2b_1`` at each gate, with the old enable on A and a reset net of
+the gate's own region on B_N. Two other changes were weighed. Giving
+``clock_en_q`` a reset value of 1 needs no new cell, but it swaps four flops
+for set flops and leaves each gate open for one edge after the release, so
+every unit would leave reset with one extra clock of idle inputs that release
+1.1 never saw. Synchronous resets in the units would change the RTL of every
+unit. The OR keeps each gate's behaviour outside reset exactly as it was.
+
+**Assertion and release.** The reset that reaches the OR is the same net that
+reaches the reset pins: ``core_run_q`` (or the synchronized port in
+``scan_mode``), through the mux in the register block and the reset trunk.
+In ``func`` both edges leave ``core_run_q`` on a core_clk edge and reach the
+gates through at most seven trunk cells and the OR, about 4.5 ns at ss, so
+both are timed by the gate's own checks: setup against the next core_clk
+edge (13.333 ns later) and hold against the same edge. On assertion the gate
+opens from the next edge on. On release ``clock_en_q`` is still 0, the enable
+falls within the cycle, and the latch in the gate closes before the next
+edge, so no gated edge follows the release. In ``shift`` the mux selects the
+``core_rst_n`` port, whose paths are bounded by the 12 ns maximum delay
+alone, with hold not checked on the asynchronous port, and ``scan_en`` holds
+every gate open through its test enable in any case. Capture
+(``scan_mode`` high, ``scan_en`` low) has no constraints of its own, so the
+tester must change ``core_rst_n`` only while the clocks are stopped low,
+where the latch is open and the gated clock low.
+
+**Minimum length.** The specification's minimum core reset (interface
+specification, "Resets") keeps the core logic in reset for at least one
+axil_clk cycle, two core_clk edges after the edge that asserts it. The gate
+opens for the first of them, since the enable arrives 4.5 ns after the
+asserting edge and the latch needs it only before the next one. One gated
+edge is all that the reset branches need, so the minimum stands as it is.
+
+**Scan.** Scan is unchanged. The OR adds one input to each gate's enable,
+which ``scan_en`` overrides in ``shift``. In capture with ``scan_mode`` high
+the term follows the ``core_rst_n`` port, which the tester holds inactive.
+
+**Power during a reset.** While the reset is asserted every gated tree runs
+and every gated register's clock pin toggles. Only 129 of the 4,019 gated
+registers have a reset; the others load their inputs on each edge, but the
+reset holds those inputs still, so the added power is that of the gated trees
+and the registers' clock pins. No pass runs all four units at once (the
+CORDIC runs only in column passes and the resampler only in row passes), so
+holding the engine in reset now draws more clock power than the workload's
+average. The ECO record gives the figure, measured with the gates held open
+and closed.
+
+**Hold between the clocks.** Release 1.1 met hold at ff by +0.035 ns on the
+path from ``u_regs/core_held_q`` (axil_clk) into ``u_regs/u_core/core_run_q``
+(core_clk). The branches are balanced at ss only, and at ff the tap that
+clocks ``core_run_q`` is 0.13 ns later than the core tree's mean, while the
+axil_clk leaf that clocks ``core_held_q`` is earlier. On sign-off's extraction 17 endpoints
+of axil_clk-to-core_clk paths have less than 0.2 ns of hold slack at ff, two
+of them less than 0.1 ns (``core_run_q`` and ``command_seen_q[1]``), and no
+core_clk-to-axil_clk endpoint does. The same ECO puts a delay cell in front of
+the data pin of each such endpoint that holds less than 0.13 ns at ff on the
+start layout's extraction, off the clock tree, until each holds at least
+0.15 ns on that extraction. Every path between the clocks must then hold at
+least +0.10 ns at ff in both modes, so that the chip may let either clock
+lead by 0.1 ns beyond the specified uncertainty. The paths between the
+clocks have at least 4.2 ns of setup slack at ss. Some of the same data pins
+also end core_clk paths (``peak_min_q`` from ``u_seq/warp_hold_q``, 3.6 ns of
+slack), and even the slowest delay cell (about 1 ns at ss) leaves those
+2.5 ns.
+
+**How the ECO is made.** The RTL and scripts of release 1.1 stay as they are,
+and make still builds its routed database, which is the ECO's start. The RTL
+change is a patch (eco/gate_reset.patch) that make applies to a copy, and
+synthesis of that copy gives the netlist that the ECO is proved equal to. The
+ECO script (flow/albatross/eco1.tcl) finds the gates, their enable nets and
+the reset nets by query, puts each new cell in place of the nearest fill or
+decap cell wide enough for it beside its gate or endpoint, with no other cell
+moved, routes the changed nets incrementally, repairs antennas and fills the
+gaps. Its sign-off configuration is ``albatross-eco1``, with the same limits
+and a frozen table that keeps ports, pins, pin order, outline, clock tree and
+placement of the release 1.1 database. The check counts neither a new cell
+nor a fill cell that gives way to one as a change to these items, so it
+needs no exceptions.
+
+Its own goals, set before the first ECO run:
+
+=============== ===== =====================================================
+Figure          Goal  Reason
+=============== ===== =====================================================
+cells_added     60    4 OR cells and at most 11 delay cells, each slot
+                      leaving at most three fill cells beside it
+cells_removed   30    one fill or decap cell for each new cell, with room
+                      for a second
+nets_rerouted   100   3 nets at each gate and 2 at each delay cell (34),
+                      with the rest for neighbours that the router moves
+=============== ===== =====================================================
+
+The cycles a pair (11,642) and every other figure of the specification stay
+as they are.
