@@ -102,3 +102,102 @@ closure-macros:
 .PHONY: closure-pins
 closure-pins:
 	$(CLOSURE_PIN) $(PYTHON) scripts/pin_table.py $(CLOSURE_DEF) --out doc/pin_placement.rst
+
+# Hold between the two clocks at the fast corner in both modes, on sign-off's
+# own netlist, parasitics and constraints. The session reads the kit's macro
+# library and LEF, which sign-off reads, rather than the flow's copies.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+INTERCLOCK_HOLD_NS ?= 0.10
+INTERCLOCK := build/checks/interclock
+INTERCLOCK_CORNER := ff_n40C_1v95
+INTERCLOCK_TABLE := $(INTERCLOCK)/interclock_hold.tsv
+export INTERCLOCK_MACRO_LIB := $(SRAM_KIT_LIB)
+export INTERCLOCK_MACRO_LEF := $(SRAM_KIT_LEF)
+define interclock_session
+	rm -f $(INTERCLOCK)/$(1).$(INTERCLOCK_CORNER).tsv
+	INTERCLOCK_CORNER=$(INTERCLOCK_CORNER) INTERCLOCK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  INTERCLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$(INTERCLOCK_CORNER).spef \
+	  INTERCLOCK_SDC=$(SIGNOFF_OUT)/timing/$(1)/$(INTERCLOCK_CORNER)/effective.sdc \
+	  INTERCLOCK_PATHS=$(INTERCLOCK)/$(1).$(INTERCLOCK_CORNER).tsv \
+	  $(call run_openroad,flow/albatross/interclock_hold.tcl,$(INTERCLOCK)/$(1).$(INTERCLOCK_CORNER).log)
+endef
+INTERCLOCK_CHECK = $(PIN) $(PYTHON) scripts/interclock_hold.py $(1) --tables $(2) --modes func shift \
+  --corner $(INTERCLOCK_CORNER) --bound $(3) --out $(4)
+
+.PHONY: check-interclock-hold check-interclock-hold-fault
+check-interclock-hold:
+	mkdir -p $(INTERCLOCK)
+	$(call interclock_session,func)
+	$(call interclock_session,shift)
+	$(call INTERCLOCK_CHECK,$(SIGNOFF_OUT),$(INTERCLOCK),$(INTERCLOCK_HOLD_NS),$(INTERCLOCK_TABLE)) > $(INTERCLOCK)/interclock_hold.txt; \
+	  status=$$?; cat $(INTERCLOCK)/interclock_hold.txt; exit $$status
+
+# The check once on its own tables and sign-off's reports with the bound at
+# zero, which must pass, and then on bad copies, each with the bound at zero
+# but one: the endpoint's path between the clocks 20 ps better in the
+# session's table, its slack 20 ps better in a copy of sign-off's sta.tsv,
+# its path left out of the session's table, a session table cut before its
+# end, a table from another sign-off folder, sign-off's hold.rpt missing, and
+# the real inputs against a bound of 5 ns.
+INTERCLOCK_FAULTS := $(INTERCLOCK)/faults
+INTERCLOCK_FAULT_ENDPOINT ?= u_regs/u_core/core_run_q$$_DFF_P_/D
+INTERCLOCK_FAULT_TABLES := $(addprefix $(INTERCLOCK_FAULTS)/,better_path dropped_path cut_table other_folder)
+INTERCLOCK_FAULT_SIGNOFF := $(addprefix $(INTERCLOCK_FAULTS)/,better_signoff no_hold_report)
+INTERCLOCK_FAULT_RUN = $(call INTERCLOCK_CHECK,$(1),$(2),$(3),$(INTERCLOCK_FAULTS)/$(4).tsv)
+check-interclock-hold-fault:
+	for mode in func shift; do \
+	  test -f $(INTERCLOCK)/$$mode.$(INTERCLOCK_CORNER).tsv || { echo "run check-interclock-hold first"; exit 1; }; done
+	rm -rf $(INTERCLOCK_FAULTS)
+	mkdir -p $(INTERCLOCK_FAULT_TABLES)
+	grep -q -P '^between\t.*\t\Q$(INTERCLOCK_FAULT_ENDPOINT)\E\t' $(INTERCLOCK)/func.$(INTERCLOCK_CORNER).tsv \
+	  || { echo "$(INTERCLOCK_FAULT_ENDPOINT) has no path between the clocks to plant a fault on"; exit 1; }
+	for folder in $(INTERCLOCK_FAULT_TABLES); do cp $(INTERCLOCK)/*.$(INTERCLOCK_CORNER).tsv $$folder/; done
+	awk -F'\t' -v OFS='\t' -v end='$(INTERCLOCK_FAULT_ENDPOINT)' '$$1 == "between" && $$6 == end { $$5 = sprintf("%.6f", $$5 + 0.02) } 1' \
+	  $(INTERCLOCK)/func.$(INTERCLOCK_CORNER).tsv > $(INTERCLOCK_FAULTS)/better_path/func.$(INTERCLOCK_CORNER).tsv
+	awk -F'\t' -v end='$(INTERCLOCK_FAULT_ENDPOINT)' '!($$1 == "between" && $$6 == end)' \
+	  $(INTERCLOCK)/func.$(INTERCLOCK_CORNER).tsv > $(INTERCLOCK_FAULTS)/dropped_path/func.$(INTERCLOCK_CORNER).tsv
+	grep -v '^end$$' $(INTERCLOCK)/func.$(INTERCLOCK_CORNER).tsv > $(INTERCLOCK_FAULTS)/cut_table/func.$(INTERCLOCK_CORNER).tsv
+	sed 's|^input\tnetlist\t.*|input\tnetlist\t/elsewhere/layout/final.v|' \
+	  $(INTERCLOCK)/func.$(INTERCLOCK_CORNER).tsv > $(INTERCLOCK_FAULTS)/other_folder/func.$(INTERCLOCK_CORNER).tsv
+	for folder in $(INTERCLOCK_FAULT_SIGNOFF); do \
+	  mkdir -p $$folder; \
+	  ln -s $(abspath $(SIGNOFF_OUT))/layout $(abspath $(SIGNOFF_OUT))/parasitics $$folder/; \
+	  for mode in func shift; do \
+	    mkdir -p $$folder/timing/$$mode/$(INTERCLOCK_CORNER); \
+	    ln -s $(abspath $(SIGNOFF_OUT))/timing/$$mode/$(INTERCLOCK_CORNER)/effective.sdc $$folder/timing/$$mode/$(INTERCLOCK_CORNER)/; \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$(INTERCLOCK_CORNER)/sta.tsv $(SIGNOFF_OUT)/timing/$$mode/$(INTERCLOCK_CORNER)/hold.rpt \
+	      $$folder/timing/$$mode/$(INTERCLOCK_CORNER)/; \
+	  done; \
+	done
+	awk -F'\t' -v OFS='\t' -v end='$(INTERCLOCK_FAULT_ENDPOINT)' '$$1 == "slack" && $$2 == "min" && $$6 == end { $$5 = sprintf("%.6f", $$5 + 0.02) } 1' \
+	  $(SIGNOFF_OUT)/timing/func/$(INTERCLOCK_CORNER)/sta.tsv > $(INTERCLOCK_FAULTS)/better_signoff/timing/func/$(INTERCLOCK_CORNER)/sta.tsv
+	rm $(INTERCLOCK_FAULTS)/no_hold_report/timing/func/$(INTERCLOCK_CORNER)/hold.rpt
+	$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK),0,control)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK_FAULTS)/better_path,0,better_path),to core_clk: [0-9.]* ns from .* disagrees with sign-off)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(INTERCLOCK_FAULTS)/better_signoff,$(INTERCLOCK),0,better_signoff),the session.s worst path there.* disagrees with sign-off)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK_FAULTS)/dropped_path,0,dropped_path),the session lists no such path)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK_FAULTS)/cut_table,0,cut_table),the session did not finish)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK_FAULTS)/other_folder,0,other_folder),not .* of this sign-off folder)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(INTERCLOCK_FAULTS)/no_hold_report,$(INTERCLOCK),0,no_hold_report),cannot read .*hold.rpt)
+	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK),5,bound),below the bound of 5.000 ns)
+
+# Gcells over capacity in the global route after repair, by region of the
+# floorplan, then the summary once on a copy cut before its last line, once
+# on a copy with a usage that is no number, and once on an empty copy.
+CONGESTION_REPORT ?= $(B)/reports/5_route_congestion.rpt
+CONGESTION_DEF ?= $(B)/final.def
+CONGESTION_LEF ?= $(MACRO_LEF)
+CONGESTION_LAYERS ?= met1-met4
+CONGESTION_RUN = $(CLOSURE_PIN) $(PYTHON) scripts/congestion_summary.py $(1) --def $(CONGESTION_DEF) \
+  --lef $(CONGESTION_LEF) --tech-lef $(TECH_LEF) --layers $(CONGESTION_LAYERS)
+.PHONY: congestion-summary
+congestion-summary:
+	mkdir -p $(CLOSURE_FAULTS)
+	$(call CONGESTION_RUN,$(CONGESTION_REPORT)) > $(CLOSURE)/congestion_summary.txt
+	cat $(CLOSURE)/congestion_summary.txt
+	head -n -1 $(CONGESTION_REPORT) > $(CLOSURE_FAULTS)/congestion_cut.rpt
+	sed '0,/ usage:[0-9]/s/ usage:\([0-9]*\)/ usage:\1x/' $(CONGESTION_REPORT) > $(CLOSURE_FAULTS)/congestion_garbled.rpt
+	: > $(CLOSURE_FAULTS)/congestion_empty.rpt
+	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_cut.rpt),ends before its bbox line)
+	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_garbled.rpt),cannot parse)
+	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_empty.rpt),is empty)

@@ -19,16 +19,30 @@ place_first_rtl (1)          albatross    place   -0.16     -0.23     0.26      
 place_first_rtl (2)          albatross    place   -0.49     -0.66     0.32      not recorded      --    4.81 mm2 core
 place_first_rtl (3)          albatross    place   +0.05     0.00      0.55      not recorded      --    4.81 mm2 core
 place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
-signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    no overflow       5     4.81 mm2 core, 47.8%
-signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
-make_signoff (7a91f57)       albatross    GDS     +0.27     0.00      +0.090    no overflow       0     4.81 mm2 core, 47.8%
-closure (1) balanced chains  albatross    GDS     +0.47     0.00      +0.050    no overflow       0     4.81 mm2 core, 47.9%
-closure (2) diode ECO        albatross    GDS     +0.47     0.00      +0.050    no overflow       0     4.81 mm2 core, 47.9%
-closure (3) trees balanced   albatross    GDS     +0.47     0.00      +0.080    no overflow       0     4.81 mm2 core, 47.9%
-closure (4) SRAM drivers     albatross    GDS     +0.48     0.00      +0.083    no overflow       5     4.81 mm2 core, 47.8%
-release_1_0 (ba889ce)        albatross    GDS     +0.48     0.00      +0.083    no overflow       0     4.81 mm2 core, 47.8%
-release_1_1 (7f90f1f)        albatross    GDS     +0.50     0.00      +0.035    155 gcells over   0     4.81 mm2 core, 47.8%
+signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    not recorded      5     4.81 mm2 core, 47.8%
+signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
+make_signoff (7a91f57)       albatross    GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
+closure (1) balanced chains  albatross    GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
+closure (2) diode ECO        albatross    GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
+closure (3) trees balanced   albatross    GDS     +0.47     0.00      +0.080    not recorded      0     4.81 mm2 core, 47.9%
+closure (4) SRAM drivers     albatross    GDS     +0.48     0.00      +0.083    not recorded      5     4.81 mm2 core, 47.8%
+release_1_0 (ba889ce)        albatross    GDS     +0.48     0.00      +0.083    71 gcells over    0     4.81 mm2 core, 47.8%
+release_1_1 (7f90f1f)        albatross    GDS     +0.50     0.00      +0.035    154 gcells over   0     4.81 mm2 core, 47.8%
 ============================ ============ ======= ========= ========= ========= ================= ===== ============================
+
+The overflow of a routed row is read by scripts/congestion_summary.py
+(``make congestion-summary``) from the congestion report of the route
+stage's second global route, the one after repair and before detailed
+routing. It counts the gcells that the report lists as over capacity in
+either direction, met1 and met3 along x and met2 and met4 along y. The
+release 1.1 report, from the release run's build folder, lists 155 entries
+on 154 gcells (one gcell is over in both directions) with 189 tracks of
+overflow in all. Release 1.0's, from its layout kept in build/r10, lists 71
+entries on 71 gcells with 82 tracks. The reports of the runs before release
+1.0 were not kept, so those rows say not recorded. The signoff_first record
+quotes the router's log (49 gcell edges over the adjusted capacity), which
+counts edges rather than gcells and is left out of the column. The ECO
+stage routes a few nets again and writes no congestion report.
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
 macros over the core). The records flow_bringup.rst, place_first_rtl.rst
