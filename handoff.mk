@@ -121,13 +121,13 @@ handoff-views: $(HANDOFF)/albatross.lef $(foreach corner,$(HANDOFF_CORNERS),$(HA
 check-handoff: check-handoff-readback check-handoff-arcs check-handoff-pins check-handoff-equivalence check-handoff-no512
 
 # Read-back: a top places the abstract and times the block's ports from the
-# slow and fast models with the specification's budgets. The same netlist,
-# parasitics and constraints timed flat in sign-off's timer, and sign-off's
-# own netlist, parasitics and constraints timed there too, stand beside it;
-# the flat timing must lie within 20 ps of sign-off on each port's own worst
-# path. The flat sessions also show that the constraints of both modes read
-# on the netlist alone, with nothing left unmatched. HANDOFF_SIGNOFF is
-# sign-off's folder of the same layout.
+# model of every corner that ships, with the specification's budgets. The
+# same netlist, parasitics and constraints timed flat in sign-off's timer,
+# and sign-off's own netlist, parasitics and constraints timed there too,
+# stand beside it at each corner; the flat timing must lie within 20 ps of
+# sign-off on each port's own worst path. The flat sessions also show that
+# the constraints of both modes read on the netlist alone, with nothing left
+# unmatched. HANDOFF_SIGNOFF is sign-off's folder of the same layout.
 READBACK = $(HANDOFF_WORK)/readback
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 define handoff_top_session
@@ -147,21 +147,25 @@ define handoff_signoff_session
 	  HANDOFF_PATHS=$(1)/signoff.$(2).tsv \
 	  $(call run_openroad,flow/albatross/handoff_flat.tcl,$(1)/signoff.$(2).log)
 endef
+# one session a corner, each on lines of its own
+define newline
+
+
+endef
+handoff_each_corner = $(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(READBACK),$(corner),$(2))$(newline))
+
 READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --signoff $(HANDOFF_SIGNOFF)/timing/func \
-  --retimed $(READBACK)/signoff.ss_100C_1v60.tsv $(READBACK)/signoff.ff_n40C_1v95.tsv
-check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(HANDOFF_MODEL_ss_100C_1v60) $(HANDOFF_MODEL_ff_n40C_1v95)
+  --retimed $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/signoff.$(corner).tsv)
+check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))
 	mkdir -p $(READBACK)
 	$(PYTHON) scripts/handoff_top.py verilog $(HANDOFF)/albatross.v --generator "make check-handoff-readback (scripts/handoff_top.py)" \
 	  --out $(READBACK)/top.v
-	$(call handoff_top_session,$(READBACK),ss_100C_1v60)
-	$(call handoff_top_session,$(READBACK),ff_n40C_1v95)
-	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,func)
-	$(call handoff_flat_session,$(READBACK),ff_n40C_1v95,func)
+	$(call handoff_each_corner,handoff_top_session)
+	$(call handoff_each_corner,handoff_flat_session,func)
 	$(call handoff_flat_session,$(READBACK),ss_100C_1v60,shift)
-	$(call handoff_signoff_session,$(READBACK),ss_100C_1v60)
-	$(call handoff_signoff_session,$(READBACK),ff_n40C_1v95)
-	$(READBACK_COMPARE) --top $(READBACK)/top.ss_100C_1v60.tsv $(READBACK)/top.ff_n40C_1v95.tsv \
-	  --flat $(READBACK)/func.ss_100C_1v60.tsv $(READBACK)/func.ff_n40C_1v95.tsv --table $(READBACK)/slack.txt
+	$(call handoff_each_corner,handoff_signoff_session)
+	$(READBACK_COMPARE) --corners $(HANDOFF_CORNERS) --top $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/top.$(corner).tsv) \
+	  --flat $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/func.$(corner).tsv) --table $(READBACK)/slack.txt
 
 # timing arcs of every signal port in each model
 HANDOFF_ARCS = $(PYTHON) scripts/check_handoff_arcs.py --sdc $(HANDOFF)/albatross.func.sdc --netlist $(HANDOFF)/albatross.v \
@@ -189,22 +193,27 @@ check-handoff-no512: $(HANDOFF_FILES)
 	$(HANDOFF_NO512) --views $(HANDOFF) --views $(VIEWS)
 
 # Each check of the views once on a bad input: a setup check 8 ns later in
-# the slow model, one port's net half as heavy again in the slow parasitics,
-# the fast model taken from a session with all three corners loaded (that of
-# the constraints), a dropped arc, a pin on the wrong edge, a 512x32 macro in
-# the hand-off netlist and a gate of another function in the netlist with
-# supply pins. The target passes only when every check fails for the reason
-# its fault plants.
+# the slow model and another in the typical one, one port's net half as
+# heavy again in the slow parasitics, the fast model taken from a session
+# with all three corners loaded (that of the constraints), a dropped arc, a
+# pin on the wrong edge, a 512x32 macro in the hand-off netlist and a gate of
+# another function in the netlist with supply pins. The target passes only
+# when every check fails for the reason its fault plants.
 HANDOFF_FAULTS ?= $(FAULTS)/handoff
 HANDOFF_FAULT_PROOF = $(MAKE) --no-print-directory check-handoff-equivalence \
   HANDOFF_PROOF_NETLIST=$(HANDOFF_FAULTS)/other_gate/albatross.pg.v HANDOFF_PROOF_FOLDER=$(HANDOFF_FAULTS)/other_gate
 handoff-faults: check-handoff-readback
-	mkdir -p $(addprefix $(HANDOFF_FAULTS)/,late_setup heavy_net all_corners dropped_arc moved_pin wide_macro other_gate)
+	mkdir -p $(addprefix $(HANDOFF_FAULTS)/,late_setup late_setup_typical heavy_net all_corners dropped_arc moved_pin wide_macro other_gate)
 	$(PYTHON) tests/faults/handoff_faults.py late-setup $(HANDOFF_MODEL_ss_100C_1v60) 's_tile_tdata[8]' --add 8.0 \
 	  --out $(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib
 	cp $(READBACK)/top.v $(HANDOFF_FAULTS)/late_setup/top.v
 	$(call handoff_top_session,$(HANDOFF_FAULTS)/late_setup,ss_100C_1v60,HANDOFF_MODEL_ss_100C_1v60=$(HANDOFF_FAULTS)/late_setup/albatross.ss_100C_1v60.lib)
 	$(call expect_failure,$(READBACK_COMPARE) --top $(HANDOFF_FAULTS)/late_setup/top.ss_100C_1v60.tsv --flat $(READBACK)/func.ss_100C_1v60.tsv,s_tile_tdata\[8\] misses its setup budget)
+	$(PYTHON) tests/faults/handoff_faults.py late-setup $(HANDOFF_MODEL_tt_025C_1v80) 's_tile_tdata[21]' --add 8.0 \
+	  --out $(HANDOFF_FAULTS)/late_setup_typical/albatross.tt_025C_1v80.lib
+	cp $(READBACK)/top.v $(HANDOFF_FAULTS)/late_setup_typical/top.v
+	$(call handoff_top_session,$(HANDOFF_FAULTS)/late_setup_typical,tt_025C_1v80,HANDOFF_MODEL_tt_025C_1v80=$(HANDOFF_FAULTS)/late_setup_typical/albatross.tt_025C_1v80.lib)
+	$(call expect_failure,$(READBACK_COMPARE) --top $(HANDOFF_FAULTS)/late_setup_typical/top.tt_025C_1v80.tsv --flat $(READBACK)/func.tt_025C_1v80.tsv,s_tile_tdata\[21\] misses its setup budget at tt_025C_1v80)
 	$(PYTHON) tests/faults/handoff_faults.py heavy-net $(HANDOFF_SPEF_ss_100C_1v60) 's_axil_rdata[27]' --scale 1.5 \
 	  --out $(HANDOFF_FAULTS)/heavy_net/albatross.ss_100C_1v60.spef
 	$(call handoff_flat_session,$(HANDOFF_FAULTS)/heavy_net,ss_100C_1v60,func,$(HANDOFF_FAULTS)/heavy_net/albatross.ss_100C_1v60.spef)

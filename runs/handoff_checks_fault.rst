@@ -296,3 +296,79 @@ nets with no wire (unused ports and macro outputs, tie cells), and the
 read-back asserts nothing on it. ``make clock-relation`` on the new
 parasitics gives 0.24 ns for axil_clk late and 0.32 ns for it early, where
 the integration notes give 0.21 and 0.36 ns from the former ones.
+
+Read-back at the typical corner
+-------------------------------
+
+The hand-off ships a SPEF file and a timing model at each of the three
+corners, but the read-back timed only ss and ff. It now runs at every
+corner in ``HANDOFF_CORNERS``: a top session with that corner's model, the
+hand-off netlist timed flat, and sign-off's own netlist, parasitics and
+constraints timed again, with the same budgets, the same 20 ps bound between
+the flat timing and sign-off and the same 100 ps bound on the top. The
+comparison is given the corner list and fails when a corner has no top
+timing, so a corner added to the hand-off can't pass unread. The typical
+model and SPEF that section "Not checked" lists as read back at no corner
+are covered by this.
+
+On the release 1.1 layout (``build/albatross``, with ``HANDOFF_SIGNOFF`` set
+to sign-off's folder of the release run, whose DEF is the same byte for
+byte), ``make check-handoff-readback`` passed at all three corners. Each
+corner has 416 port slacks (208 ports, setup and hold). The spans are over
+every port, in ns, with the count above 20 ps in brackets:
+
+============ ========= ========= =================== =================== ===================
+Corner       Worst     Worst     Top less flat       Flat less sign-off  Top less sign-off
+             setup     hold
+============ ========= ========= =================== =================== ===================
+ss_100C_1v60 +4.301    +0.581    -0.020 to +0.044    -0.016 to +0.016    -0.019 to +0.029
+                                 (36)                (0)                 (72)
+tt_025C_1v80 +5.669    +0.248    -0.010 to +0.023    -0.007 to +0.007    -0.008 to +0.017
+                                 (36)                (0)                 (0)
+ff_n40C_1v95 +6.158    +0.116    -0.014 to +0.022    -0.014 to +0.014    -0.004 to +0.012
+                                 (36)                (0)                 (0)
+============ ========= ========= =================== =================== ===================
+
+The lines of the summary at tt::
+
+   AXI4-Lite      tt_025C_1v80  hold     84    +0.248  -0.008 to +0.009      0  +0.000 to +0.000      0  -0.008 to +0.009      0     48
+   AXI4-Lite      tt_025C_1v80  setup    84   +11.167  -0.001 to +0.006      0  +0.000 to +0.000      0  -0.001 to +0.006      0     44
+   result output  tt_025C_1v80  hold     66    +0.387  -0.010 to +0.023      1  -0.006 to +0.006      0  -0.005 to +0.017      0     66
+   result output  tt_025C_1v80  setup    66    +6.235  +0.006 to +0.008      0  -0.007 to +0.007      0  -0.001 to +0.015      0     66
+   tile input     tt_025C_1v80  hold     36    +0.256  -0.010 to +0.023     35  -0.006 to +0.006      0  -0.004 to +0.017      0     36
+   tile input     tt_025C_1v80  setup    36    +5.669  +0.007 to +0.009      0  -0.006 to +0.007      0  +0.000 to +0.015      0     36
+   read-back: sign-off's views timed again agree with its table within 2 ps on 1030 of 1030 paths
+   PASS read-back: 208 ports of the tile input, result output and AXI4-Lite timed at ff_n40C_1v95, ss_100C_1v60, tt_025C_1v80; every budget met, the flat timing within 20 ps of sign-off on each port's own worst path, the top at most 100 ps above the flat timing and sign-off
+
+The flat timing lies up to 16 ps off sign-off on this layout, where release
+1.0 gave 2 ps. The cause is again the reference register. The hand-off SDC
+picks one register for each clock at all three corners
+(``u_fft/u_twiddle8/im_high_q[17]`` for core_clk), while sign-off picks one
+for each corner alone, and none of its three core_clk registers is that
+one. Where both pick the same register, axil_clk at ss and tt, the
+AXI4-Lite ports agree to the picosecond. The top runs up to 44 ps above the
+flat timing on the setup of the tile inputs and ``m_res_tready`` at ss
+(``s_tile_tuser[0]``), well inside the 100 ps bound.
+With two threads the read-back took 2 min 2 s, against about 1 min 40 s for
+two corners.
+
+The new fault makes the setup arcs of ``s_tile_tdata[21]`` 8 ns later in
+the typical model. Only the tt top reads that model, and the port arcs check
+passes it, since every arc is still there::
+
+   tile input     tt_025C_1v80  setup    36    -1.928  -7.991 to +0.009      1  -0.006 to +0.007      0  -7.985 to +0.015      1     36
+     s_tile_tdata[21] misses its setup budget at tt_025C_1v80 by 1.928 ns
+   FAIL read-back: 1 faults
+
+=================== ======================================================= ====== ======
+Check               Bad input                                               Good   Bad
+=================== ======================================================= ====== ======
+read-back, tt       setup arcs of ``s_tile_tdata[21]`` 8 ns later (tt)      PASS   FAIL
+=================== ======================================================= ====== ======
+
+``make handoff-faults`` passed with all eight faults in 3 min 51 s with two
+threads, the read-back at three corners included. That run was made in a
+clean clone of the tree with these changes. In the working tree the 512x32
+fault stopped early, because a new flow script not yet committed names an
+environment variable that the Makefile does not set, and the no-512 check
+then fails on the good views as well.

@@ -110,6 +110,7 @@ def main():
     parser.add_argument("--retimed", nargs="+", required=True,
                         help="path tables of sign-off's netlist, parasitics and constraints timed flat, one a corner")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off's timing folder of the mode")
+    parser.add_argument("--corners", nargs="+", help="corners that must be read back, by default those of the top")
     parser.add_argument("--bound", type=float, default=0.020,
                         help="most that the flat timing may differ from sign-off on a port's own worst path, ns")
     parser.add_argument("--agreement", type=float, default=0.002,
@@ -129,6 +130,11 @@ def main():
         for path in args.retimed:
             retimed.update(path_table(path))
         corners = sorted({corner for _, corner in top})
+        if args.corners:
+            unread = sorted(set(args.corners) - set(corners))
+            if unread:
+                raise ReadError(f"no top timing at {', '.join(unread)}")
+            corners = sorted(args.corners)
         ports = sorted({port for port, _ in top if group_of(port)})
         if not ports:
             raise ReadError("the top has none of the compared ports")
