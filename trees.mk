@@ -1,8 +1,8 @@
 # Clock and reset distribution of the signed-off layout, on sign-off's extraction
 # The Makefile includes this file after tools/tools.mk and checks.mk.
 
-SIGNOFF_OUT ?= build/signoff/albatross
-TREES ?= build/trees
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+TREES ?= build/trees/$(DESIGN)
 TREE_POWER = $(SIGNOFF_OUT)/power/instances.tsv
 
 .PHONY: tree-tables tree-figures tree-figures-fault

@@ -253,6 +253,13 @@ core's edge detector copies the cleared command pulse on the next core_clk
 edge. When both resets are used, each port must meet its own minimum, and
 their order and overlap are free.
 
+From release 1.2 on, the clock gates of the FFT, CORDIC, resampler and
+correlator are held open while the core logic is in reset, so every register
+behind them sees core_clk edges for the whole reset, whatever its start
+state. Nothing changes at the ports: every output and register does what the
+tables above give, on the same edges. The edge on which the core logic
+leaves reset is the last that the gates pass until a unit is next in use.
+
 Crossings between the clocks
 ----------------------------
 

@@ -6,6 +6,8 @@ save_image wrote no file here under the offscreen platform (GUI-0078).
 """
 
 import argparse
+import fnmatch
+import math
 import os
 import re
 from pathlib import Path
@@ -26,6 +28,10 @@ MACRO = 0x404040
 # trunks drawn over the cells, as wires from each trunk cell to its loads
 TRUNKS = [("core_reset_trunk", 0xff00ff), ("core_clk_trunk", 0x000000)]
 TRUNK_WIDTH = {"core_reset_trunk": 12.0, "core_clk_trunk": 5.0}
+# cells given by --mark, each in a ring large enough to see at the page's width
+MARK = ("marked", 0x00c000)
+MARK_RADIUS = 40.0
+MARK_WIDTH = 10.0
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)")
 
 
@@ -35,6 +41,7 @@ def main():
     parser.add_argument("image", type=Path)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--trunks", action="store_true", help="draw the clock and reset trunks")
+    parser.add_argument("--mark", help="ring the cells whose names match this pattern, such as eco1_*")
     args = parser.parse_args()
 
     lef = Lef([os.environ["CELL_LEF"], os.environ["MACRO_LEF"]])
@@ -42,7 +49,7 @@ def main():
     drawing = db.Layout()
     drawing.dbu = 0.01
     top = drawing.create_cell("placed")
-    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)] + TRUNKS
+    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)] + TRUNKS + [MARK]
     layers = {name: drawing.layer(index, 0) for index, (name, _) in enumerate(colours)}
 
     # Gates that synthesis named by number take the unit of the registers
@@ -87,6 +94,16 @@ def main():
                     drawn += 1
         if not drawn:
             raise SystemExit(f"picture: no trunk wires found in {args.def_file}")
+    if args.mark:
+        marked = [name for name in layout.components if fnmatch.fnmatchcase(name, args.mark)]
+        if not marked:
+            raise SystemExit(f"picture: no cell of {args.def_file} matches {args.mark}")
+        for name in marked:
+            centre = db.DBox(*box(layout, lef, name)).center()
+            ring = [db.DPoint(centre.x + MARK_RADIUS * math.cos(step * math.pi / 12),
+                              centre.y + MARK_RADIUS * math.sin(step * math.pi / 12)) for step in range(25)]
+            top.shapes(layers["marked"]).insert(db.DPath(ring, MARK_WIDTH))
+        print(f"picture: {len(marked)} cells ringed")
     die = db.DBox(*layout.die)
     top.shapes(layers["die"]).insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2,
                                                db.DPoint(die.left, die.top), die.p1], 2.0))
