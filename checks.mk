@@ -9,7 +9,7 @@ XCHECK_SEED ?= 1
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; print(b["top"] if b else "albatross_tb")')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]) if b else "tb/albatross_tb.sv")')
 BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_BUILD := $(CHECKS)/bench
+BENCH_BUILD := $(CHECKS)/bench/$(DESIGN)
 
 .PHONY: checks check-no512 check-transpose check-cycles check-xprop check-faults
 
@@ -36,7 +36,9 @@ check-cycles: $(BENCH_BUILD)/workload.log
 	$(PYTHON) scripts/check_pair_cycles.py --log $<
 
 check-xprop:
-	tools/xcheck.sh "" $(XCHECK_SEED)
+	mkdir -p $(CHECKS)/xcheck/$(DESIGN)
+	printf '%s\n' $(DESIGN_FILES) > $(CHECKS)/xcheck/$(DESIGN)/rtl.f
+	XCHECK_BUILD=$(CHECKS)/xcheck/$(DESIGN) tools/xcheck.sh $(CHECKS)/xcheck/$(DESIGN)/rtl.f $(XCHECK_SEED)
 
 # Each check once on a bad input: the target passes only when every check
 # fails for the reason its fault plants.
@@ -71,6 +73,21 @@ FAULT_TILE_IN = RTL=$(FAULTS)/tile_in_hold tests/unit/tile_in/run.sh $(abspath $
 unit-faults:
 	$(PYTHON) tests/faults/make_faults.py drop-term rtl/albatross_tile_in.sv free_for '&& !hold' --out $(FAULTS)/tile_in_hold
 	$(call expect_failure,$(FAULT_TILE_IN),s_tile_tready high in the cycle after warp_hold)
+	$(call gate_reset_fault,corr_inverted,u_cg_corr.gclk gave 0 rising edges)
+	$(call gate_reset_fault,fft_open,u_cg_fft.gclk gave 256 rising edges)
+
+# The top-level clock gate test once on the ECO's RTL with the correlator's
+# reset term inverted, and once with the FFT's gate always open: fault name,
+# message.
+define gate_reset_fault
+	rm -rf $(FAULTS)/gate_reset_$(1) && mkdir -p $(FAULTS)/gate_reset_$(1)/rtl
+	cp $(ECO1_FILES) $(FAULTS)/gate_reset_$(1)/rtl/
+	patch -p1 -s -d $(FAULTS)/gate_reset_$(1) < tests/faults/eco1_gate_reset_$(1).patch
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + "/rtl/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' $(ECO1)/design.json $(FAULTS)/gate_reset_$(1)
+	$(call expect_failure,DESIGN_JSON=$(FAULTS)/gate_reset_$(1)/design.json tests/unit/gate_reset/run.sh $(abspath $(FAULTS))/gate_reset_$(1)/unit,$(2))
+endef
 
 # scan shift through every chain, of the placed netlist unless SCAN_NETLIST names another
 SCAN_NETLIST ?= $(B)/3_place.v
@@ -82,7 +99,7 @@ check-scan:
 # wrapper and scan output gate, and the top-level smoke test
 UNIT_BUILD := $(CHECKS)/unit
 UNIT_AT_WIDTH := fft cordic corr resamp top
-UNIT_PLAIN := sram scan_out_gate tile_in
+UNIT_PLAIN := sram scan_out_gate tile_in gate_reset
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_BUILD); failed=""; \
@@ -98,3 +115,97 @@ unit:
 	grep -E "PASS|FAIL|passed|errors" $(UNIT_BUILD)/regs.log | tail -n 1; \
 	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi; \
 	echo "unit tests passed"
+
+# Release 1.2: the ECO's RTL and netlist run from random starts. A sweep
+# writes runs.txt (run, seed, words of the command), a log for each run and
+# summary.txt. A run passes when it exits 0 and prints BENCH PASS and no
+# BENCH FAIL.
+ECO1_CHECKS ?= $(CHECKS)/eco1
+ECO1_DESIGN ?= build/albatross_eco1/design.json
+ECO1_NETLIST ?= build/albatross_eco1/final.v
+ECO1_SEEDS ?= $(shell seq 1 40)
+ECO1_NETLIST_SEEDS ?= 7 18 25 35
+ECO1_TWO_STATE_SEEDS ?= $(shell seq 1 300)
+ECO1_JOBS ?= 2
+ECO1_TWO_STATE_JOBS ?= 4
+ECO1_RUN_SECONDS ?= 600
+ECO1_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# reset tests with the plusargs of the design's bench, less the two-state ones
+ECO1_RESET_RUNS = $(PYTHON) -c 'import json, sys; \
+  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  runs = [" ".join(w for w in r.split() if not w.startswith("+verilator+")) for r in runs if r.startswith("+test=reset_")]; \
+  print("\n".join(dict.fromkeys(runs)))' $(ECO1_DESIGN)
+
+# $(1) folder, $(2) seeds, $(3) environment of tools/bench_four_state.sh,
+# $(4) what the summary names
+define eco1_four_state_runs
+	rm -rf $(1) && mkdir -p $(1)
+	echo "$(4)" > $(1)/source.txt
+	$(ECO1_RESET_RUNS) | while read -r args; do \
+	  for seed in $(2); do echo "$$(echo $$args | tr -d + | tr ' ' ,) $$seed $$seed $$args"; done; \
+	done > $(1)/runs.txt
+	$(call eco1_sweep,$(1),$(ECO1_JOBS),env $(3) BENCH_DIR=$(1)/$$run.$$seed tools/bench_four_state.sh)
+endef
+
+# Each run of $(1)/runs.txt, $(2) at a time, through the command $(3). The
+# memory models print every access, which the logs leave out.
+define eco1_sweep
+	@echo "$$(wc -l < $(1)/runs.txt) runs, $(2) at a time, logs in $(1)"
+	@xargs -P $(2) -L 1 bash -c 'run=$$1 seed=$$2; shift 2; \
+	  timeout $(ECO1_RUN_SECONDS) $(3) "$$@" 2>&1 | grep -v -e " Reading " -e " Writing " > $(1)/$$run.$$seed.log; \
+	  status=$${PIPESTATUS[0]}; result=fail; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1)/$$run.$$seed.log && ! grep -q "BENCH FAIL" $(1)/$$run.$$seed.log; then result=pass; fi; \
+	  echo "$$run $$seed $$result $$status" >> $(1)/status.txt' bash < $(1)/runs.txt
+	@touch $(1)/status.txt
+	@awk -v source="$$(cat $(1)/source.txt)" 'FNR == NR { if (!($$1 in runs)) order[++count] = $$1; runs[$$1]++; seeds[$$1 " " $$2] = 1; next } \
+	  { done[$$1 " " $$2] = 1; if ($$3 == "pass") passed[$$1]++; else failed[$$1] = failed[$$1] " " $$2 "(" $$4 ")" } \
+	  END { printf "%-40s %5s %5s %5s  %s\n", "run", "runs", "pass", "fail", "failing seeds (exit status)"; \
+	    for (key in seeds) if (!(key in done)) { split(key, part, " "); failed[part[1]] = failed[part[1]] " " part[2] "(none)" } \
+	    for (i = 1; i <= count; i++) { run = order[i]; fails = split(failed[run], list, " "); \
+	      printf "%-40s %5d %5d %5d %s\n", run, runs[run], passed[run], fails, failed[run]; total += runs[run]; bad += fails } \
+	    printf "%s\n%d passed, %d failed\n", source, total - bad, bad }' \
+	  $(1)/runs.txt $(1)/status.txt | tee $(1)/summary.txt
+	@tail -n 1 $(1)/summary.txt | grep -q ", 0 failed$$" && [ -s $(1)/runs.txt ]
+endef
+
+.PHONY: eco1-four-state eco1-four-state-netlist eco1-two-state eco1-faults
+
+eco1-four-state: $(ECO1_DESIGN)
+	$(call eco1_four_state_runs,$(ECO1_CHECKS)/four_state,$(ECO1_SEEDS),DESIGN_JSON=$(ECO1_DESIGN),four-state RTL of $(ECO1_DESIGN))
+
+eco1-four-state-netlist: $(ECO1_DESIGN)
+	@test -f $(ECO1_NETLIST) || { echo "no netlist $(ECO1_NETLIST)"; exit 1; }
+	$(call eco1_four_state_runs,$(ECO1_CHECKS)/four_state_netlist,$(ECO1_NETLIST_SEEDS),DESIGN_JSON=$(ECO1_DESIGN) NETLIST=$(ECO1_NETLIST),four-state netlist $(ECO1_NETLIST))
+
+# reset_min in Verilator as tb/bench.mk builds it, one start for each
+# +verilator+seed+N
+ECO1_TWO_STATE := $(ECO1_CHECKS)/two_state
+eco1-two-state: $(ECO1_DESIGN)
+	rm -rf $(ECO1_TWO_STATE)/runs && mkdir -p $(ECO1_TWO_STATE)/runs
+	$(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(ECO1_TWO_STATE) \
+	  DESIGN_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
+	  $(ECO1_TWO_STATE)/obj/V$(BENCH_TOP) > $(ECO1_TWO_STATE)/build.log 2>&1 || { grep -m 20 %Error $(ECO1_TWO_STATE)/build.log; exit 1; }
+	$(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+	  run = next(r for r in design["bench"]["plusargs"] if r.startswith("+test=reset_min")); \
+	  period = design["clocks"][0]["period_ns"]; \
+	  [print(f"test=reset_min {seed} " + re.sub(r"\+verilator\+seed\+\d+", f"+verilator+seed+{seed}", run) + f" +period_ns={period}") for seed in sys.argv[2:]]' \
+	  $(ECO1_DESIGN) $(ECO1_TWO_STATE_SEEDS) > $(ECO1_TWO_STATE)/runs/runs.txt
+	echo "two-state RTL of $(ECO1_DESIGN)" > $(ECO1_TWO_STATE)/runs/source.txt
+	$(call eco1_sweep,$(ECO1_TWO_STATE)/runs,$(ECO1_TWO_STATE_JOBS),$(ECO1_TWO_STATE)/obj/V$(BENCH_TOP))
+
+# The four-state run once on the ECO's patch with the resampler's gate left
+# on its plain enable. Seed 25 draws the start that holds the core logic
+# reset low from time 0 with that gate closed.
+ECO1_FAULT := $(ECO1_CHECKS)/faults/gate_reset_dropped
+FAULT_ECO1_GATE = DESIGN_JSON=$(ECO1_FAULT)/design.json BENCH_DIR=$(ECO1_FAULT)/bench tools/bench_four_state.sh 25 +test=reset_min
+eco1-faults:
+	rm -rf $(ECO1_FAULT) && mkdir -p $(ECO1_FAULT)/eco $(ECO1_FAULT)/rtl
+	cp eco/gate_reset.patch $(ECO1_FAULT)/eco/
+	patch -p1 -s -d $(ECO1_FAULT) < tests/faults/eco1_gate_reset_dropped.patch
+	cp $(ECO1_RTL_FILES) $(ECO1_FAULT)/rtl/
+	patch -p1 -s -d $(ECO1_FAULT) < $(ECO1_FAULT)/eco/gate_reset.patch
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/", sys.argv[1] + "/rtl/", 1) for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO1_FAULT)
+	$(call expect_failure,$(FAULT_ECO1_GATE),BENCH FAIL reset_min: record 0)

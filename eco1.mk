@@ -5,21 +5,29 @@
 ECO1 := build/albatross_eco1
 ECO1_RTL := $(ECO1)/rtl
 ECO1_PATCH := eco/gate_reset.patch
+# The bench gains a reset_min run from a start that release 1.1 fails, so
+# that sign-off's own bench tells the two releases apart.
+ECO1_BENCH_PATCH := eco/bench_reset_seed.patch
 BASE_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ECO1_FILES := $(patsubst rtl/%,$(ECO1_RTL)/%,$(BASE_FILES))
 
 .PHONY: eco1-rtl
 eco1-rtl: $(ECO1)/design.json
 
+# The unit tests include the top-level test of the ECO's clock gates.
+unit unit-faults: $(ECO1)/design.json
+
 $(ECO1)/rtl.stamp: FORCE
 	@mkdir -p $(ECO1)
-	@$(STAMP) $@ design.json $(BASE_FILES) $(ECO1_PATCH)
+	@$(STAMP) $@ design.json $(BASE_FILES) $(ECO1_PATCH) $(ECO1_BENCH_PATCH)
 $(ECO1)/design.json $(ECO1_FILES) &: $(ECO1)/rtl.stamp
 	rm -rf $(ECO1_RTL)
 	mkdir -p $(ECO1_RTL)
 	cp $(BASE_FILES) $(ECO1_RTL)/
+	cp design.json $(ECO1)/design.json
 	cd $(ECO1) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO1_PATCH))
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	cd $(ECO1) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO1_BENCH_PATCH))
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[2])); \
 	  d["files"] = [f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_RTL) $(ECO1)/design.json
 

@@ -198,3 +198,140 @@ further. The sign-off command's design, bench and coverage checks passed
 with these changes (the ten bench runs of design.json, lines 94.718%,
 branches 90.373%). Its mutant and gate-level simulation checks and the rest
 of sign-off were not run.
+
+Release 1.2: gates open through the core logic reset
+----------------------------------------------------
+
+In release 1.2 each of the four unit clock gates (u_cg_fft, u_cg_cordic,
+u_cg_resamp and u_cg_corr) takes its unit enable ORed with the core logic
+reset, so a gate is open for as long as ``core_logic_rst_n`` is low. The
+flops behind it then see core_clk edges during the reset, and the RTL runs
+their asynchronous reset branches as the circuit does. This covers the start
+of seed 25 above, where the reset is low from time 0 with the FFT, CORDIC and
+resampler gates closed. rtl/ stays as released, and ``make eco1-rtl`` writes
+the changed copy and its design description under build/albatross_eco1/.
+
+Four targets in checks.mk run the seeds. Each target writes the list of runs,
+a log for each run and a summary table into its folder under
+build/checks/eco1/, and fails when any run fails. A run passes when it exits
+0, prints BENCH PASS and prints no BENCH FAIL.
+
+================================= =============================================
+Target                            Runs
+================================= =============================================
+``make eco1-four-state``          four-state RTL, seeds 1 to 40 of each reset
+                                  test, with the plusargs of the bench
+``make eco1-two-state``           reset_min in Verilator as tb/bench.mk builds
+                                  it, ``+verilator+rand+reset+2
+                                  +verilator+seed+N`` for N from 1 to 300
+``make eco1-four-state-netlist``  four-state netlist of ``ECO1_NETLIST``
+                                  (build/albatross_eco1/final.v), seeds 7, 18,
+                                  25 and 35 of each reset test
+``make eco1-faults``              the planted fault below
+================================= =============================================
+
+The design comes from ``ECO1_DESIGN`` (build/albatross_eco1/design.json),
+which ``tools/bench_four_state.sh`` now reads through ``DESIGN_JSON``. The
+release 1.1 runs below are the same targets with ``ECO1_DESIGN=design.json``
+and another ``ECO1_CHECKS`` folder. Four-state runs go two at a time with two
+simulator threads each, and two-state runs four at a time.
+
+============================== ======== ================== ==================
+Runs                           Seeds    Release 1.1 RTL    Release 1.2 RTL
+============================== ======== ================== ==================
+``+test=reset_min``            1 to 40  39 pass, 25 fails  40 pass
+``+test=reset_core +seed=3``   1 to 40  39 pass, 25 fails  40 pass
+``+test=reset_axil +seed=4``   1 to 40  39 pass, 25 fails  40 pass
+``+test=reset_cross``          1 to 40  39 pass, 25 fails  40 pass
+two-state reset_min            1 to 300 265 pass, 35 fail  300 pass
+============================== ======== ================== ==================
+
+On release 1.1, seed 25 failed as described above (BENCH FAIL in three tests,
+259 tile-write assertions in reset_cross). The 35 two-state seeds that failed
+are 14, 19, 20, 33, 49, 53, 54, 56, 70, 75, 82, 94, 95, 103, 110, 131, 146,
+148, 166, 169, 177, 180, 191, 193, 196, 227, 228, 243, 247, 248, 255, 268,
+281, 283 and 295, each stopped by a tile-write or sink assertion or by a
+wrong first record. That is the figure of 35 given above, so the count is
+repeated. On release 1.2, seed 25 of reset_min ends::
+
+   5 records checked in 67469 core cycles
+   BENCH PASS
+
+Two netlists of the changed RTL ran seeds 7, 18, 25 and 35 of the four reset
+tests, and all 16 runs passed on each. They were the flat netlist that
+synthesis writes (build/albatross_eco1/synth.v, without scan flops) and the
+routed netlist of the ECO (build/albatross_eco1/final.v, with them).
+
+=========================== ================== ============
+Target                      Runs               Wall time
+=========================== ================== ============
+``eco1-four-state``         160                230 to 270 s
+``eco1-two-state``          300                about 415 s
+``eco1-four-state-netlist`` 16 (synth.v)       386 s
+``eco1-four-state-netlist`` 16 (final.v)       485 s
+``eco1-faults``             1                  2 s
+=========================== ================== ============
+
+About 360 s of the two-state time is the Verilator build, and each run takes
+under a second.
+
+The gate fault
+--------------
+
+The planted fault (tests/faults/eco1_gate_reset_dropped.patch) edits
+eco/gate_reset.patch so that the resampler's gate keeps its plain enable. We
+first took the reset term out of each gate in turn and ran seeds 1 to 40 of
+the four reset tests.
+
+=========================== ============================================
+Gate left on its enable     Failing runs of 160
+=========================== ============================================
+u_cg_resamp                 seed 25 in all four tests
+u_cg_fft                    seed 25 in reset_min, reset_core, reset_axil
+u_cg_cordic                 seed 25 in reset_min, reset_core, reset_axil
+u_cg_corr                   none
+=========================== ============================================
+
+The correlator's enable is drawn at 1 in seed 25, so its one edge resets its
+flops with or without the change. The resampler's gate is the one that all
+four tests catch. With it closed, ``pix_rd0_q`` keeps its drawn 1 and the tile
+writer drops the first tile, as in release 1.1::
+
+   BENCH FAIL reset_min: record 0: expected 2f2337a0000f0400, received 06ad08b8000e03fc
+
+reset_min, reset_core and reset_axil also fire 256 tile-write and 1,023 sink
+assertions, and reset_cross fires 259 tile-write assertions. ``make
+eco1-faults`` applies the fault to a copy of eco/gate_reset.patch under
+build/checks/eco1/faults/, patches a copy of the RTL with it and passes only
+when seed 25 of reset_min fails with that BENCH FAIL line.
+
+In two states the fault fails 19 of the 300 reset_min seeds: 14, 19, 20, 33,
+49, 70, 75, 94, 103, 148, 177, 180, 196, 227, 228, 247, 248, 255 and 281, all
+among the 35 of release 1.1. Each stops on an assertion, for seed 14 on::
+
+   [4714000] %Error: albatross_tile_in.sv:251: Assertion failed in albatross_tb.dut.u_tile_in: tile write met a warp read on pixel store port 0
+
+Seed 5, which the bench of design.json runs, passes, and so do all ten runs
+of design.json on the fault's RTL built by tb/bench.mk, so release 1.1's
+bench list does not see this fault. The ECO's bench list therefore gains a
+reset_min run from two-state start 14 (eco/bench_reset_seed.patch, which make
+applies to the ECO's copy of design.json). Release 1.1 fails that run, the
+ECO passes it, and the fault fails it. Sign-off's faults check of
+``albatross-eco1`` plants the fault and sees its bench fail, and a second
+entry sees seed 25 of the four-state run fail (runs/eco1.rst).
+
+An extra bench would not have served. A run of the sign-off command's design
+and bench checks with an extra bench of reset_min at two-state seeds 14 and
+33 passed, and its bench check ran the ten runs of design.json and none of
+the extra bench, which counts only towards coverage and mutants and, as the
+command's help states, not at a release.
+
+What was not run
+----------------
+
+The sign-off command's coverage, mutant and gate-level simulation checks ran
+on the changed RTL in the ECO's own sign-off (runs/eco1.rst). The four-state runs
+cover seeds 1 to 40 of the RTL and seeds 7, 18, 25 and 35 of the netlists,
+and the two-state runs reset_min alone on the RTL. The FFT and CORDIC gate
+faults were run once on seeds 1 to 40 and are not kept as targets. The
+unpatched netlist was not rerun.

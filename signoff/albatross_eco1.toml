@@ -78,3 +78,19 @@ built = "build/albatross_eco1/handoff/albatross.lef"
 [[rebuilt]]
 committed = "views/eco1/albatross.*.lib"
 built = "build/albatross_eco1/handoff/albatross.*.lib"
+
+# The ECO's patch with the resampler's gate left on its plain enable: the
+# bench's reset_min run from start 14, which the ECO adds, and the
+# four-state run from seed 25 both fail on it.
+[[fault]]
+name = "gate_reset_dropped_bench"
+patch = "tests/faults/eco1_gate_reset_dropped.patch"
+build = "make eco1-rtl"
+fails = "bench"
+
+[[fault]]
+name = "gate_reset_dropped_four_state"
+patch = "tests/faults/eco1_gate_reset_dropped.patch"
+build = "make eco1-rtl"
+command = "DESIGN_JSON=build/albatross_eco1/design.json BENCH_DIR=build/checks/eco1/fault_run tools/bench_four_state.sh 25 +test=reset_min"
+says = "BENCH FAIL reset_min: record 0"
