@@ -10,7 +10,10 @@ R3-5. A reading of release 1.0's sign-off reports and records added R4-1 to
 R4-7. Before the clock and reset distribution of release 1.1 was scripted,
 its plan and the requirements were reviewed apart from the work on it, and
 the cases worked through on the first layout built from it (timing runs of
-sign-off's netlist and parasitics) added R5-1 to R5-10. The table keeps each
+sign-off's netlist and parasitics) added R5-1 to R5-10. A reading of release
+1.1's layout picture, records, clock trunk script and clock gate wiring added
+R6-1 to R6-5, and a review of the release 1.2 plan, by cases worked through
+it and small simulations of the gate, added R6-6 to R6-9. The table keeps each
 fault, the fix now in the specification, and the test or run that covers
 it.
 
@@ -183,3 +186,49 @@ it.
      - The register block stands 1.5 to 1.9 mm from the west edge, next to the sequencer, and not in the 200 um band that the floorplan gives it, so its port paths cross the strip.
      - None in release 1.1. The AXI4-Lite ports meet their 12 ns budgets with room, and the placement was left as it is.
      - open, listed in the README
+   * - R6-1
+     - high
+     - The unit clock gates stayed closed while the core logic reset was asserted, so a start that holds that reset low from time 0 left the FFT, CORDIC and resampler registers uncleared in the RTL (four-state seed 25 of 1 to 40 in each reset test, 35 of 300 two-state ``reset_min`` starts); the sign-off bench passed only because its start was not one of them.
+     - Each gate's enable is ORed with the asserted core logic reset, as a functional ECO on the routed release 1.1 database with the RTL change as a patch in eco/ (the plan, "Release 1.2").
+     - ``make eco1-four-state`` (160 of 160), ``make eco1-two-state`` (300 of 300), ``make eco1-four-state-netlist`` (16 of 16); sign-off of ``albatross-eco1`` with its frozen table and equivalence against the resynthesized patched RTL; the planted fault ``gate_reset_dropped`` in sign-off's faults and ``make eco1-faults``
+   * - R6-2
+     - medium
+     - Hold between the clocks at ff fell to +0.035 ns on a path from an axil_clk register into ``u_regs/u_core/core_run_q``, so axil_clk could lead core_clk at the ports by only 0.03 ns beyond the specified uncertainty.
+     - The same ECO puts a delay cell in front of each endpoint between the clocks that held less than 0.13 ns at ff, off the clock tree.
+     - sign-off's hold at ff in both modes, ``make check-interclock-hold`` (+0.141 ns, bound 0.10 ns)
+   * - R6-3
+     - low
+     - The runs table recorded no overflow for the closure and release 1.0 runs, while release 1.0's global route report listed 71 gcells over capacity.
+     - The overflow column is read from each run's global route report, and says not recorded where the report is gone.
+     - runs/table.rst, ``make congestion-summary``; runs/eco1.rst (where the gcells lie, before and after the ECO)
+   * - R6-4
+     - low
+     - The tt SPEF and timing model shipped but were not read back.
+     - The read-back runs at every corner that ships.
+     - ``make check-handoff`` (read-back at ss, tt and ff) on the ECO database
+   * - R6-5
+     - low
+     - Release 1.1's reset assertion figure was measured after its release run, on that run's folder.
+     - The release run measures every clock and reset figure itself, on each level.
+     - runs/release_1_2.rst
+   * - R6-6
+     - medium
+     - The plan said holding the reset costs about a pass with all four units enabled and that the registers' data stays cleared, but no pass runs all four units and only 129 of the 4,019 gated registers have a reset; the gated trees then draw more than their workload average.
+     - The plan says what toggles in reset, and the figure is measured with the gates held closed and open.
+     - ``make reset-power`` (57.9 mW held in reset, 18.5 mW more than with the gates closed, at tt); the integration notes
+   * - R6-7
+     - low
+     - The plan said the release path to the gates is timed in both modes, but in ``shift`` the mux selects the port, whose paths have only the 12 ns maximum delay and no hold check, and capture with ``scan_mode`` high has no constraints at all.
+     - The plan names the checks of each mode, and the integration notes ask the tester to change ``core_rst_n`` in capture only with the clocks stopped low.
+     - sign-off's timing of the gates in ``func`` and ``shift`` (the shift mode's worst setup is now that path, +6.9 ns)
+   * - R6-8
+     - medium
+     - Sign-off's bench could not tell release 1.2 from 1.1: its ``reset_min`` start is not one that fails on 1.1, so removing the reset term at any gate left every bench run passing.
+     - The ECO's bench list gains a ``reset_min`` run from start 14, which release 1.1 fails and the ECO passes (a patch in eco/); a top-level unit test counts the gated clocks' edges in reset and idle.
+     - sign-off's bench and the fault ``gate_reset_dropped_bench``; tests/unit/gate_reset, which catches the two gate mutants that survive sign-off's draw (runs/mutant_survivors.rst)
+   * - R6-9
+     - low
+     - The plan blamed the gated registers for the hold at ``core_run_q``, though neither end is gated (the core tap that clocks it is 0.13 ns late at ff), and said the delay cells cost nothing that setup needs, though some of the same data pins end core_clk paths with 3.6 ns of slack.
+     - The plan gives the real cause and the setup left.
+     - the ECO's log of setup before and after at each endpoint (at least 3.08 ns at ss)
+

@@ -9,9 +9,12 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-The figures in these notes come from the release 1.1 run on commit 7f90f1f
-(runs/release_1_1.rst). ``make handoff`` builds the views from the
-signed-off routed database into build/albatross/handoff:
+The figures in these notes come from the release 1.2 run
+(runs/release_1_2.rst). Release 1.2 is an ECO on the routed database of
+release 1.1 that holds the unit clock gates open during a core reset and
+mends hold between the two clocks (runs/eco1.rst). ``make handoff
+DESIGN=albatross_eco1`` builds its views into build/albatross_eco1/handoff;
+plain ``make handoff`` still builds release 1.1's into build/albatross/handoff:
 
 =============================== ==============================================
 File                            Contents
@@ -44,14 +47,15 @@ via3, 0.38 for via4). Each timing model is written from the parasitics of
 its own corner in a session that loads that corner alone. The three SPEF
 files equal sign-off's net by net, and the hand-off netlist, constraints and
 parasitics, timed flat in sign-off's timer, lie within 20 ps of sign-off on
-the worst path of every port at ss and ff, which ``make check-handoff``
+the worst path of every port at ss, tt and ff, which ``make check-handoff``
 holds (run record "Hand-off views and their checks", section "Parasitics").
 The SPEF files and models of release 1.0 came from the layout tool's own
 extraction, which gave the nets about a quarter more capacitance and moved
 port paths at ss by -0.18 to +0.17 ns against sign-off.
 
-The LEF and the three Liberty files are also committed under views/, and
-sign-off compares them with a fresh build. The timing models hold nominal
+The LEF and the three Liberty files are also committed, release 1.2's under
+views/eco1/ and release 1.1's under views/, and sign-off compares each set
+with a fresh build. The timing models hold nominal
 delays, since the writer leaves the block's on-chip variation derates out of
 every arc, so the chip must apply its own 5% derate to the block's arcs as it
 does to its own cells. The constraint files name every port budget as a
@@ -96,21 +100,22 @@ and rise together, since every path between them is timed as synchronous and
 no synchronizer stands on them. Each has its own tree inside the block, and
 the two trees are balanced to each other after routing. core_clk runs on a
 trunk of inverters along the centre channel to sixteen tap halves and the
-four clock gates (doc/plan.rst, "Clock and reset distribution"). Sign-off's
-mean arrival at the registers of release 1.1, with a buf_4 at each clock port
-as in the constraints, is:
+four clock gates (doc/plan.rst, "Clock and reset distribution"). The ECO of
+release 1.2 left the trees as they were. Sign-off's mean arrival at the
+registers of release 1.2, with a buf_4 at each clock port as in the
+constraints, is:
 
 ============ ================= ================= ===================
 Corner       core_clk (ns)     axil_clk (ns)     axil_clk later (ns)
 ============ ================= ================= ===================
-ss_100C_1v60 3.165             3.103             -0.062
+ss_100C_1v60 3.166             3.103             -0.063
 tt_025C_1v80 1.801             1.742             -0.059
-ff_n40C_1v95 1.228             1.174             -0.055
+ff_n40C_1v95 1.229             1.174             -0.055
 ============ ================= ================= ===================
 
-The spread of arrivals at the core_clk registers is 0.184 ns at ss and
-0.207 ns at ff, and the registers on port paths are within 0.16 ns of the
-mean that the port budgets count from.
+The spread of arrivals at the core_clk registers is 0.182 ns at ss, and the
+registers on port paths are within 0.16 ns of the mean that the port budgets
+count from.
 
 The clock table of the hand-off gives the arrivals without a driver at the
 port, as the timing models see them (2.886 ns for core_clk at ss). The chip
@@ -118,11 +123,10 @@ must hold the two clock ports edge-aligned. The tightest paths between the
 clocks are hold checks at ff, and a skew between the ports moves their slack
 one for one. On the hand-off netlist and parasitics (``make clock-relation``),
 axil_clk may reach its port at most 0.33 ns after core_clk (hold of core_clk
-to axil_clk paths, ``u_regs/rdata_q[27]``) but only 0.03 ns before it (hold
-of axil_clk to core_clk paths, ``u_regs/u_core/core_run_q``). We ask the chip
-to bring axil_clk to its port no earlier than core_clk and at most 0.15 ns
-after it. Release 1.0 allowed 0.36 ns either side; the hold at
-``core_run_q`` is the block's worst and is listed as open.
+to axil_clk paths, ``u_regs/rdata_q[27]``) and 0.14 ns before it (hold of
+axil_clk to core_clk paths, ``u_tile_in/ref_valid_q``). We ask the chip to
+keep axil_clk at its port within 0.1 ns before and 0.15 ns after core_clk.
+Release 1.1 allowed no lead of axil_clk beyond 0.03 ns.
 
 Resets
 ------
@@ -142,6 +146,14 @@ Port           Minimum length        Clears
                                      progress
 ============== ===================== =========================================
 
+While the core logic is in reset, the clock gates of the FFT, CORDIC,
+resampler and correlator are held open, so their clock trees run. With every
+other input still, the block then draws 57.9 mW at tt. That is 18.5 mW more
+than release 1.1 drew in reset with its gates closed, and about half of the
+121.5 mW that the block draws on the sustained workload (``make reset-power``, runs/eco1.rst). The clock trees
+alone draw 11.6 mW in reset, more than their workload average of 9.3 mW, so
+a chip that parks the engine should disable it rather than hold its reset.
+
 Scan
 ----
 
@@ -156,6 +168,12 @@ inactive and opens the scan output gates; with ``scan_mode`` at 0 every
 ``scan_out`` reads 0. In the functional mode both must be tied to 0. The
 shift constraints are ``albatross.shift.sdc``. The scan shift simulation of
 every chain on the routed netlist is ``make check-scan``.
+
+In capture, with ``scan_mode`` high and ``scan_en`` low, the ``core_rst_n``
+port reaches the unit clock gates' enables through the scan bypass, and no
+constraint times that path. The tester must change ``core_rst_n`` there only
+while both clocks are stopped low, where the gates' latches are open and the
+gated clocks low.
 
 Keep-outs
 ---------
