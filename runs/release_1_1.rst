@@ -87,4 +87,7 @@ tt hand-off SPEF and model are built but not read back.
 
 The global route's congestion report lists 155 gcells over capacity, by up
 to three tracks, against 71 on release 1.0, whose row in the runs table
-says no overflow; the detailed route left no DRC marker in either.
+says no overflow; the detailed route left no DRC marker in either. (A later
+count by scripts/congestion_summary.py finds that the 155 entries lie on 154
+gcells, one of them over in both directions; the runs table now reads that
+figure, and release 1.2's hand-off check reads the tt views back.)
