@@ -257,7 +257,7 @@ signoff:
 LEVEL_CHECKS := checks check-floorplan check-port-clocks check-handoff tree-figures
 ifeq ($(DESIGN),albatross_eco1)
 LEVEL_CHECKS := $(filter-out check-floorplan,$(LEVEL_CHECKS)) check-interclock-hold eco1-four-state eco1-two-state \
-  eco1-four-state-netlist eco1-faults reset-power eco1-congestion
+  eco1-four-state-netlist eco1-faults reset-power eco1-congestion check-gate-timing
 endif
 .PHONY: signoff-level
 signoff-level: $(B)/final.gds handoff

@@ -88,3 +88,24 @@ eco1-congestion: $(B)/final.def
 	  CONGESTION_DEF=$(ECO1_START)/final.def CLOSURE=$(ECO1_CONGESTION)/start
 	$(MAKE) --no-print-directory congestion-summary CONGESTION_REPORT=$(ECO1_CONGESTION)/eco1.rpt \
 	  CONGESTION_DEF=$(B)/final.def CLOSURE=$(ECO1_CONGESTION)/eco1
+
+# Setup and hold at each unit clock gate's enable, both modes, ss and ff, from
+# sign-off's timing; then once with the correlator gate's rows taken out of a
+# copy of one report, and once with a hold slack made negative.
+GATE_CHECKS := build/checks/gate_checks/$(DESIGN)
+.PHONY: check-gate-timing check-gate-timing-fault
+check-gate-timing:
+	$(PYTHON) scripts/gate_checks.py $(SIGNOFF_OUT)
+check-gate-timing-fault:
+	rm -rf $(GATE_CHECKS) && mkdir -p $(GATE_CHECKS)
+	for fault in dropped negative; do \
+	  for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    mkdir -p $(GATE_CHECKS)/$$fault/timing/$$mode/$$corner; \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tsv $(GATE_CHECKS)/$$fault/timing/$$mode/$$corner/; \
+	  done; done; done
+	grep -v 'u_cg_corr/u_icg/GATE' $(SIGNOFF_OUT)/timing/func/ff_n40C_1v95/sta.tsv \
+	  > $(GATE_CHECKS)/dropped/timing/func/ff_n40C_1v95/sta.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$6 == "u_cg_fft/u_icg/GATE" { $$5 = "-0.010000" } 1' \
+	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/sta.tsv > $(GATE_CHECKS)/negative/timing/shift/ss_100C_1v60/sta.tsv
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/dropped,no row for func ff_n40C_1v95 u_cg_corr setup)
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/negative,negative slack: shift ss_100C_1v60 u_cg_fft hold)
