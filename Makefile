@@ -260,7 +260,7 @@ LEVEL_CHECKS := $(filter-out check-floorplan,$(LEVEL_CHECKS)) check-interclock-h
   eco1-four-state-netlist eco1-faults reset-power eco1-congestion check-gate-timing
 endif
 .PHONY: signoff-level
-signoff-level: $(B)/final.gds handoff
+signoff-level: $(B)/final.gds $(B)/synth.v handoff
 	@status=0; \
 	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for step in $(LEVEL_CHECKS); do \
