@@ -13,3 +13,17 @@ albatross,setup_slack_ns,0.495701
 albatross,synth_cells,23048
 albatross,timed_endpoints,26191
 albatross,wire_length_um,1.63317e+06
+albatross-eco1,bench_pair_cycles,11642
+albatross-eco1,cell_area_um2,348465
+albatross-eco1,core_area_um2,4.81455e+06
+albatross-eco1,die_area_um2,4.93293e+06
+albatross-eco1,excepted_endpoints,1218
+albatross-eco1,exceptions,7
+albatross-eco1,hold_slack_ns,0.042162
+albatross-eco1,max_delays_ns,12
+albatross-eco1,period_ns,13.333
+albatross-eco1,power_mw,121.551
+albatross-eco1,setup_slack_ns,0.495763
+albatross-eco1,synth_cells,22911
+albatross-eco1,timed_endpoints,26191
+albatross-eco1,wire_length_um,1.6337e+06

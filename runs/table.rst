@@ -10,25 +10,27 @@ corners on extracted wires, the global route's overflow, and the DRC
 markers of the kit's deck. The SRAM timing rests on the typical-only
 Liberty, so every slack here is an estimate.
 
-============================ ============ ======= ========= ========= ========= ================= ===== ============================
-Run                          Design       Stage   WNS (ns)  TNS (ns)  Hold (ns) Congestion        DRC   Area
-============================ ============ ======= ========= ========= ========= ================= ===== ============================
-flow_bringup (first)         scratch top  place   -0.66     -8.89     0.28      116%, 1% > 100%   --    4.85 mm2 core, 47.4%
-flow_bringup (pin gaps)      scratch top  place   -0.52     -7.18     0.28      not recorded      --    4.85 mm2 core, 47.4%
-place_first_rtl (1)          albatross    place   -0.16     -0.23     0.26      not recorded      --    4.81 mm2 core, 47.5%
-place_first_rtl (2)          albatross    place   -0.49     -0.66     0.32      not recorded      --    4.81 mm2 core
-place_first_rtl (3)          albatross    place   +0.05     0.00      0.55      not recorded      --    4.81 mm2 core
-place_first_rtl (4)          albatross    place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
-signoff_first (1)            albatross    GDS     +0.52     0.00      +0.084    not recorded      5     4.81 mm2 core, 47.8%
-signoff_first (2)            albatross    GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
-make_signoff (7a91f57)       albatross    GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
-closure (1) balanced chains  albatross    GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
-closure (2) diode ECO        albatross    GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
-closure (3) trees balanced   albatross    GDS     +0.47     0.00      +0.080    not recorded      0     4.81 mm2 core, 47.9%
-closure (4) SRAM drivers     albatross    GDS     +0.48     0.00      +0.083    not recorded      5     4.81 mm2 core, 47.8%
-release_1_0 (ba889ce)        albatross    GDS     +0.48     0.00      +0.083    71 gcells over    0     4.81 mm2 core, 47.8%
-release_1_1 (7f90f1f)        albatross    GDS     +0.50     0.00      +0.035    154 gcells over   0     4.81 mm2 core, 47.8%
-============================ ============ ======= ========= ========= ========= ================= ===== ============================
+============================ ============== ======= ========= ========= ========= ================= ===== ============================
+Run                          Design         Stage   WNS (ns)  TNS (ns)  Hold (ns) Congestion        DRC   Area
+============================ ============== ======= ========= ========= ========= ================= ===== ============================
+flow_bringup (first)         scratch top    place   -0.66     -8.89     0.28      116%, 1% > 100%   --    4.85 mm2 core, 47.4%
+flow_bringup (pin gaps)      scratch top    place   -0.52     -7.18     0.28      not recorded      --    4.85 mm2 core, 47.4%
+place_first_rtl (1)          albatross      place   -0.16     -0.23     0.26      not recorded      --    4.81 mm2 core, 47.5%
+place_first_rtl (2)          albatross      place   -0.49     -0.66     0.32      not recorded      --    4.81 mm2 core
+place_first_rtl (3)          albatross      place   +0.05     0.00      0.55      not recorded      --    4.81 mm2 core
+place_first_rtl (4)          albatross      place   -0.07     -0.07     0.39      117%, 1% > 100%   --    4.81 mm2 core, 47.5%
+signoff_first (1)            albatross      GDS     +0.52     0.00      +0.084    not recorded      5     4.81 mm2 core, 47.8%
+signoff_first (2)            albatross      GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
+make_signoff (7a91f57)       albatross      GDS     +0.27     0.00      +0.090    not recorded      0     4.81 mm2 core, 47.8%
+closure (1) balanced chains  albatross      GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
+closure (2) diode ECO        albatross      GDS     +0.47     0.00      +0.050    not recorded      0     4.81 mm2 core, 47.9%
+closure (3) trees balanced   albatross      GDS     +0.47     0.00      +0.080    not recorded      0     4.81 mm2 core, 47.9%
+closure (4) SRAM drivers     albatross      GDS     +0.48     0.00      +0.083    not recorded      5     4.81 mm2 core, 47.8%
+release_1_0 (ba889ce)        albatross      GDS     +0.48     0.00      +0.083    71 gcells over    0     4.81 mm2 core, 47.8%
+release_1_1 (7f90f1f)        albatross      GDS     +0.50     0.00      +0.035    154 gcells over   0     4.81 mm2 core, 47.8%
+eco1 (run 2)                 albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
+release_1_2 (3f95b01)        albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
+============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
 (``make congestion-summary``) from the congestion report of the route
@@ -41,8 +43,13 @@ overflow in all. Release 1.0's, from its layout kept in build/r10, lists 71
 entries on 71 gcells with 82 tracks. The reports of the runs before release
 1.0 were not kept, so those rows say not recorded. The signoff_first record
 quotes the router's log (49 gcell edges over the adjusted capacity), which
-counts edges rather than gcells and is left out of the column. The ECO
-stage routes a few nets again and writes no congestion report.
+counts edges rather than gcells and is left out of the column. Release
+1.1's own ECO stage routes a few nets again and writes no congestion report.
+The rows of release 1.2's ECO take the count from a global route made afresh
+on the finished layout with the route stage's settings (``make
+eco1-congestion``), since the ECO's incremental global route counts the
+routed wires as fixed; the same route of release 1.1's layout gives 147
+gcells (runs/eco1.rst).
 
 Area is the core, with utilization as sign-off counts it (cells, taps and
 macros over the core). The records flow_bringup.rst, place_first_rtl.rst
@@ -50,4 +57,5 @@ and signoff_first.rst describe the runs; flow_checks_fault.rst shows the
 flow's own checks and the floorplan check failing on bad inputs. closure.rst
 describes the closure runs, which failed sign-off's antenna check (1), the
 port clock check (2) and the DRC deck's npc.2 rule (4), and
-release_1_0.rst the release run.
+release_1_0.rst the release run. eco1.rst describes the ECO of release 1.2
+and release_1_2.rst its release run.
