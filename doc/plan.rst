@@ -820,3 +820,139 @@ nets_rerouted   100   3 nets at each gate and 2 at each delay cell (34),
 
 The cycles a pair (11,642) and every other figure of the specification stay
 as they are.
+
+Release 2.0: SRAM clocks gated by their accesses
+------------------------------------------------
+
+**Where the power goes.** The macro's Liberty charges 9.59 pJ at each rising
+and each falling edge of each of its two clock pins, whatever the chip
+select, and gives the macro no other internal power. At 75 MHz that is
+1.44 mW a pin, so the twenty clock pins of the ten macros draw 28.9 mW of
+release 1.2's 121.55 mW on the sustained workload, 8.6 mW of it at the six
+port 1 pins of the single-port macros, which no pass uses. The 6 mW a macro
+that the specification states for the supply analysis is a constant on top
+(60 mW) and cannot be recovered. The figures rest on typical-only Liberty,
+so the saving is an estimate like the SRAM power itself.
+
+**The change.** Each used macro port gets its own clock gate behind the
+clock gate wrapper, inside the SRAM wrapper, placed at the macro's clock
+pin. Its enable is the inverse of the port's chip-select pin register
+(``csb0_q``, ``csb1_q``), which is the value that the macro samples at the
+next rising edge. The macro therefore sees a rising edge exactly in the
+cycles in which it samples an asserted chip select:
+
+.. code-block:: systemverilog
+
+   albatross_clock_gate u_cg_clk0 (
+     .clk     (clk),
+     .enable  (!csb0_q),
+     .scan_en (scan_en),
+     .gclk    (clk0_gated)
+   );
+
+The pin registers, the read capture registers and the ``read*_latched_q``
+flags stay on the ungated clock. The gated clock falls with the clock, so
+the read data still leaves after the falling edge and has half a period to
+the capture register. An idle macro is not clocked, and its outputs hold
+rather than turning unknown after the next edge. While the core logic reset
+is asserted the chip selects are inactive and the macro gates are closed.
+The macros hold no state that a reset clears, so these gates need no reset
+term. The test enable is ``scan_en``, as for the unit gates. In
+``scan_mode`` the chip selects stay inactive whatever the gate does.
+
+**The unused port 1.** The six single-port macros keep port 1's address
+pins tied low and its chip select tied high. Its clock pin is driven by a
+gate that never opens, so that the timer sees a clock at the pin rather than
+an unclocked register pin. The gate's test enable is tied low. Its enable
+comes from a register of the wrapper that resets to 0 and loads 0
+(``clk1_enable_q``), not from a tie: the timer propagates a tied enable
+through the gate as a constant, and the first placement with tied enables
+reported the six clock pins as unclocked. After the first reset the pin
+never toggles. Before it, and during scan shift, the register may hold a 1
+and the pin may toggle with its chip select inactive, which does nothing.
+
+**Release 1.2's fix folded in.** Each unit gate's enable is the unit's
+enable OR the asserted core logic reset, as the release 1.2 ECO made it, now
+in the RTL. No other gate drives registers with a reset. The bench run list
+keeps release 1.2's added ``reset_min`` run from start 14.
+
+**Access counts and power.** A pair of 11,642 cycles makes these accesses,
+from the pass schedule:
+
+======================== ====== ====== ======
+Macros                   Port 0 Port 1 Total
+======================== ====== ====== ======
+transpose buffer (4)     8,352  0      8,352
+magnitude buffer (2)     7,232  4,096  11,328
+reference phases (2)     2,048  0      2,048
+pixel store (2)          2,560  6,144  8,704
+All                      20,192 10,240 30,432
+======================== ====== ====== ======
+
+Port 1 of both pixel macros reads on every point of passes 1, 5 and 11. At
+two edges of 9.59 pJ each over the pair's 155.2 us, the 30,432 accesses
+draw 3.8 mW in place of 28.9 mW. The workload should then draw about
+96.5 mW, and the macros about 63.8 mW. The goals below keep about 3.5 mW and
+2.2 mW for the estimate and the 24 gates, whose own clock pins toggle every
+cycle. With the core reset held the macro gates are closed and the unit
+gates open, so release 1.2's 57.9 mW falls by the 28.9 mW of macro clock
+pins, to about 29 mW.
+
+**Clock structure at the macros.** The trunk still gives each unit gate a
+branch of its own from the middle of the channel. A macro gate is a leaf
+gate of the local tree at its macro, never a branch from the trunk: fourteen
+such branches would run up to 2.7 mm each and cost more tree power than the
+release saves there. The placement puts each macro gate just outside its
+macro's clock pin, and the tree builder hangs its clock input on the tree of
+the nearest tap like a register. After the tree is built, the flow moves
+each gate's clock input to the net of the same tap's tree, within 500 um, at
+which the macro's clock pin arrives nearest the mean arrival of the
+wrapper's registers at ss. One choice is the tap itself through a buffer of
+the gate's own beside the tap's driver. A gate still more than 0.1 ns early
+gets a delay cell. The gate's own delay, about 0.3 ns at ss, would otherwise
+land on the half-period read path and on hold at the macro's input pins.
+The tap's root stays free for the delay cells that balance the branches.
+Both are read from sign-off's reports for each macro class.
+
+**Hold between the clocks.** Release 1.2 held every path between the clocks
+to +0.10 ns with eight delay cells that the ECO added by hand. The
+constraints now state 0.15 ns of hold uncertainty between ``core_clk`` and
+``axil_clk`` in both directions and both modes: the specified 0.05 ns plus
+the 0.1 ns by which the chip may let one clock lead the other. Every repair
+step and sign-off then hold the margin, since the flow's repair stops at a
+small positive slack.
+
+**A new base.** The layout is built from RTL by the same flow, floorplan,
+pin placement, trunk and reset tree as release 1.1, in the frozen outline
+with the same ports, pin shapes and order, and macro placement and
+orientation. The reset tree takes every load of the core logic reset net as
+a sink, so the four OR terms at the unit gates are reached by the tree's own
+buffers. The ECO level of release 1.2 leaves the tree. Releases 1.0, 1.1 and
+1.2 stay buildable from their own commits against the same locked limits. A
+short check compares the new abstract's outline and pins with release 1.2's.
+
+**Targets.** These were set before the first routed layout. The other clock
+and reset figures of release 1.1's table stay targets as they were.
+
+=================================================== ============ ==============
+Figure                                              Release 1.2  Release 2.0
+=================================================== ============ ==============
+power on the sustained workload at tt (power_mw)    121.55 mW    at most 100 mW
+macros' share of it (macro_power_mw)                88.9 mW      at most 66 mW
+power with the core reset held, other inputs still  57.9 mW      at most 35 mW
+cycles a pair, sustained run                        11,642       11,642
+setup at ss, func and shift                         +0.496 ns    at least 0
+hold at ss, tt and ff                               +0.042 ns    at least 0
+hold between the clocks at ff, both modes           +0.141 ns    at least +0.10
+gate enable checks, unit and macro, ss and ff       positive     positive
+spread of arrivals with the SRAM clock pins, ss     0.252 ns     at most 0.30
+cells from core_clk to any register or SRAM pin     11           at most 12
+tree power on the sustained workload                9.306 mW     below 9.823 mW
+hand-off read-back at ss, tt and ff                 16, 8, 14 ps within 20 ps
+=================================================== ============ ==============
+
+The two power figures are goals in the sign-off configuration. The power
+with the reset held is the project's own estimate at tt, with the macro
+gates closed and the unit gates open. Register groups whose clock and
+sequential power exceeds 1 mW behind one common enable may get a gate of
+their own, with the same reset term.
