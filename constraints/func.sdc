@@ -11,6 +11,12 @@ create_clock -name axil_clk -period 26.666 -waveform {0 13.333} [get_ports axil_
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip may let either clock lead the other by up to 0.1 ns beyond the
+# 0.05 ns above. The flow's hold repair stops at a small positive slack, so
+# that margin is stated here for every path between the two clocks.
+set_clock_uncertainty -hold -from core_clk -to axil_clk 0.15
+set_clock_uncertainty -hold -from axil_clk -to core_clk 0.15
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

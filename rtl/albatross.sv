@@ -125,30 +125,36 @@ module albatross #(
   logic resamp_clk;
   logic corr_clk;
 
+  // The gates stay open while the core logic is in reset, so that every
+  // gated register sees clock edges for as long as its reset lasts.
+  logic core_logic_rst;
+
+  assign core_logic_rst = ~core_logic_rst_n;
+
   albatross_clock_gate u_cg_fft (
     .clk     (core_clk),
-    .enable  (fft_clock_en),
+    .enable  (fft_clock_en | core_logic_rst),
     .scan_en (scan_en),
     .gclk    (fft_clk)
   );
 
   albatross_clock_gate u_cg_cordic (
     .clk     (core_clk),
-    .enable  (cordic_clock_en),
+    .enable  (cordic_clock_en | core_logic_rst),
     .scan_en (scan_en),
     .gclk    (cordic_clk)
   );
 
   albatross_clock_gate u_cg_resamp (
     .clk     (core_clk),
-    .enable  (resamp_clock_en),
+    .enable  (resamp_clock_en | core_logic_rst),
     .scan_en (scan_en),
     .gclk    (resamp_clk)
   );
 
   albatross_clock_gate u_cg_corr (
     .clk     (core_clk),
-    .enable  (corr_clock_en),
+    .enable  (corr_clock_en | core_logic_rst),
     .scan_en (scan_en),
     .gclk    (corr_clk)
   );
@@ -492,6 +498,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (tb_rd[0]),
     .wr0       (tb_wr[0]),
     .addr0     (tb_addr),
@@ -509,6 +516,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (tb_rd[1]),
     .wr0       (tb_wr[1]),
     .addr0     (tb_addr),
@@ -526,6 +534,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (tb_rd[2]),
     .wr0       (tb_wr[2]),
     .addr0     (tb_addr),
@@ -543,6 +552,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (tb_rd[3]),
     .wr0       (tb_wr[3]),
     .addr0     (tb_addr),
@@ -561,6 +571,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (mag_rd0[0]),
     .wr0       (mag_wr0[0]),
     .addr0     (mag0_addr0),
@@ -578,6 +589,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (mag_rd0[1]),
     .wr0       (mag_wr0[1]),
     .addr0     (mag1_addr0),
@@ -596,6 +608,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (ref_rd[0]),
     .wr0       (ref_wr[0]),
     .addr0     (ref_addr),
@@ -613,6 +626,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (ref_rd[1]),
     .wr0       (ref_wr[1]),
     .addr0     (ref_addr),
@@ -631,6 +645,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (pix_rd0[0]),
     .wr0       (pix_wr0[0]),
     .addr0     (pix0_addr0),
@@ -648,6 +663,7 @@ module albatross #(
     .clk       (core_clk),
     .rst_n     (core_logic_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .rd0       (pix_rd0[1]),
     .wr0       (pix_wr0[1]),
     .addr0     (pix1_addr0),

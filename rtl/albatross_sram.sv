@@ -7,6 +7,7 @@ module albatross_sram #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rd0,
   input  logic        wr0,
   input  logic [7:0]  addr0,
@@ -68,6 +69,7 @@ module albatross_sram #(
   logic        read1_latched_q;
   logic [31:0] dout1_q;
   logic [31:0] macro_dout1;
+  logic        clk1_enable;
 
   if (DUAL_PORT) begin : g_port1
     always_ff @(posedge clk or negedge rst_n) begin
@@ -88,25 +90,65 @@ module albatross_sram #(
         dout1_q <= macro_dout1;
       end
     end
+
+    assign clk1_enable = !csb1_q;
   end else begin : g_tie1
     assign csb1_q = 1'b1;
     assign addr1_q = 8'd0;
     assign read1_latched_q = 1'b0;
     assign dout1_q = 32'd0;
+
+    // The closed port 1 gate takes its enable from a register that holds 0
+    // rather than from a tie. The timer carries a tied enable through the
+    // gate as a constant and would leave the macro's clock pin unclocked.
+    logic clk1_enable_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clk1_enable_q <= 1'b0;
+      end else begin
+        clk1_enable_q <= 1'b0;
+      end
+    end
+
+    assign clk1_enable = clk1_enable_q;
   end
 
   assign dout1 = dout1_q;
 
+  // Port clocks. Each port's gate opens from its chip-select pin register, so
+  // the macro sees a rising edge only where it samples an asserted chip
+  // select. Its Liberty charges every clock edge, whether selected or not.
+  logic clk0_gated;
+  logic clk1_gated;
+
+  albatross_clock_gate u_cg_clk0 (
+    .clk     (clk),
+    .enable  (!csb0_q),
+    .scan_en (scan_en),
+    .gclk    (clk0_gated)
+  );
+
+  // On a single-port macro the unused port 1 gate has no test enable and
+  // stays closed. A gate rather than a tie keeps a clock on the pin for
+  // timing.
+  albatross_clock_gate u_cg_clk1 (
+    .clk     (clk),
+    .enable  (clk1_enable),
+    .scan_en (DUAL_PORT ? scan_en : 1'b0),
+    .gclk    (clk1_gated)
+  );
+
   // macro, chip selects inactive in scan mode
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0_gated),
     .csb0   (csb0_q || scan_mode),
     .web0   (web0_q),
     .wmask0 (wmask0_q),
     .addr0  (addr0_q),
     .din0   (din0_q),
     .dout0  (macro_dout0),
-    .clk1   (clk),
+    .clk1   (clk1_gated),
     .csb1   (csb1_q || scan_mode),
     .addr1  (addr1_q),
     .dout1  (macro_dout1)
