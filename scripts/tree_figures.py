@@ -165,6 +165,7 @@ def main():
         ("core_sink_depth", *value(figures, "core_sink_depth", int), "{:d}", "cells", 12, "<="),
         ("core_mean", core_mean, f"{len(core)} core_clk registers", "{:.3f}", "ns", 3.3, "<="),
         ("core_spread", max(core) - min(core), f"{len(core)} core_clk registers", "{:.3f}", "ns", 0.25, "<="),
+        ("core_spread_sram", max(with_sram) - min(with_sram), "with SRAM clock pins", "{:.3f}", "ns", 0.30, "<="),
         ("gap_ss", axil_mean - core_mean, f"axil_clk {axil_mean:.3f} less core_clk {core_mean:.3f}", "{:+.3f}", "ns",
          0.1, "|x|<="),
         ("gap_ff", fast_axil - fast_core, f"axil_clk {fast_axil:.3f} less core_clk {fast_core:.3f}", "{:+.3f}", "ns",
@@ -178,7 +179,6 @@ def main():
     # shown beside them, with no target
     shown = [
         ("axil_sink_depth", *value(figures, "axil_sink_depth", int), "{:d}", "cells"),
-        ("core_spread_sram", max(with_sram) - min(with_sram), "with SRAM clock pins", "{:.3f}", "ns"),
         ("reset_delay_shift", *value(shift_figures, "reset_delay_ns"), "{:.3f}", "ns"),
         ("recovery_func", *value(figures, "recovery_slack_ns"), "{:.3f}", "ns"),
         ("recovery_shift", *value(shift_figures, "recovery_slack_ns"), "{:.3f}", "ns"),

@@ -28,11 +28,11 @@ set_dont_touch [lmap inst $trunk_cells { $inst getName }]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
 puts "cts: trunk of [llength $trunk_cells] cells to [llength $tap_nets] taps"
 
-# The tree builder makes the trees below the taps and the gates, and the
-# axil_clk tree.
+# The tree builder makes the trees below the taps and the gates over
+# registers, and the axil_clk tree. A macro gate drives one clock pin.
 set gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && ![flow_is_macro_gate $inst]} {
         lappend gate_nets [[$inst findITerm GCLK] getNet]
     }
 }
@@ -45,6 +45,18 @@ if {[info exists ::env(FLOW_CTS_HOOK)]} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Each macro gate takes the net of its tap's tree, within 500 um, at which
+# the macro's clock pin comes nearest the wrapper's registers, and a delay
+# cell where it still comes more than 0.1 ns early.
+set macro_gates [flow_macro_gates]
+set gate_delay_cells {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd1_1
+}
+set removed [flow_hook_macro_gates $macro_gates $tap_nets core_clk ss_100C_1v60 500 8 0.1 sky130_fd_sc_hd__clkbuf_8 $gate_delay_cells \
+    {estimate_parasitics -placement}]
+puts "cts: [llength $macro_gates] macro gates hooked, $removed tree buffers left without a load removed"
 
 # Every branch of the core tree, tap or gate, gets delay cells at its root
 # that bring it to 0.1 ns after the latest one, and its driver is sized.
@@ -87,6 +99,7 @@ set hold_margin 0.1
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 flow_repair_static_tree scan_en
+flow_repair_static_tree scan_mode
 flow_buffer_bare_outputs sky130_fd_sc_hd__buf_4
 detailed_placement
 flow_connect_supplies

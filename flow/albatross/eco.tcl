@@ -97,6 +97,7 @@ if {$missed} {
     repair_timing -setup -setup_margin 0.03
     repair_timing -hold -hold_margin 0.05
     flow_repair_static_tree scan_en
+    flow_repair_static_tree scan_mode
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized,

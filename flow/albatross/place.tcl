@@ -86,16 +86,17 @@ puts "place: reset trees of [llength $reset_cells] cells"
 # timing-driven placement from the first one
 global_placement -incremental -timing_driven -density $placement_density
 
-# Clock gates stand at the centre of the registers that they drive.
-puts "place: [flow_place_clock_gates sky130_fd_sc_hd__sdlclkp_*] clock gates placed"
+# Clock gates stand at the centre of the registers that they drive, and
+# each macro gate at its macro's clock pin.
+puts "place: [flow_place_clock_gates sky130_fd_sc_hd__sdlclkp_* $driver_gap] clock gates placed"
 detailed_placement
 estimate_parasitics -placement
 
-# Repair leaves nets under case analysis alone, and scan_en needs its
-# buffer tree, so its case is lifted for the repair.
-unset_case_analysis [get_ports scan_en]
+# Repair leaves nets under case analysis alone, and scan_en and scan_mode
+# need their buffer trees, so their case is lifted for the repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 flow_connect_supplies
 

@@ -37,6 +37,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
 flow_repair_static_tree scan_en
+flow_repair_static_tree scan_mode
 detailed_placement
 flow_connect_supplies
 global_route -congestion_report_file $reports/5_route_congestion.rpt

@@ -100,6 +100,9 @@ proc tree_walk {clock} {
             set role [tree_role $iterm]
             if {$role in {buffer inverter gate}} {
                 set output [tree_output $inst]
+                if {$role eq "gate" && $output ne "" && [macro_gate $output]} {
+                    lappend ::macro_gates [plain $inst]
+                }
                 if {$output eq ""} {
                     set role load
                 } else {
@@ -124,9 +127,22 @@ proc rise_arrival {clock pin} {
     return [list $early $late]
 }
 
+# A gate whose output drives macro clock pins alone is a leaf of the
+# local tree and is counted with the macro pins that it drives.
+proc macro_gate {output} {
+    set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return [expr {[llength $loads] > 0}]
+}
+
 # clock networks
 set tree_cells {}
 set tree_sinks {}
+set macro_gates {}
 foreach clock {core_clk axil_clk} {
     tree_walk $clock
 }
@@ -151,11 +167,12 @@ foreach cell $tree_cells {
 }
 close $handle
 
-# Deepest gate of core_clk, counting the cells before it, and each
-# clock's deepest sink
+# Deepest gate over registers of core_clk, counting the cells before it,
+# and each clock's deepest sink
 set gate_depth {-1 -}
 foreach cell $tree_cells {
     lassign $cell clock instance master role depth
+    if {$instance in $macro_gates} continue
     if {$clock eq "core_clk" && $role eq "gate" && $depth - 1 > [lindex $gate_depth 0]} {
         set gate_depth [list [expr {$depth - 1}] $instance]
     }

@@ -113,9 +113,34 @@ proc flow_dbu {microns} {
 # all the same. Timing repair may shrink that tree again, so this comes
 # after it. The margin covers the moves and routes that follow: without it
 # a tree buffer came out at 0.85 ns against the 0.75 ns limit.
-proc flow_repair_static_tree {port} {
+proc flow_repair_static_tree {port {max_loads 32}} {
     unset_case_analysis [get_ports $port]
     repair_design -slew_margin 20 -cap_margin 20
+
+    # Repair sizes the tree by slew and load alone, so a net with more than
+    # max_loads loads gets buffers by location for its groups, and the
+    # repair runs again for the wires to them.
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set split 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads [flow_net_loads $net]
+        if {[llength $loads] > $max_loads} {
+            flow_build_buffer_tree $net $max_loads {sky130_fd_sc_hd__buf_4} [string map {/ _ \\ _ [ _ ] _} [$net getName]]_group
+            incr split
+            set loads [flow_net_loads $net]
+        }
+        foreach load $loads {
+            set inst [[lindex $load 0] getInst]
+            if {[regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+                lappend nets [flow_output_net $inst]
+            }
+        }
+    }
+    if {$split} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
     set_case_analysis 0 [get_ports $port]
 }
 

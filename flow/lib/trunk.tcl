@@ -52,17 +52,264 @@ proc flow_centroid {loads} {
     return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
 }
 
-# Each clock gate moves to the centre of the registers that it drives.
-proc flow_place_clock_gates {pattern} {
+# Each clock gate moves to the centre of the registers that it drives, and
+# a macro's gate to just outside the macro's clock pin.
+proc flow_place_clock_gates {pattern gap} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $pattern [[$inst getMaster] getName]]} continue
         set loads [flow_net_loads [[$inst findITerm GCLK] getNet]]
         if {![llength $loads]} continue
-        flow_move_cell $inst {*}[flow_centroid $loads]
+        if {[flow_is_macro_gate $inst]} {
+            set location [flow_outside_pin [lindex $loads 0 0] $gap]
+            flow_move_cell $inst {*}$location
+
+            # A tie cell that holds one of the gate's inputs goes with it.
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal] && [string match *conb_1 [[[$other getInst] getMaster] getName]]} {
+                        flow_move_cell [$other getInst] {*}$location
+                    }
+                }
+            }
+        } else {
+            flow_move_cell $inst {*}[flow_centroid $loads]
+        }
         incr moved
     }
     return $moved
+}
+
+# A clock gate that drives macro clock pins alone.
+proc flow_is_macro_gate {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [flow_net_loads $net]
+    foreach load $loads {
+        if {![[[[lindex $load 0] getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return [expr {[llength $loads] > 0}]
+}
+
+proc flow_macro_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm GCLK] ne "NULL" && [flow_is_macro_gate $inst]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Rising arrival of a clock at one pin, the mean of early and late.
+proc flow_pin_arrival {iterm clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [sta::db_to_sta_pin $iterm]]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "flow: no rising arrival of $clock at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Nets of a clock branch: its root and the nets below it through buffers.
+proc flow_branch_nets {net} {
+    set nets [list $net]
+    foreach load [flow_net_loads $net] {
+        set inst [[lindex $load 0] getInst]
+        if {[flow_cell_kind [[$inst getMaster] getName]] ne "buffer"} continue
+        set out [flow_output_net $inst]
+        if {$out ne "NULL"} {
+            lappend nets {*}[flow_branch_nets $out]
+        }
+    }
+    return $nets
+}
+
+# The tap above a clock net, through buffers, or "" where none is found.
+proc flow_tap_above {net tap_names} {
+    while {[lsearch -exact $tap_names [$net getName]] < 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [flow_cell_kind [[$driver getMaster] getName]] ne "buffer"} {
+            return ""
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $net
+}
+
+# Each macro gate is a leaf of the tree at its macro. Its clock input may
+# move to another net of the same tap's tree whose driver stands within
+# reach (microns), whichever brings the macro's clock pin nearest the mean
+# arrival of the wrapper's registers: the gate's own delay would otherwise
+# land on the macro's read path and on hold at its inputs. Each round moves
+# every gate to its next nearest net and reads the arrivals once. The first
+# choice after the gate's own net is the tap itself through a buffer of its
+# own. A gate still more than tolerance early gets a delay cell. Buffers
+# left with no load are removed.
+proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_cell delay_cells estimate} {
+    set block [ord::get_db_block]
+    set tap_names [lmap net $taps { $net getName }]
+    set registers [lmap inst [$block getInsts] { expr {[flow_is_register $inst] ? $inst : [continue]} }]
+    set plans {}
+    foreach gate $gates {
+        set input [$gate findITerm CLK]
+        set own [$input getNet]
+        lassign [flow_pin_center $input] x y
+        set choices [list $own]
+        set tap [flow_tap_above $own $tap_names]
+        if {$tap ne ""} {
+            set near {}
+            foreach net [flow_branch_nets $tap] {
+                if {$net eq $own || $net eq $tap || [string match *_feed_out [$net getName]]} continue
+                lassign [flow_driver_location $net] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance <= $reach} {
+                    lappend near [list $net $distance]
+                }
+            }
+            set near [lmap item [lsort -real -index 1 $near] { lindex $item 0 }]
+
+            # The tap itself, through a buffer of its own beside the tap's
+            # driver, is one stage earlier than any net of the tree below.
+            set feed_name [string map {/ _ \\ _ [ _ ] _} [$gate getName]]_feed
+            set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $feed_name]
+            set feed_net [odb::dbNet_create $block ${feed_name}_out]
+            $feed_net setSigType CLOCK
+            [$feed findITerm A] connect $tap
+            [$feed findITerm X] connect $feed_net
+            flow_move_cell $feed {*}[flow_driver_location $tap]
+            set near [linsert $near 0 $feed_net]
+            # The tap net itself is the branch's root, where the balance puts
+            # its delay cells, so a gate leaves it wherever it can.
+            if {$own eq $tap && [llength $near]} {
+                set choices [lrange $near 0 $rounds-1]
+            } else {
+                lappend choices {*}[lrange $near 0 $rounds-2]
+            }
+        }
+        set prefix [string range [$gate getName] 0 [string last /u_cg_ [$gate getName]]]
+        set length [string length $prefix]
+        set sinks [lmap inst $registers {
+            expr {[string equal -length $length $prefix [$inst getName]] ? [$inst findITerm CLK] : [continue]}
+        }]
+        if {![llength $sinks]} {
+            error "flow: no registers beside the macro gate [$gate getName]"
+        }
+        set pin [lindex [flow_net_loads [[$gate findITerm GCLK] getNet]] 0 0]
+        lappend plans [list $gate $input $choices [flow_mean_arrival $sinks $clock $corner] $pin]
+    }
+
+    set best {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach plan $plans {
+            lassign $plan gate input choices
+            $input disconnect
+            $input connect [lindex $choices [expr {min($round, [llength $choices] - 1)}]]
+        }
+        {*}$estimate
+        foreach plan $plans {
+            lassign $plan gate input choices target pin
+            if {$round >= [llength $choices]} continue
+            set error [expr {[flow_pin_arrival $pin $clock $corner] - $target}]
+            set name [$gate getName]
+            puts [format "hook: round %d, %s on %s, %+.3f ns" $round $name \
+                [[lindex $choices [expr {min($round, [llength $choices] - 1)}]] getName] $error]
+            if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 1])} {
+                dict set best $name [list $round $error]
+            }
+        }
+    }
+
+    set early {}
+    foreach plan $plans {
+        lassign $plan gate input choices target pin
+        lassign [dict get $best [$gate getName]] round error
+        $input disconnect
+        $input connect [lindex $choices $round]
+        puts [format "hook: %s on %s (choice %d of %d), %+.3f ns from its registers" [$gate getName] \
+            [[lindex $choices $round] getName] $round [llength $choices] $error]
+        if {$error < -$tolerance} {
+            lappend early [list $gate $target $pin $error]
+        }
+    }
+    {*}$estimate
+
+    # A gate whose pin still comes early gets a delay cell in front of it,
+    # of the size that brings the pin nearest its registers.
+    set cells {}
+    foreach item $early {
+        lassign $item gate target pin error
+        set name [string map {/ _ \\ _ [ _ ] _} [$gate getName]]_delay
+        set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+            -location [flow_pin_center [$gate findITerm CLK]] -buffer_name $name -net_name ${name}_out]
+        lappend cells [list [sta::sta_to_db_inst $cell] {*}$item [lindex $delay_cells 0]]
+    }
+    if {[llength $cells]} {
+        foreach size $delay_cells {
+            foreach item $cells {
+                [lindex $item 0] swapMaster [[ord::get_db] findMaster $size]
+            }
+            {*}$estimate
+            set index 0
+            foreach item $cells {
+                lassign $item cell gate target pin error
+                set trial [expr {[flow_pin_arrival $pin $clock $corner] - $target}]
+                if {abs($trial) < abs($error)} {
+                    lset cells $index [list $cell $gate $target $pin $trial $size]
+                }
+                incr index
+            }
+        }
+        foreach item $cells {
+            lassign $item cell gate target pin error size
+            $cell swapMaster [[ord::get_db] findMaster $size]
+            puts [format "hook: %s behind %s, %+.3f ns from its registers" [$gate getName] $size $error]
+        }
+    }
+
+    set removed 0
+    foreach plan $plans {
+        foreach net [lrange [lindex $plan 2] 1 end] {
+            if {[string match *_feed_out [$net getName]] && ![llength [flow_net_loads $net]]} {
+                foreach iterm [$net getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    foreach plan $plans {
+        set net [lindex $plan 2 0]
+        while {![$net isDoNotTouch] && ![llength [flow_net_loads $net]]} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [flow_cell_kind [[[$iterm getInst] getMaster] getName]] eq "buffer"} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} break
+            set upper [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $upper
+        }
+    }
+    {*}$estimate
+    return $removed
 }
 
 # A new cell at a location, driving the given loads, which it takes off
@@ -94,15 +341,20 @@ proc flow_is_clock_gate {iterm} {
     return [expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
+# A clock gate over registers, which gets a trunk branch of its own.
+proc flow_is_unit_gate {iterm} {
+    return [expr {[flow_is_clock_gate $iterm] && ![flow_is_macro_gate [$iterm getInst]]}]
+}
+
 # A balanced trunk on the channel from a net's driver: a chain of inverters
 # to the middle of the taps, then at each branch point one inverter for
 # each half of the taps below it, down to the tap points. Every tap is the
 # same number of stages and the same length of wire from the driver, and
-# each load that is not a clock gate goes to the tap nearest it along the
-# channel. The clock gates come off the chain, each by a buffer of its own,
-# since a gate and its tree take about as long as the trunk levels below
-# the middle. Returns the trunk's cells, its nets, the tap nets and
-# the nets into the gates.
+# each other load goes to the tap nearest it along the channel. The gates
+# over registers come off the chain, each by a buffer of its own, since a
+# gate and its tree take about as long as the trunk levels below the middle.
+# A macro's gate is a load like a register. Returns the trunk's cells, its
+# nets, the tap nets and the nets into the gates over registers.
 proc flow_build_trunk {net tap_count spacing inverter buffer prefix} {
     set y [flow_channel_y]
     set loads [flow_net_loads $net]
@@ -115,7 +367,7 @@ proc flow_build_trunk {net tap_count spacing inverter buffer prefix} {
     }
     set gates {}
     foreach load $loads {
-        if {[flow_is_clock_gate [lindex $load 0]]} {
+        if {[flow_is_unit_gate [lindex $load 0]]} {
             lappend gates $load
             continue
         }
@@ -354,17 +606,21 @@ proc flow_best_size {inst cells sample clock corner goal max_slew estimate {ceil
 # A buffer tree by location below a net: loads are halved across their
 # longer side until a group has at most fanout loads within 300 um, each
 # group gets a buffer at its centre (the first of cells, the next ones on
-# the levels above), and the buffers are grouped by count the same way,
-# level by level, until the driver has at most fanout loads.
+# the levels above), and the buffers are grouped the same way, level by
+# level, until the driver has at most fanout loads within reach microns.
 # A root buffer at the driver takes those when one is named. Returns the
 # buffers.
-proc flow_build_buffer_tree {net fanout cells prefix {root ""}} {
+proc flow_build_buffer_tree {net fanout cells prefix {root ""} {reach 600}} {
     set made {}
     set level 0
-    while {[llength [set loads [flow_net_loads $net]]] > $fanout} {
+    while {1} {
+        set loads [flow_net_loads $net]
+        if {[llength $loads] <= $fanout && ($level == 0 || [flow_load_span $loads] <= $reach)} break
+        set groups [flow_split_loads $loads $fanout [expr {$level ? $reach : 300}]]
+        if {$level && [llength $groups] >= [llength $loads]} break
         set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set index 0
-        foreach group [flow_split_loads $loads $fanout [expr {$level ? 1e9 : 300}]] {
+        foreach group $groups {
             set buffer [insert_buffer -buffer_cell $cell -load_pins [flow_sta_pins $group] \
                 -location [flow_centroid $group] -buffer_name ${prefix}_${level}_$index -net_name ${prefix}_${level}_${index}_out]
             lappend made [sta::sta_to_db_inst $buffer]
@@ -378,6 +634,13 @@ proc flow_build_buffer_tree {net fanout cells prefix {root ""}} {
         lappend made [sta::sta_to_db_inst $buffer]
     }
     return $made
+}
+
+# The larger side of the box around some loads, in microns.
+proc flow_load_span {loads} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
 # Groups of at most fanout loads, none wider or higher than span microns.
