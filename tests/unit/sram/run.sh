@@ -5,11 +5,13 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/unit_sram}
 rtl=${RTL:-$root/rtl}
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
   --x-assign unique --x-initial unique --top-module albatross_sram_tb -Mdir "$build/obj" \
-  "$sram" "$rtl/albatross_sram.sv" "$root/tests/unit/sram/albatross_sram_tb.sv" \
+  "$sram" "$rtl/albatross_clock_gate.sv" "$rtl/albatross_sram.sv" "$root/tests/unit/sram/albatross_sram_tb.sv" \
+  -DFUNCTIONAL -DUNIT_DELAY= -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 for seed in 1 2 3 4 5; do
