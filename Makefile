@@ -39,12 +39,6 @@ export DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_
 
 # design
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-# The ECO's design is a patched copy of the RTL (eco1.mk).
-ifeq ($(DESIGN),albatross_eco1)
-DESIGN_FILES := $(patsubst rtl/%,build/albatross_eco1/rtl/%,$(DESIGN_FILES))
-FINAL_STAGE := 7_eco1
-VIEWS := views/eco1
-endif
 export DESIGN_TOP := albatross
 export DESIGN_FILES
 export FLOW_BUILD := $(B)
@@ -240,46 +234,27 @@ check-port-clocks-fault:
 	  $(B)/reports/$(FINAL_STAGE)_clocks.tsv > $(FAULTS)/late_tree/clocks.tsv
 	$(call expect_failure,$(PYTHON) scripts/check_port_clocks.py $(FAULTS)/late_tree/clocks.tsv --max-gap $(TREE_GAP_NS),mean arrival of core_clk is)
 
-# The whole sign-off of each level, then the project's own checks on it:
-# release 1.1's layout (albatross) and the ECO on it (albatross_eco1).
+# The whole sign-off, then the project's own checks on the same layout.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 # Between layouts, signoff-quick runs the slack and electrical checks alone
 # into build/signoff/se_N.
 SIGNOFF_FLAGS ?=
-LEVELS := albatross albatross_eco1
-signoff:
-	@status=0; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level DESIGN=$$level || status=1; done; \
-	exit $$status
-
-# The ECO's placement is release 1.1's, which sign-off's frozen check holds
-# it to, so its floorplan is checked on release 1.1's placed layout alone.
-LEVEL_CHECKS := checks check-floorplan check-port-clocks check-handoff tree-figures
-ifeq ($(DESIGN),albatross_eco1)
-LEVEL_CHECKS := $(filter-out check-floorplan,$(LEVEL_CHECKS)) check-interclock-hold eco1-four-state eco1-two-state \
-  eco1-four-state-netlist eco1-faults reset-power eco1-congestion check-gate-timing
-endif
-.PHONY: signoff-level
-signoff-level: $(B)/final.gds $(B)/synth.v handoff
+LEVEL_CHECKS := checks check-floorplan check-port-clocks check-handoff tree-figures check-interclock-hold \
+  four-state-sweep two-state-sweep four-state-netlist gate-reset-faults reset-power check-gate-timing check-scan \
+  check-abstract
+signoff: $(B)/final.gds $(B)/synth.v handoff
 	@status=0; \
 	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for step in $(LEVEL_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || status=1; done; \
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(B)/final.v || status=1; \
+	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(B)/final.v || status=1; done; \
 	exit $$status
 
-# The release: the whole sign-off and the own checks of each level, the
-# hand-off views, and sign-off with its release bars, under which nothing may
-# stay open.
-.PHONY: release release-level
+# The release: the whole sign-off and the own checks, the hand-off views,
+# and sign-off with its release bars, under which nothing may stay open.
+.PHONY: release
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory release-level DESIGN=$$level || status=1; done; \
-	exit $$status
-release-level:
-	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN).release || status=1; \
 	exit $$status
@@ -289,13 +264,8 @@ signoff-quick: $(B)/final.gds
 	$(SIGNOFF) signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/se_$(SIGNOFF_RUN)
 
 # picture of the routed layout for the documents
-# The ECO's picture rings its new cells.
 PICTURE_ROUTED ?= doc/figures/routed.png
 PICTURE_FLAGS ?= --trunks
-ifeq ($(DESIGN),albatross_eco1)
-PICTURE_ROUTED := doc/figures/routed_eco1.png
-PICTURE_FLAGS := --trunks --mark 'eco1_*'
-endif
 picture-routed: $(B)/final.def
 	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< $(PICTURE_ROUTED) --width 1200 $(PICTURE_FLAGS)
 
@@ -306,14 +276,9 @@ picture: $(B)/3_place.odb
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
 # floorplan check. Each step runs even after another fails.
-CI_STEPS := ci-bench ci-bench-eco1 unit place equivalence early check-floorplan check-outline
+CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline
 ci-bench:
 	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-# the ECO's patched RTL with the same bench
-.PHONY: ci-bench-eco1
-ci-bench-eco1: eco1-rtl
-	$(SIGNOFF) signoff/albatross_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -325,5 +290,3 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-include eco1.mk

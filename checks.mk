@@ -75,17 +75,33 @@ unit-faults:
 	$(call expect_failure,$(FAULT_TILE_IN),s_tile_tready high in the cycle after warp_hold)
 	$(call gate_reset_fault,corr_inverted,u_cg_corr.gclk gave 0 rising edges)
 	$(call gate_reset_fault,fft_open,u_cg_fft.gclk gave 256 rising edges)
+	$(call macro_clocks_fault,macro_clocks_ungated,u_dual port 1: clk1 pulse at [0-9.]* ns with csb1 high)
+	$(call macro_clocks_fault,macro_clocks_gate_open,u_dual port 0: clk0 pulse at [0-9.]* ns with csb0 high)
+	$(call macro_clocks_fault,macro_gate_early,u_mem_ref0 port 0: clk0 pulse at [0-9.]* ns with csb0 high)
 
-# The top-level clock gate test once on the ECO's RTL with the correlator's
-# reset term inverted, and once with the FFT's gate always open: fault name,
-# message.
+# A copy of the RTL of design.json with one fault patch, and a design file
+# that lists the copy: folder, patch
+define patched_rtl
+	rm -rf $(1) && mkdir -p $(1)
+	cp --parents $(DESIGN_FILES) $(1)/
+	patch -p1 -s -d $(1) < $(2)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(1)
+endef
+
+# The top-level clock gate test once with the correlator's reset term
+# inverted, and once with the FFT's gate always open: fault name, message.
+# The macro clock test once with both port clocks straight from clk, as in
+# release 1.2, once with the port 0 gates always open, and once with the
+# port 0 gate of u_mem_ref0 opened a cycle early: patch name, message.
+define macro_clocks_fault
+	$(call patched_rtl,$(FAULTS)/$(1),tests/faults/$(1).patch)
+	$(call expect_failure,DESIGN_JSON=$(FAULTS)/$(1)/design.json tests/unit/macro_clocks/run.sh $(abspath $(FAULTS))/$(1)/unit,$(2))
+endef
+
 define gate_reset_fault
-	rm -rf $(FAULTS)/gate_reset_$(1) && mkdir -p $(FAULTS)/gate_reset_$(1)/rtl
-	cp $(ECO1_FILES) $(FAULTS)/gate_reset_$(1)/rtl/
-	patch -p1 -s -d $(FAULTS)/gate_reset_$(1) < tests/faults/eco1_gate_reset_$(1).patch
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["files"] = [sys.argv[2] + "/rtl/" + name.split("/")[-1] for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' $(ECO1)/design.json $(FAULTS)/gate_reset_$(1)
+	$(call patched_rtl,$(FAULTS)/gate_reset_$(1),tests/faults/gate_reset_$(1).patch)
 	$(call expect_failure,DESIGN_JSON=$(FAULTS)/gate_reset_$(1)/design.json tests/unit/gate_reset/run.sh $(abspath $(FAULTS))/gate_reset_$(1)/unit,$(2))
 endef
 
@@ -99,7 +115,7 @@ check-scan:
 # wrapper and scan output gate, and the top-level smoke test
 UNIT_BUILD := $(CHECKS)/unit
 UNIT_AT_WIDTH := fft cordic corr resamp top
-UNIT_PLAIN := sram scan_out_gate tile_in gate_reset
+UNIT_PLAIN := sram scan_out_gate tile_in gate_reset macro_clocks
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_BUILD); failed=""; \
@@ -116,44 +132,43 @@ unit:
 	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi; \
 	echo "unit tests passed"
 
-# Release 1.2: the ECO's RTL and netlist run from random starts. A sweep
-# writes runs.txt (run, seed, words of the command), a log for each run and
-# summary.txt. A run passes when it exits 0 and prints BENCH PASS and no
-# BENCH FAIL.
-ECO1_CHECKS ?= $(CHECKS)/eco1
-ECO1_DESIGN ?= build/albatross_eco1/design.json
-ECO1_NETLIST ?= build/albatross_eco1/final.v
-ECO1_SEEDS ?= $(shell seq 1 40)
-ECO1_NETLIST_SEEDS ?= 7 18 25 35
-ECO1_TWO_STATE_SEEDS ?= $(shell seq 1 300)
-ECO1_JOBS ?= 2
-ECO1_TWO_STATE_JOBS ?= 4
-ECO1_RUN_SECONDS ?= 600
-ECO1_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The reset tests from random starts, on the RTL of design.json and on the
+# routed netlist. A sweep writes runs.txt (run, seed, words of the command),
+# a log for each run and summary.txt. A run passes when it exits 0 and prints
+# BENCH PASS and no BENCH FAIL.
+SWEEPS ?= $(CHECKS)/sweeps
+SWEEP_DESIGN ?= design.json
+SWEEP_NETLIST ?= $(B)/final.v
+FOUR_STATE_SEEDS ?= $(shell seq 1 40)
+NETLIST_SEEDS ?= 7 18 25 35
+TWO_STATE_SEEDS ?= $(shell seq 1 300)
+FOUR_STATE_JOBS ?= 2
+TWO_STATE_JOBS ?= 4
+SWEEP_RUN_SECONDS ?= 600
 
 # reset tests with the plusargs of the design's bench, less the two-state ones
-ECO1_RESET_RUNS = $(PYTHON) -c 'import json, sys; \
+RESET_RUNS = $(PYTHON) -c 'import json, sys; \
   runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
   runs = [" ".join(w for w in r.split() if not w.startswith("+verilator+")) for r in runs if r.startswith("+test=reset_")]; \
-  print("\n".join(dict.fromkeys(runs)))' $(ECO1_DESIGN)
+  print("\n".join(dict.fromkeys(runs)))' $(SWEEP_DESIGN)
 
 # $(1) folder, $(2) seeds, $(3) environment of tools/bench_four_state.sh,
 # $(4) what the summary names
-define eco1_four_state_runs
+define four_state_runs
 	rm -rf $(1) && mkdir -p $(1)
 	echo "$(4)" > $(1)/source.txt
-	$(ECO1_RESET_RUNS) | while read -r args; do \
+	$(RESET_RUNS) | while read -r args; do \
 	  for seed in $(2); do echo "$$(echo $$args | tr -d + | tr ' ' ,) $$seed $$seed $$args"; done; \
 	done > $(1)/runs.txt
-	$(call eco1_sweep,$(1),$(ECO1_JOBS),env $(3) BENCH_DIR=$(1)/$$run.$$seed tools/bench_four_state.sh)
+	$(call sweep,$(1),$(FOUR_STATE_JOBS),env $(3) BENCH_DIR=$(1)/$$run.$$seed tools/bench_four_state.sh)
 endef
 
 # Each run of $(1)/runs.txt, $(2) at a time, through the command $(3). The
 # memory models print every access, which the logs leave out.
-define eco1_sweep
+define sweep
 	@echo "$$(wc -l < $(1)/runs.txt) runs, $(2) at a time, logs in $(1)"
 	@xargs -P $(2) -L 1 bash -c 'run=$$1 seed=$$2; shift 2; \
-	  timeout $(ECO1_RUN_SECONDS) $(3) "$$@" 2>&1 | grep -v -e " Reading " -e " Writing " > $(1)/$$run.$$seed.log; \
+	  timeout $(SWEEP_RUN_SECONDS) $(3) "$$@" 2>&1 | grep -v -e " Reading " -e " Writing " > $(1)/$$run.$$seed.log; \
 	  status=$${PIPESTATUS[0]}; result=fail; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1)/$$run.$$seed.log && ! grep -q "BENCH FAIL" $(1)/$$run.$$seed.log; then result=pass; fi; \
 	  echo "$$run $$seed $$result $$status" >> $(1)/status.txt' bash < $(1)/runs.txt
@@ -169,43 +184,37 @@ define eco1_sweep
 	@tail -n 1 $(1)/summary.txt | grep -q ", 0 failed$$" && [ -s $(1)/runs.txt ]
 endef
 
-.PHONY: eco1-four-state eco1-four-state-netlist eco1-two-state eco1-faults
+.PHONY: four-state-sweep four-state-netlist two-state-sweep gate-reset-faults
 
-eco1-four-state: $(ECO1_DESIGN)
-	$(call eco1_four_state_runs,$(ECO1_CHECKS)/four_state,$(ECO1_SEEDS),DESIGN_JSON=$(ECO1_DESIGN),four-state RTL of $(ECO1_DESIGN))
+four-state-sweep:
+	$(call four_state_runs,$(SWEEPS)/four_state,$(FOUR_STATE_SEEDS),DESIGN_JSON=$(SWEEP_DESIGN),four-state RTL of $(SWEEP_DESIGN))
 
-eco1-four-state-netlist: $(ECO1_DESIGN)
-	@test -f $(ECO1_NETLIST) || { echo "no netlist $(ECO1_NETLIST)"; exit 1; }
-	$(call eco1_four_state_runs,$(ECO1_CHECKS)/four_state_netlist,$(ECO1_NETLIST_SEEDS),DESIGN_JSON=$(ECO1_DESIGN) NETLIST=$(ECO1_NETLIST),four-state netlist $(ECO1_NETLIST))
+four-state-netlist:
+	@test -f $(SWEEP_NETLIST) || { echo "no netlist $(SWEEP_NETLIST)"; exit 1; }
+	$(call four_state_runs,$(SWEEPS)/four_state_netlist,$(NETLIST_SEEDS),DESIGN_JSON=$(SWEEP_DESIGN) NETLIST=$(SWEEP_NETLIST),four-state netlist $(SWEEP_NETLIST))
 
 # reset_min in Verilator as tb/bench.mk builds it, one start for each
 # +verilator+seed+N
-ECO1_TWO_STATE := $(ECO1_CHECKS)/two_state
-eco1-two-state: $(ECO1_DESIGN)
-	rm -rf $(ECO1_TWO_STATE)/runs && mkdir -p $(ECO1_TWO_STATE)/runs
-	$(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(ECO1_TWO_STATE) \
-	  DESIGN_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
-	  $(ECO1_TWO_STATE)/obj/V$(BENCH_TOP) > $(ECO1_TWO_STATE)/build.log 2>&1 || { grep -m 20 %Error $(ECO1_TWO_STATE)/build.log; exit 1; }
+TWO_STATE := $(SWEEPS)/two_state
+two-state-sweep:
+	rm -rf $(TWO_STATE)/runs && mkdir -p $(TWO_STATE)/runs
+	$(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(TWO_STATE) \
+	  DESIGN_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SWEEP_DESIGN))" \
+	  $(TWO_STATE)/obj/V$(BENCH_TOP) > $(TWO_STATE)/build.log 2>&1 || { grep -m 20 %Error $(TWO_STATE)/build.log; exit 1; }
 	$(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 	  run = next(r for r in design["bench"]["plusargs"] if r.startswith("+test=reset_min")); \
 	  period = design["clocks"][0]["period_ns"]; \
 	  [print(f"test=reset_min {seed} " + re.sub(r"\+verilator\+seed\+\d+", f"+verilator+seed+{seed}", run) + f" +period_ns={period}") for seed in sys.argv[2:]]' \
-	  $(ECO1_DESIGN) $(ECO1_TWO_STATE_SEEDS) > $(ECO1_TWO_STATE)/runs/runs.txt
-	echo "two-state RTL of $(ECO1_DESIGN)" > $(ECO1_TWO_STATE)/runs/source.txt
-	$(call eco1_sweep,$(ECO1_TWO_STATE)/runs,$(ECO1_TWO_STATE_JOBS),$(ECO1_TWO_STATE)/obj/V$(BENCH_TOP))
+	  $(SWEEP_DESIGN) $(TWO_STATE_SEEDS) > $(TWO_STATE)/runs/runs.txt
+	echo "two-state RTL of $(SWEEP_DESIGN)" > $(TWO_STATE)/runs/source.txt
+	$(call sweep,$(TWO_STATE)/runs,$(TWO_STATE_JOBS),$(TWO_STATE)/obj/V$(BENCH_TOP))
 
-# The four-state run once on the ECO's patch with the resampler's gate left
-# on its plain enable. Seed 25 draws the start that holds the core logic
-# reset low from time 0 with that gate closed.
-ECO1_FAULT := $(ECO1_CHECKS)/faults/gate_reset_dropped
-FAULT_ECO1_GATE = DESIGN_JSON=$(ECO1_FAULT)/design.json BENCH_DIR=$(ECO1_FAULT)/bench tools/bench_four_state.sh 25 +test=reset_min
-eco1-faults:
-	rm -rf $(ECO1_FAULT) && mkdir -p $(ECO1_FAULT)/eco $(ECO1_FAULT)/rtl
-	cp eco/gate_reset.patch $(ECO1_FAULT)/eco/
-	patch -p1 -s -d $(ECO1_FAULT) < tests/faults/eco1_gate_reset_dropped.patch
-	cp $(ECO1_RTL_FILES) $(ECO1_FAULT)/rtl/
-	patch -p1 -s -d $(ECO1_FAULT) < $(ECO1_FAULT)/eco/gate_reset.patch
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [name.replace("rtl/", sys.argv[1] + "/rtl/", 1) for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO1_FAULT)
-	$(call expect_failure,$(FAULT_ECO1_GATE),BENCH FAIL reset_min: record 0)
+# The four-state run once on the RTL with the resampler's gate left on its
+# plain enable. Seed 25 draws the start that holds the core logic reset low
+# from time 0 with that gate closed.
+GATE_RESET_FAULT := $(FAULTS)/gate_reset_dropped
+FAULT_GATE_RESET = DESIGN_JSON=$(GATE_RESET_FAULT)/design.json BENCH_DIR=$(GATE_RESET_FAULT)/bench \
+  tools/bench_four_state.sh 25 +test=reset_min
+gate-reset-faults:
+	$(call patched_rtl,$(GATE_RESET_FAULT),tests/faults/gate_reset_dropped.patch)
+	$(call expect_failure,$(FAULT_GATE_RESET),BENCH FAIL reset_min: record 0)

@@ -105,9 +105,12 @@ closure-pins:
 
 # Hold between the two clocks at the fast corner in both modes, on sign-off's
 # own netlist, parasitics and constraints. The session reads the kit's macro
-# library and LEF, which sign-off reads, rather than the flow's copies.
+# library and LEF, which sign-off reads, rather than the flow's copies. The
+# constraints hold these paths to 0.15 ns of uncertainty, 0.1 ns more than
+# the specified 0.05 ns, so a slack of zero is the +0.10 ns that the plan
+# asks for.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-INTERCLOCK_HOLD_NS ?= 0.10
+INTERCLOCK_HOLD_NS ?= 0
 INTERCLOCK := build/checks/interclock
 INTERCLOCK_CORNER := ff_n40C_1v95
 INTERCLOCK_TABLE := $(INTERCLOCK)/interclock_hold.tsv
@@ -180,6 +183,67 @@ check-interclock-hold-fault:
 	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK_FAULTS)/other_folder,0,other_folder),not .* of this sign-off folder)
 	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(INTERCLOCK_FAULTS)/no_hold_report,$(INTERCLOCK),0,no_hold_report),cannot read .*hold.rpt)
 	$(call expect_failure,$(call INTERCLOCK_FAULT_RUN,$(SIGNOFF_OUT),$(INTERCLOCK),5,bound),below the bound of 5.000 ns)
+
+# Power with the core reset held, at tt on sign-off's extraction: the unit
+# clock gates open and every macro port gate closed, and beside it the macro
+# clocks running as release 1.2 ran them. The held figure must stay within
+# the bound.
+RESET_POWER := build/checks/reset_power/$(DESIGN)
+RESET_POWER_MAX_MW ?= 35
+RESET_POWER_RUN = $(PYTHON) scripts/reset_power.py $(1)/power.held.rpt $(1)/power.running.rpt --max-mw $(2)
+.PHONY: reset-power reset-power-fault
+reset-power: $(B)/final.def
+	mkdir -p $(RESET_POWER)
+	rm -f $(RESET_POWER)/power.*.rpt
+	RESET_POWER_DEF=$(B)/final.def RESET_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+	  RESET_POWER_OUT=$(RESET_POWER)/power \
+	  $(call run_openroad,flow/albatross/reset_power.tcl,$(RESET_POWER)/reset_power.log)
+	$(call RESET_POWER_RUN,$(RESET_POWER),$(RESET_POWER_MAX_MW))
+
+# The figures once against a bound below the held total, once with the
+# running report replaced by the held one, as if the macro gates' activity
+# had not been read, and once with the held report cut before its total.
+RESET_POWER_FAULTS := $(RESET_POWER)/faults
+reset-power-fault:
+	test -f $(RESET_POWER)/power.held.rpt || { echo "run reset-power first"; exit 1; }
+	rm -rf $(RESET_POWER_FAULTS) && mkdir -p $(RESET_POWER_FAULTS)/same $(RESET_POWER_FAULTS)/cut
+	cp $(RESET_POWER)/power.held.rpt $(RESET_POWER_FAULTS)/same/power.held.rpt
+	cp $(RESET_POWER)/power.held.rpt $(RESET_POWER_FAULTS)/same/power.running.rpt
+	grep -v '^Total' $(RESET_POWER)/power.held.rpt > $(RESET_POWER_FAULTS)/cut/power.held.rpt
+	cp $(RESET_POWER)/power.running.rpt $(RESET_POWER_FAULTS)/cut/
+	$(call expect_failure,$(call RESET_POWER_RUN,$(RESET_POWER),1),above the bound of 1.0 mW)
+	$(call expect_failure,$(call RESET_POWER_RUN,$(RESET_POWER_FAULTS)/same,$(RESET_POWER_MAX_MW)),no more macro power)
+	$(call expect_failure,$(call RESET_POWER_RUN,$(RESET_POWER_FAULTS)/cut,$(RESET_POWER_MAX_MW)),no Total line)
+
+# Setup and hold at the enable of every clock gate in use, unit and macro
+# port gates, both modes, ss and ff, from sign-off's timing; then on copies
+# with the rows of one unit gate and one macro port gate taken out, with a
+# hold slack made negative, and with a clock gate that the check does not
+# know.
+GATE_CHECKS := build/checks/gate_checks/$(DESIGN)
+GATE_TIMING_FAULTS := dropped negative unknown
+.PHONY: check-gate-timing check-gate-timing-fault
+check-gate-timing:
+	$(PYTHON) scripts/gate_checks.py $(SIGNOFF_OUT)
+check-gate-timing-fault:
+	rm -rf $(GATE_CHECKS) && mkdir -p $(GATE_CHECKS)
+	for fault in $(GATE_TIMING_FAULTS); do \
+	  for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    mkdir -p $(GATE_CHECKS)/$$fault/timing/$$mode/$$corner; \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tsv $(GATE_CHECKS)/$$fault/timing/$$mode/$$corner/; \
+	  done; done; done
+	grep -v 'u_cg_corr/u_icg/GATE' $(SIGNOFF_OUT)/timing/func/ff_n40C_1v95/sta.tsv \
+	  > $(GATE_CHECKS)/dropped/timing/func/ff_n40C_1v95/sta.tsv
+	grep -v 'u_mem_pix1/u_cg_clk1/u_icg/GATE' $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/sta.tsv \
+	  > $(GATE_CHECKS)/dropped/timing/shift/ss_100C_1v60/sta.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$6 == "u_cg_fft/u_icg/GATE" { $$5 = "-0.010000" } 1' \
+	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/sta.tsv > $(GATE_CHECKS)/negative/timing/shift/ss_100C_1v60/sta.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "cell" && $$2 ~ /dlclkp/ && !done { $$0 = $$0 OFS "u_spare/u_icg"; done = 1 } 1' \
+	  $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv > $(GATE_CHECKS)/unknown/timing/func/ss_100C_1v60/sta.tsv
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/dropped,no row for func ff_n40C_1v95 u_cg_corr setup)
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/dropped,shift ss_100C_1v60 u_mem_pix1/u_cg_clk1 setup)
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/negative,negative slack: shift ss_100C_1v60 u_cg_fft hold)
+	$(call expect_failure,$(PYTHON) scripts/gate_checks.py $(GATE_CHECKS)/unknown,func ss_100C_1v60: clock gate u_spare is not known)
 
 # Gcells over capacity in the global route after repair, by region of the
 # floorplan, then the summary once on a copy cut before its last line, once

@@ -120,6 +120,19 @@ handoff-views: $(HANDOFF)/albatross.lef $(foreach corner,$(HANDOFF_CORNERS),$(HA
 # checks of the views
 check-handoff: check-handoff-readback check-handoff-arcs check-handoff-pins check-handoff-equivalence check-handoff-no512
 
+# Outline, pins, pin shapes and their order along each edge of the new
+# abstract against release 1.2's committed one, and once against a copy of
+# the new abstract with one pin moved by 10 um.
+ABSTRACT_REFERENCE := tests/cases/release_1_2/albatross.lef
+ABSTRACT_FAULT := build/checks/abstract_fault
+.PHONY: check-abstract check-abstract-fault
+check-abstract: $(B)/handoff/albatross.lef
+	$(PYTHON) scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE)
+check-abstract-fault: $(B)/handoff/albatross.lef
+	mkdir -p $(ABSTRACT_FAULT)
+	awk '/^  PIN axil_clk$$/ { pin = 1 } pin && /RECT/ { $$3 += 10; $$5 += 10; pin = 0 } 1' $< > $(ABSTRACT_FAULT)/albatross.lef
+	$(call expect_failure,$(PYTHON) scripts/check_abstract.py $(ABSTRACT_FAULT)/albatross.lef --reference $(ABSTRACT_REFERENCE),pin axil_clk moved)
+
 # Read-back: a top places the abstract and times the block's ports from the
 # model of every corner that ships, with the specification's budgets. The
 # same netlist, parasitics and constraints timed flat in sign-off's timer,

@@ -41,7 +41,7 @@ def main():
     parser.add_argument("image", type=Path)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--trunks", action="store_true", help="draw the clock and reset trunks")
-    parser.add_argument("--mark", help="ring the cells whose names match this pattern, such as eco1_*")
+    parser.add_argument("--mark", help="ring the cells whose names match this pattern, such as u_mem_*")
     args = parser.parse_args()
 
     lef = Lef([os.environ["CELL_LEF"], os.environ["MACRO_LEF"]])

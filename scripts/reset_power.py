@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Power with the core reset held, from two power reports of the timer:
-the unit clock gates closed and open. Prints the groups side by side."""
+"""Power with the core reset held, from two power reports of the timer: the
+macro port gates closed, as the block holds them, and open. The held total
+must lie within the bound."""
 
 import argparse
 import re
@@ -29,16 +30,24 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("closed")
-    parser.add_argument("opened")
+    parser.add_argument("held", help="report with the macro port gates closed")
+    parser.add_argument("running", help="report with the macro clocks running")
+    parser.add_argument("--max-mw", type=float, required=True, help="bound on the held total")
     args = parser.parse_args()
-    closed = read_report(args.closed)
-    opened = read_report(args.opened)
-    if opened["Clock"] <= closed["Clock"]:
-        sys.exit("reset_power: the open gates give no more clock power than the closed ones, so their activity was not read")
-    print(f"{'group':14} {'gates closed':>14} {'gates open':>12} {'difference':>12}  (mW)")
+    held = read_report(args.held)
+    running = read_report(args.running)
+    if running["Macro"] <= held["Macro"]:
+        sys.exit("reset_power: the running macro clocks give no more macro power than the closed gates, "
+                 "so the gates' activity was not read")
+
+    print(f"{'group':14} {'held':>10} {'running':>10} {'difference':>12}  (mW, core reset held, tt)")
     for group in GROUPS:
-        print(f"{group:14} {closed[group]:14.3f} {opened[group]:12.3f} {opened[group] - closed[group]:+12.3f}")
+        print(f"{group:14} {held[group]:10.3f} {running[group]:10.3f} {held[group] - running[group]:+12.3f}")
+    print(f"\nheld reset: {held['Total']:.3f} mW in all, {held['Macro']:.3f} mW of it in the macros")
+    if held["Total"] > args.max_mw:
+        sys.exit(f"FAIL reset power: {held['Total']:.3f} mW with the core reset held, "
+                 f"above the bound of {args.max_mw:.1f} mW")
+    print(f"PASS reset power: {held['Total']:.3f} mW, bound {args.max_mw:.1f} mW")
 
 
 if __name__ == "__main__":

@@ -1,13 +1,13 @@
 #!/bin/sh
-# Usage: run.sh [BUILD_DIR]   unit clock gates at the top level (DESIGN_JSON=file lists the RTL, the ECO's copy by default)
+# Usage: run.sh [BUILD_DIR]   unit clock gates at the top level (DESIGN_JSON=file lists the RTL, design.json by default)
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/unit_gate_reset}
-design=${DESIGN_JSON:-$root/build/albatross_eco1/design.json}
+design=${DESIGN_JSON:-$root/design.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 : "${VERILATE:?the simulator command, which tools/tools.mk exports}"
-test -f "$design" || { echo "FAIL gate_reset: no design file $design (make eco1-rtl writes the ECO's)"; exit 1; }
+test -f "$design" || { echo "FAIL gate_reset: no design file $design"; exit 1; }
 mkdir -p "$build"
 
 # sources relative to the project root

@@ -1,96 +1,0 @@
-# Albatross-FMR release 1.2: the functional ECO on the routed release 1.1
-# layout, with the same limits
-include = "signoff/albatross.limits.toml"
-name = "albatross-eco1"
-design = "build/albatross_eco1/design.json"
-
-# core_clk and axil_clk come from one divider, edge-aligned
-related_clocks = [["core_clk", "axil_clk"]]
-
-[files]
-synth = "build/albatross_eco1/synth.v"
-def = "build/albatross_eco1/final.def"
-gds = "build/albatross_eco1/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-# run-time copy of the kit LEF with antenna gate areas on the input pins
-lef = "build/albatross_eco1/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_mem_*/u_macro/addr0*", "u_mem_*/u_macro/addr1*", "u_mem_*/u_macro/wmask0*"]
-reason = "the macro's Liberty limits these pins to 0.04 ns of transition, which no sky130hd cell meets at the slow corner; each pin has a strong driver placed at the pin, and the SDC sets the limit that holds them"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axil_rst_n"]
-reason = "asynchronous reset ports, each taken through a two-flop synchronizer in its own domain"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
-reason = "registers are 32-bit aligned and none is wider than 16 bits, so the byte offset and the upper half of the write data are not used"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from core_clk to axil_clk registers; it feeds only a scan flop's scan data input, which scan_en at 0 leaves unread"
-
-# The ECO keeps the release 1.1 layout as it was. Its new cells and the fill
-# and decap cells in whose places they stand are no change to these items,
-# so nothing is excepted.
-[frozen]
-start = "build/albatross/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# the ECO's own size, set in the plan before its first run
-[[goal]]
-figure = "cells_added"
-max = 60
-
-[[goal]]
-figure = "cells_removed"
-max = 30
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
-
-# hand-off views of the ECO layout
-[[rebuilt]]
-committed = "views/eco1/albatross.lef"
-built = "build/albatross_eco1/handoff/albatross.lef"
-
-[[rebuilt]]
-committed = "views/eco1/albatross.*.lib"
-built = "build/albatross_eco1/handoff/albatross.*.lib"
-
-# The ECO's patch with the resampler's gate left on its plain enable: the
-# bench's reset_min run from start 14, which the ECO adds, and the
-# four-state run from seed 25 both fail on it.
-[[fault]]
-name = "gate_reset_dropped_bench"
-patch = "tests/faults/eco1_gate_reset_dropped.patch"
-build = "make eco1-rtl"
-fails = "bench"
-
-[[fault]]
-name = "gate_reset_dropped_four_state"
-patch = "tests/faults/eco1_gate_reset_dropped.patch"
-build = "make eco1-rtl"
-command = "DESIGN_JSON=build/albatross_eco1/design.json BENCH_DIR=build/checks/eco1/fault_run tools/bench_four_state.sh 25 +test=reset_min"
-says = "BENCH FAIL reset_min: record 0"
