@@ -50,6 +50,17 @@ if {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) ne ""} {
     close $handle
 }
 
+# The macro gates were hooked on placement estimates, which put some macro
+# clock pins 0.3 ns off their registers on the extraction, so they are
+# hooked again on it, within 300 um, before the branches are balanced. A
+# new feed buffer's wire has no extraction yet, so none is offered here.
+set hooked_removed [flow_hook_macro_gates [flow_macro_gates] [flow_trunk_branches core_clk_trunk] core_clk ss_100C_1v60 \
+    300 8 0.1 "" {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__dlygate4sd1_1} {}]
+set hooked_nets $::flow_hooked_nets
+puts "eco: macro gates hooked again, [llength [lsort -unique $hooked_nets]] nets changed, $hooked_removed buffers removed"
+
 # The branches of the core trunk were balanced on placement estimates, and
 # on the extraction their mean arrivals spread by about 0.25 ns at ss. Their
 # delay cells and drivers take new sizes on the extraction, and their nets
@@ -95,7 +106,14 @@ foreach corner $flow_corners {
 if {$missed} {
     repair_design
     repair_timing -setup -setup_margin 0.03
-    repair_timing -hold -hold_margin 0.05
+}
+
+# Hold is repaired whatever the timing above showed: the tree balances
+# have just moved clock arrivals, and the paths between the clocks came
+# out 0.03 ns short at ff on the final extraction when this waited for a
+# miss.
+repair_timing -hold -hold_margin 0.05
+if {$missed} {
     flow_repair_static_tree scan_en
     flow_repair_static_tree scan_mode
 }
@@ -139,6 +157,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach net $root_nets {
     dict set touched [$net getName] $net
+}
+foreach name $hooked_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -115,22 +115,26 @@ proc flow_pin_arrival {iterm clock corner} {
     return [expr {($early + $late) / 2}]
 }
 
-# Nets of a clock branch: its root and the nets below it through buffers.
-proc flow_branch_nets {net} {
-    set nets [list $net]
+# Nets of a clock branch below its root through buffers and inverters, each
+# with the count of inversions from the root, as pairs.
+proc flow_branch_nets {net {parity 0}} {
+    set nets [list [list $net $parity]]
     foreach load [flow_net_loads $net] {
         set inst [[lindex $load 0] getInst]
-        if {[flow_cell_kind [[$inst getMaster] getName]] ne "buffer"} continue
+        set kind [flow_cell_kind [[$inst getMaster] getName]]
+        if {$kind ni {buffer inverter}} continue
         set out [flow_output_net $inst]
         if {$out ne "NULL"} {
-            lappend nets {*}[flow_branch_nets $out]
+            lappend nets {*}[flow_branch_nets $out [expr {($parity + ($kind eq "inverter")) % 2}]]
         }
     }
     return $nets
 }
 
-# The tap above a clock net, through buffers, or "" where none is found.
+# The tap above a clock net through buffers and inverters, with the count
+# of inversions between them, or "" where none is found.
 proc flow_tap_above {net tap_names} {
+    set parity 0
     while {[lsearch -exact $tap_names [$net getName]] < 0} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -138,16 +142,21 @@ proc flow_tap_above {net tap_names} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [flow_cell_kind [[$driver getMaster] getName]] ne "buffer"} {
+        if {$driver eq ""} {
             return ""
         }
+        set kind [flow_cell_kind [[$driver getMaster] getName]]
+        if {$kind ni {buffer inverter}} {
+            return ""
+        }
+        set parity [expr {($parity + ($kind eq "inverter")) % 2}]
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
                 set net [$iterm getNet]
             }
         }
     }
-    return $net
+    return [list $net $parity]
 }
 
 # Each macro gate is a leaf of the tree at its macro. Its clock input may
@@ -155,12 +164,15 @@ proc flow_tap_above {net tap_names} {
 # reach (microns), whichever brings the macro's clock pin nearest the mean
 # arrival of the wrapper's registers: the gate's own delay would otherwise
 # land on the macro's read path and on hold at its inputs. Each round moves
-# every gate to its next nearest net and reads the arrivals once. The first
-# choice after the gate's own net is the tap itself through a buffer of its
-# own. A gate still more than tolerance early gets a delay cell. Buffers
-# left with no load are removed.
+# every gate to its next nearest net of the same polarity and reads the
+# arrivals once. The first choice after the gate's own net is the tap itself
+# through a buffer of its own (feed_cell, none where it is empty). A gate
+# still more than tolerance early gets a delay cell. Buffers left with no
+# load are removed. The nets that lose or gain a gate's input are named in
+# ::flow_hooked_nets.
 proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_cell delay_cells estimate} {
     set block [ord::get_db_block]
+    set ::flow_hooked_nets {}
     set tap_names [lmap net $taps { $net getName }]
     set registers [lmap inst [$block getInsts] { expr {[flow_is_register $inst] ? $inst : [continue]} }]
     set plans {}
@@ -169,11 +181,14 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
         set own [$input getNet]
         lassign [flow_pin_center $input] x y
         set choices [list $own]
-        set tap [flow_tap_above $own $tap_names]
-        if {$tap ne ""} {
+        lassign [flow_tap_above $own $tap_names] tap parity
+        if {$tap eq ""} {
+            puts "hook: [$gate getName] on [$own getName] stays, no tap above it"
+        } else {
             set near {}
-            foreach net [flow_branch_nets $tap] {
-                if {$net eq $own || $net eq $tap || [string match *_feed_out [$net getName]]} continue
+            foreach pair [flow_branch_nets $tap] {
+                lassign $pair net net_parity
+                if {$net_parity != $parity || $net eq $own || $net eq $tap || [string match *_feed_out [$net getName]]} continue
                 lassign [flow_driver_location $net] driver_x driver_y
                 set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
                 if {$distance <= $reach} {
@@ -185,13 +200,15 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
             # The tap itself, through a buffer of its own beside the tap's
             # driver, is one stage earlier than any net of the tree below.
             set feed_name [string map {/ _ \\ _ [ _ ] _} [$gate getName]]_feed
-            set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $feed_name]
-            set feed_net [odb::dbNet_create $block ${feed_name}_out]
-            $feed_net setSigType CLOCK
-            [$feed findITerm A] connect $tap
-            [$feed findITerm X] connect $feed_net
-            flow_move_cell $feed {*}[flow_driver_location $tap]
-            set near [linsert $near 0 $feed_net]
+            if {$feed_cell ne "" && $parity == 0 && ![string match *_feed_out [$own getName]]} {
+                set feed [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $feed_name]
+                set feed_net [odb::dbNet_create $block ${feed_name}_out]
+                $feed_net setSigType CLOCK
+                [$feed findITerm A] connect $tap
+                [$feed findITerm X] connect $feed_net
+                flow_move_cell $feed {*}[flow_driver_location $tap]
+                set near [linsert $near 0 $feed_net]
+            }
             # The tap net itself is the branch's root, where the balance puts
             # its delay cells, so a gate leaves it wherever it can.
             if {$own eq $tap && [llength $near]} {
@@ -239,6 +256,9 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
         lassign [dict get $best [$gate getName]] round error
         $input disconnect
         $input connect [lindex $choices $round]
+        if {$round} {
+            lappend ::flow_hooked_nets [[lindex $choices 0] getName] [[lindex $choices $round] getName]
+        }
         puts [format "hook: %s on %s (choice %d of %d), %+.3f ns from its registers" [$gate getName] \
             [[lindex $choices $round] getName] $round [llength $choices] $error]
         if {$error < -$tolerance} {
@@ -255,7 +275,7 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
         set name [string map {/ _ \\ _ [ _ ] _} [$gate getName]]_delay
         set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
             -location [flow_pin_center [$gate findITerm CLK]] -buffer_name $name -net_name ${name}_out]
-        lappend cells [list [sta::sta_to_db_inst $cell] {*}$item [lindex $delay_cells 0]]
+        lappend cells [list [sta::sta_to_db_inst $cell] {*}$item ""]
     }
     if {[llength $cells]} {
         foreach size $delay_cells {
@@ -275,12 +295,19 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
         }
         foreach item $cells {
             lassign $item cell gate target pin error size
+            if {$size eq ""} {
+                puts [format "hook: %s gets no delay cell, none brings it nearer than %+.3f ns" [$gate getName] $error]
+                remove_buffers [list [$cell getName]]
+                continue
+            }
             $cell swapMaster [[ord::get_db] findMaster $size]
+            lappend ::flow_hooked_nets [[[$gate findITerm CLK] getNet] getName]
             puts [format "hook: %s behind %s, %+.3f ns from its registers" [$gate getName] $size $error]
         }
     }
 
     set removed 0
+    set owners [lsort -unique [lmap plan $plans { [lindex $plan 2 0] getName }]]
     foreach plan $plans {
         foreach net [lrange [lindex $plan 2] 1 end] {
             if {[string match *_feed_out [$net getName]] && ![llength [flow_net_loads $net]]} {
@@ -291,9 +318,9 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
             }
         }
     }
-    foreach plan $plans {
-        set net [lindex $plan 2 0]
-        while {![$net isDoNotTouch] && ![llength [flow_net_loads $net]]} {
+    foreach name $owners {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && ![$net isDoNotTouch] && ![llength [flow_net_loads $net]]} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal] && [flow_cell_kind [[[$iterm getInst] getMaster] getName]] eq "buffer"} {
