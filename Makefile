@@ -84,7 +84,7 @@ synth: $(B)/synth.v
 
 # floorplan: outline, macros, pins, taps, scan swap
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/outline.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/pins.tcl flow/albatross/outline.tcl $(FLOW_SDC)
 $(B)/1_floorplan.odb: $(B)/floorplan.stamp
 	mkdir -p $(B)/logs $(B)/reports
 	rm -f $@ $(@:.odb=.def)

@@ -130,7 +130,7 @@ check-abstract: $(B)/handoff/albatross.lef
 	$(PYTHON) scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE)
 check-abstract-fault: $(B)/handoff/albatross.lef
 	mkdir -p $(ABSTRACT_FAULT)
-	awk '/^  PIN axil_clk$$/ { pin = 1 } pin && /RECT/ { $$3 += 10; $$5 += 10; pin = 0 } 1' $< > $(ABSTRACT_FAULT)/albatross.lef
+	awk '$$1 == "PIN" && $$2 == "axil_clk" { pin = 1 } pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } 1' $< > $(ABSTRACT_FAULT)/albatross.lef
 	$(call expect_failure,$(PYTHON) scripts/check_abstract.py $(ABSTRACT_FAULT)/albatross.lef --reference $(ABSTRACT_REFERENCE),pin axil_clk moved)
 
 # Read-back: a top places the abstract and times the block's ports from the

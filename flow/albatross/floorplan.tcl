@@ -78,36 +78,12 @@ tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 14.0
 
 # pins
-proc macro_span {names} {
-    set x0 1e9
-    set x1 -1e9
-    foreach name $names {
-        set box [[flow_find_inst $name/u_macro] getBBox]
-        set x0 [expr {min($x0, [flow_microns [$box xMin]])}]
-        set x1 [expr {max($x1, [flow_microns [$box xMax]])}]
-    }
-    return [list $x0 $x1]
-}
-
-# tile input on the north edge above the pixel store
-lassign [macro_span {u_mem_pix0 u_mem_pix1}] tile_x0 tile_x1
-set_io_pin_constraint -pin_names [get_ports s_tile_*] -region top:$tile_x0-$tile_x1
-
-# result output on the south edge under the CORDIC and correlator, which
-# fill the west part of the logic region east of the reference column
-lassign [macro_span {u_mem_ref1}] ref_x0 ref_x1
-lassign [macro_span {u_mem_tb2}] tb_x0 tb_x1
-set result_x0 [expr {$ref_x1 + $macro_gap}]
-set result_x1 [expr {$result_x0 + ($tb_x0 - $result_x0) / 2}]
-set_io_pin_constraint -pin_names [get_ports m_res_*] -region bottom:$result_x0-$result_x1
-
-# clocks near the middle of the west edge, the rest of the west edge for
-# AXI4-Lite, resets and scan
-lassign $die_area die_x0 die_y0 die_x1 die_y1
-set middle [expr {($die_y0 + $die_y1) / 2}]
-set_io_pin_constraint -pin_names [get_ports {core_clk axil_clk}] -region left:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* core_rst_n axil_rst_n scan_*}] -region left:*
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+# The pins stand where release 1.1 placed them and release 1.2 kept them:
+# the tile input on the north edge above the pixel store, the result output
+# on the south edge under the CORDIC and correlator, the clocks near the
+# middle of the west edge and the rest of the west edge for AXI4-Lite,
+# resets and scan. The table is written from release 1.2's abstract.
+source flow/albatross/pins.tcl
 
 # scan flops in place of plain ones
 flow_scan_swap

@@ -108,6 +108,20 @@ proc flow_dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A port's pin as one fixed shape on a layer, corners in microns. The shape
+# is drawn exactly: a centre and a size would round an odd pin length by a
+# unit and put the pin off the die edge.
+proc flow_pin_shape {name layer x0 y0 x1 y1} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "flow: no port $name for its pin"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+        [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]
+    $bpin setPlacementStatus FIRM
+}
+
 # Repair of limits with a port's case analysis lifted: repair and timing
 # leave nets under case analysis alone, and scan_en needs its buffer tree
 # all the same. Timing repair may shrink that tree again, so this comes

@@ -440,7 +440,13 @@ proc flow_build_trunk {net tap_count spacing inverter buffer prefix} {
         lappend ::flow_trunk_cells $cell
         lappend ::flow_trunk_nets $net
     }
-    flow_trunk_node $net $members [lsort -integer [dict keys $members]] $taps $y $inverter $prefix
+    # Every tap index stays in the tree, with or without loads, so that every
+    # tap is the same number of inversions from the driver.
+    set indices {}
+    for {set tap 0} {$tap < $tap_count} {incr tap} {
+        lappend indices $tap
+    }
+    flow_trunk_node $net $members $indices $taps $y $inverter $prefix
     return [list $::flow_trunk_cells $::flow_trunk_nets $::flow_trunk_taps $gate_nets]
 }
 
@@ -449,7 +455,8 @@ proc flow_trunk_node {net members indices taps y inverter name} {
     set here [expr {([lindex $taps [lindex $indices 0]] + [lindex $taps [lindex $indices end]]) / 2}]
     set half [expr {[llength $indices] / 2}]
     foreach side {0 1} part [list [lrange $indices 0 $half-1] [lrange $indices $half end]] {
-        set loads [concat {*}[lmap index $part { dict get $members $index }]]
+        set loads [concat {*}[lmap index $part { expr {[dict exists $members $index] ? [dict get $members $index] : [continue]} }]]
+        if {![llength $loads]} continue
         if {[llength $part] > 1} {
             set cell [flow_insert_cell $inverter ${name}_$side $loads [list $here $y]]
             lappend ::flow_trunk_cells $cell
