@@ -13,9 +13,14 @@ the cases worked through on the first layout built from it (timing runs of
 sign-off's netlist and parasitics) added R5-1 to R5-10. A reading of release
 1.1's layout picture, records, clock trunk script and clock gate wiring added
 R6-1 to R6-5, and a review of the release 1.2 plan, by cases worked through
-it and small simulations of the gate, added R6-6 to R6-9. The table keeps each
-fault, the fix now in the specification, and the test or run that covers
-it.
+it and small simulations of the gate, added R6-6 to R6-9. A reading of
+release 1.2's README, picture, ECO script and configuration, run records and
+the macro's Liberty added R7-1 to R7-5, and a review of the release 2.0 plan
+by cases worked through it added P2-1 to P2-5. A second, independent review
+of that plan as written, of its RTL and of its clock scripts, with the first
+layouts built from it and small timer runs of its own, added P3-1 to P3-13.
+The table keeps each fault, the fix now in the specification, and the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -231,4 +236,118 @@ it.
      - The plan blamed the gated registers for the hold at ``core_run_q``, though neither end is gated (the core tap that clocks it is 0.13 ns late at ff), and said the delay cells cost nothing that setup needs, though some of the same data pins end core_clk paths with 3.6 ns of slack.
      - The plan gives the real cause and the setup left.
      - the ECO's log of setup before and after at each endpoint (at least 3.08 ns at ss)
-
+   * - R7-1
+     - high
+     - Every macro clock pin toggled every cycle, and six were port 1 clocks of single-port macros that no pass uses. The macro's Liberty charges 9.59 pJ at each edge whatever the chip select, so the twenty pins drew 28.9 mW of the 121.5 mW workload figure and of the 57.9 mW drawn with the core reset held.
+     - Each used port's clock is gated by its chip-select pin register, and each unused port's clock passes a gate that stays closed, in a new base (the plan, "Release 2.0").
+     - sign-off's ``power_mw`` and ``macro_power_mw`` goals; ``make reset-power``; tests/unit/macro_clocks
+   * - R7-2
+     - high
+     - Release 1.2's fix lived only as a patch in eco/ on release 1.1's RTL, so any base built from rtl/ lost it and failed four-state seed 25 again.
+     - The reset term is in rtl/albatross.sv, and design.json keeps the added ``reset_min`` run from start 14.
+     - ``make four-state-sweep``, ``make two-state-sweep``, ``make four-state-netlist``; the faults ``gate_reset_dropped_bench`` and ``gate_reset_dropped_four_state``
+   * - R7-3
+     - low
+     - The CORDIC gate's reset input hung on a trunk net whose nearest pin was 301 um away, a branch that the ECO added to one tap half.
+     - The OR terms are loads of the core logic reset net when the reset tree is built, so the tree's own group buffers reach them.
+     - ``make tree-figures`` (reset depth and delay)
+   * - R7-4
+     - medium
+     - The inter-clock hold margin of release 1.2 came from eight ECO delay cells that nothing in the constraints asked for, so a new base from release 1.1's flow would come out at +0.035 ns again.
+     - The constraints state 0.15 ns of hold uncertainty between the clocks in both directions and modes.
+     - ``make check-interclock-hold`` at ff in both modes (slack at least 0 under that uncertainty)
+   * - R7-5
+     - note
+     - The worst ``func`` setup paths are the resampler's coordinate multiplier and interpolator and the FFT's twiddle multiply, 16 to 20 cells in one cycle. Not a fault at 75 MHz; a faster grade would first add a register stage there.
+     - None.
+     - none
+   * - P2-1
+     - high
+     - Tying the unused clk1 pins low leaves six macro clock pins without a clock, which the flow's constraint check and sign-off's both fail.
+     - A gate drives each unused clk1. Its enable could not be a tie either: the timer carries a tied enable through the gate as a constant, and the first placement reported the six pins unclocked. The enable comes from a register that resets to 0 and loads 0.
+     - the flow's constraint check at every stage and sign-off's ``constrained`` check
+   * - P2-2
+     - high
+     - The plan asked the flow's hold repair for +0.10 ns between the clocks, but the repair stops at a small positive slack.
+     - 0.15 ns of hold uncertainty between the clocks in both SDCs, with its reason.
+     - ``make check-interclock-hold``
+   * - P2-3
+     - low
+     - The power derivation miscounted the pixel store (port 1 reads on every point of passes 1, 5 and 11).
+     - 30,432 accesses a pair, 3.8 mW of macro clock power, about 96.5 mW in all.
+     - sign-off's power figures
+   * - P2-4
+     - low
+     - Release 1.1's trunk script gives every clock gate its own branch from the middle of the strip, which would cost fourteen branches of up to 2.7 mm; the reset power script expected exactly four gates.
+     - Macro gates are loads of the local trees at their macros; the reset power script finds the gates by cell and holds the macro gates closed.
+     - ``make tree-figures`` (tree power), ``make reset-power``
+   * - P2-5
+     - low
+     - A gate over reset registers without the reset term would repeat release 1.2's failure.
+     - Every gate over registers with a reset takes the term; the macro gates drive no register.
+     - ``make four-state-sweep``, ``make two-state-sweep``
+   * - P3-1
+     - high
+     - The macro gates were aligned once, on placement estimates; on the first layouts the pins of tb2 and pix0 port 0 came 0.33 ns after their wrappers' registers and mag1 port 1 0.27 ns before, about 0.69 ns of spread with the registers, and the late ones cut hold at their inputs.
+     - The ECO stage hooks every macro gate again on the routed extraction before the branches are balanced. One held-off pin still comes 0.19 ns after the latest register, since its macro is flush with the core corner and its gate stands about 400 um away.
+     - ``make tree-figures`` (SRAM pin spread, pending with its cause); sign-off's hold at the macro inputs
+   * - P3-2
+     - medium
+     - The hook followed buffers only, so a gate under an inverter pair was never moved, without a message.
+     - The hook walks buffers and inverters and offers only nets of the gate's own polarity.
+     - the hook's log in the clock tree and ECO stages
+   * - P3-3
+     - high
+     - Hold between the clocks came out negative at ff after the ECO stage, which decided on repair from timing taken before its own tree balances.
+     - The ECO repairs hold after its balances whatever the earlier timing showed.
+     - sign-off's hold at ff; ``make check-interclock-hold``
+   * - P3-4
+     - high
+     - The inter-clock bound counted the 0.1 ns twice: the 0.15 ns uncertainty replaces the 0.05 ns, so a further +0.10 ns bound asked for 0.2 ns beyond the specified 0.05 ns.
+     - The bound is a slack of zero under the 0.15 ns uncertainty.
+     - ``make check-interclock-hold``
+   * - P3-5
+     - low
+     - A delay cell for an early gate was kept even where every size made the pin worse, and the log repeated the earlier figure.
+     - A cell that brings no size nearer is removed, and the log says so.
+     - the hook's log
+   * - P3-6
+     - low
+     - Hooking a gate onto a register leaf adds wire there with no check on those registers, and a feed wire has no length bound.
+     - The reach is bounded (500 um at the tree stage, 300 um in the ECO stage), and sign-off's clock slew check covers the leaves.
+     - sign-off's ``clocks`` and ``electrical`` checks
+   * - P3-7
+     - low
+     - The plan kept "at most 8 cells to a clock gate", but macro gates have 7 to 9 cells before them.
+     - The figure counts the gates over registers; the macro gates are counted with the SRAM pins that they drive (at most 12).
+     - ``make tree-figures`` (gate depth, sink depth)
+   * - P3-8
+     - low
+     - The tie cells at the held-off gates' test enables were left 250 to 490 um from their gates, which cost 27 antenna diodes.
+     - A tie cell that holds a macro gate's input moves with the gate.
+     - sign-off's antenna check
+   * - P3-9
+     - note
+     - The unit test counts 6,160 reads a pair on the pixel store's port 1, not 6,144.
+     - None in the design; the 16 extra reads were not traced and are listed as a weakness of the count.
+     - tests/unit/macro_clocks (counts)
+   * - P3-10
+     - note
+     - Twenty pins draw 28.77 mW, not 28.9, so the macros' share becomes 63.9 mW rather than 63.8; the allowance for 24 gates counts four unit gates that release 1.2 already had.
+     - The record gives the measured figures.
+     - runs/power_recovery.rst
+   * - P3-11
+     - note
+     - Faults that change only power (a gate enable stuck at 1, the held-off register's input inverted) cannot be seen by the bench, so sign-off's mutants drawn there survive.
+     - The macro clock test catches them; survivors are listed with their reason.
+     - tests/unit/macro_clocks, runs/mutant_survivors.rst
+   * - P3-12
+     - note
+     - The held-off register loads 0 on every edge, so it clears at the first clock edge even without a reset, a shorter window than the plan stated.
+     - The plan and the unit test judge the unused pins from the first edge in reset.
+     - tests/unit/macro_clocks
+   * - P3-13
+     - low
+     - The memory map, interface and integration notes still described release 1.2, and the clock relation allowance in the integration notes risked being counted twice against the 0.15 ns in the hand-off SDC.
+     - The documents give the gated and held-off ports, the power figures and the uncertainty once.
+     - doc/memory_map.rst, doc/integration.rst

@@ -867,9 +867,10 @@ an unclocked register pin. The gate's test enable is tied low. Its enable
 comes from a register of the wrapper that resets to 0 and loads 0
 (``clk1_enable_q``), not from a tie: the timer propagates a tied enable
 through the gate as a constant, and the first placement with tied enables
-reported the six clock pins as unclocked. After the first reset the pin
-never toggles. Before it, and during scan shift, the register may hold a 1
-and the pin may toggle with its chip select inactive, which does nothing.
+reported the six clock pins as unclocked. The register loads 0 on every
+edge, so from the first clock edge on the pin never toggles. Before it, and
+during scan shift, the register may hold a 1 and the pin may toggle with its
+chip select inactive, which does nothing.
 
 **Release 1.2's fix folded in.** Each unit gate's enable is the unit's
 enable OR the asserted core logic reset, as the release 1.2 ECO made it, now
@@ -912,7 +913,13 @@ the gate's own beside the tap's driver. A gate still more than 0.1 ns early
 gets a delay cell. The gate's own delay, about 0.3 ns at ss, would otherwise
 land on the half-period read path and on hold at the macro's input pins.
 The tap's root stays free for the delay cells that balance the branches.
-Both are read from sign-off's reports for each macro class.
+The estimates of the placement put some pins 0.3 ns off on the extraction,
+so the ECO stage hooks every macro gate again on the routed extraction,
+within 300 um and without new feed buffers, before the branches are
+balanced there. Only nets of the gate's own polarity are offered. Both paths
+are read from sign-off's reports for each macro class. The figure of cells
+from the port to a clock gate counts the gates over registers; a macro gate
+is counted with the SRAM pin that it drives.
 
 **Hold between the clocks.** Release 1.2 held every path between the clocks
 to +0.10 ns with eight delay cells that the ECO added by hand. The
@@ -920,12 +927,16 @@ constraints now state 0.15 ns of hold uncertainty between ``core_clk`` and
 ``axil_clk`` in both directions and both modes: the specified 0.05 ns plus
 the 0.1 ns by which the chip may let one clock lead the other. Every repair
 step and sign-off then hold the margin, since the flow's repair stops at a
-small positive slack.
+small positive slack. A slack of zero under this uncertainty is the
++0.10 ns of the target, and the ECO stage repairs hold after its own tree
+balances.
 
 **A new base.** The layout is built from RTL by the same flow, floorplan,
 pin placement, trunk and reset tree as release 1.1, in the frozen outline
 with the same ports, pin shapes and order, and macro placement and
-orientation. The reset tree takes every load of the core logic reset net as
+orientation. The pins are drawn from a table of release 1.2's abstract
+rather than placed again, since the pin placer orders pins by the netlist's
+wire length and put 155 of them elsewhere on the first layout. The reset tree takes every load of the core logic reset net as
 a sink, so the four OR terms at the unit gates are reached by the tree's own
 buffers. The ECO level of release 1.2 leaves the tree. Releases 1.0, 1.1 and
 1.2 stay buildable from their own commits against the same locked limits. A
@@ -943,13 +954,16 @@ power with the core reset held, other inputs still  57.9 mW      at most 35 mW
 cycles a pair, sustained run                        11,642       11,642
 setup at ss, func and shift                         +0.496 ns    at least 0
 hold at ss, tt and ff                               +0.042 ns    at least 0
-hold between the clocks at ff, both modes           +0.141 ns    at least +0.10
+hold between the clocks at ff, both modes           +0.141 ns    at least +0.10 [1]_
 gate enable checks, unit and macro, ss and ff       positive     positive
 spread of arrivals with the SRAM clock pins, ss     0.252 ns     at most 0.30
 cells from core_clk to any register or SRAM pin     11           at most 12
 tree power on the sustained workload                9.306 mW     below 9.823 mW
 hand-off read-back at ss, tt and ff                 16, 8, 14 ps within 20 ps
 =================================================== ============ ==============
+
+.. [1] Beyond the specified 0.05 ns, which is a slack of at least 0 under
+   the 0.15 ns of hold uncertainty that the constraints now state.
 
 The two power figures are goals in the sign-off configuration. The power
 with the reset held is the project's own estimate at tt, with the macro
