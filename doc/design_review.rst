@@ -195,7 +195,7 @@ or run that covers it.
      - high
      - The unit clock gates stayed closed while the core logic reset was asserted, so a start that holds that reset low from time 0 left the FFT, CORDIC and resampler registers uncleared in the RTL (four-state seed 25 of 1 to 40 in each reset test, 35 of 300 two-state ``reset_min`` starts); the sign-off bench passed only because its start was not one of them.
      - Each gate's enable is ORed with the asserted core logic reset, as a functional ECO on the routed release 1.1 database with the RTL change as a patch in eco/ (the plan, "Release 1.2").
-     - ``make eco1-four-state`` (160 of 160), ``make eco1-two-state`` (300 of 300), ``make eco1-four-state-netlist`` (16 of 16); sign-off of ``albatross-eco1`` with its frozen table and equivalence against the resynthesized patched RTL; the planted fault ``gate_reset_dropped`` in sign-off's faults and ``make eco1-faults``
+     - in release 1.2, ``make eco1-four-state`` (160 of 160), ``make eco1-two-state`` (300 of 300), ``make eco1-four-state-netlist`` (16 of 16); sign-off of ``albatross-eco1`` with its frozen table and equivalence against the resynthesized patched RTL; the planted fault ``gate_reset_dropped`` in sign-off's faults and ``make eco1-faults``; from release 2.0 the same runs are ``make four-state-sweep``, ``make two-state-sweep``, ``make four-state-netlist`` and the two RTL faults in sign-off
    * - R6-2
      - medium
      - Hold between the clocks at ff fell to +0.035 ns on a path from an axil_clk register into ``u_regs/u_core/core_run_q``, so axil_clk could lead core_clk at the ports by only 0.03 ns beyond the specified uncertainty.

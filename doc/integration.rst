@@ -9,12 +9,12 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-The figures in these notes come from the release 1.2 run
-(runs/release_1_2.rst). Release 1.2 is an ECO on the routed database of
-release 1.1 that holds the unit clock gates open during a core reset and
-mends hold between the two clocks (runs/eco1.rst). ``make handoff
-DESIGN=albatross_eco1`` builds its views into build/albatross_eco1/handoff;
-plain ``make handoff`` still builds release 1.1's into build/albatross/handoff:
+The figures in these notes come from the release 2.0 run
+(runs/release_2_0.rst). Release 2.0 is a new base built from the RTL: each
+SRAM port is clocked only in the cycles in which it is accessed, the unit
+clock gates are open during a core reset, and hold between the two clocks
+is kept by the constraints (runs/power_recovery.rst). ``make handoff``
+builds its views into build/albatross/handoff:
 
 =============================== ==============================================
 File                            Contents
@@ -53,9 +53,10 @@ The SPEF files and models of release 1.0 came from the layout tool's own
 extraction, which gave the nets about a quarter more capacitance and moved
 port paths at ss by -0.18 to +0.17 ns against sign-off.
 
-The LEF and the three Liberty files are also committed, release 1.2's under
-views/eco1/ and release 1.1's under views/, and sign-off compares each set
-with a fresh build. The timing models hold nominal
+The LEF and the three Liberty files are also committed under views/, and
+sign-off compares them with a fresh build. The pins, their shapes and their
+order are those of releases 1.1 and 1.2, which ``make check-abstract``
+compares. The timing models hold nominal
 delays, since the writer leaves the block's on-chip variation derates out of
 every arc, so the chip must apply its own 5% derate to the block's arcs as it
 does to its own cells. The constraint files name every port budget as a
@@ -85,9 +86,9 @@ north-south at 55.2 um and the met1 rails, and the SRAMs' vccd1 and vssd1 are
 joined from the met5 straps above them. met5 carries nothing else, but it is
 not free for the chip's own routing over the block.
 
-On the sustained workload at tt the block draws 121.5 mW, of which 88.9 mW is
+On the sustained workload at tt the block draws 96.9 mW, of which 63.9 mW is
 the macros' share as their Liberty and the stated 6 mW a macro give it (an
-estimate). With ideal supplies at the pin shapes, the worst static drop inside
+estimate; release 1.2 drew 121.5 mW, 88.9 mW of it in the macros). With ideal supplies at the pin shapes, the worst static drop inside
 the block is 0.68% on VGND (12.2 mV) and 0.62% on VPWR (11.1 mV), both at
 ``u_mem_ref1``. The specification allows 3% in all, so the chip's grid up to
 the block's edge pins may drop at most 2.3% of 1.8 V (41 mV) on each net.
@@ -100,33 +101,34 @@ and rise together, since every path between them is timed as synchronous and
 no synchronizer stands on them. Each has its own tree inside the block, and
 the two trees are balanced to each other after routing. core_clk runs on a
 trunk of inverters along the centre channel to sixteen tap halves and the
-four clock gates (doc/plan.rst, "Clock and reset distribution"). The ECO of
-release 1.2 left the trees as they were. Sign-off's mean arrival at the
-registers of release 1.2, with a buf_4 at each clock port as in the
-constraints, is:
+four unit clock gates (doc/plan.rst, "Clock and reset distribution"). Each
+SRAM port's clock gate hangs on the local tree at its macro. Sign-off's mean
+arrival at the registers of release 2.0, with a buf_4 at each clock port as
+in the constraints, is:
 
 ============ ================= ================= ===================
 Corner       core_clk (ns)     axil_clk (ns)     axil_clk later (ns)
 ============ ================= ================= ===================
-ss_100C_1v60 3.166             3.103             -0.063
-tt_025C_1v80 1.801             1.742             -0.059
-ff_n40C_1v95 1.229             1.174             -0.055
+ss_100C_1v60 3.087             3.190             +0.104
+ff_n40C_1v95 1.206             1.197             -0.009
 ============ ================= ================= ===================
 
-The spread of arrivals at the core_clk registers is 0.182 ns at ss, and the
-registers on port paths are within 0.16 ns of the mean that the port budgets
-count from.
+The spread of arrivals at the core_clk registers is 0.303 ns at ss, over the
+0.25 ns that the plan targets, and the SRAM clock pins widen it to 0.489 ns
+(signoff/pending, runs/power_recovery.rst). Sign-off's clock checks pass,
+the registers on port paths among them.
 
 The clock table of the hand-off gives the arrivals without a driver at the
-port, as the timing models see them (2.886 ns for core_clk at ss). The chip
-must hold the two clock ports edge-aligned. The tightest paths between the
-clocks are hold checks at ff, and a skew between the ports moves their slack
-one for one. On the hand-off netlist and parasitics (``make clock-relation``),
-axil_clk may reach its port at most 0.33 ns after core_clk (hold of core_clk
-to axil_clk paths, ``u_regs/rdata_q[27]``) and 0.14 ns before it (hold of
-axil_clk to core_clk paths, ``u_tile_in/ref_valid_q``). We ask the chip to
-keep axil_clk at its port within 0.1 ns before and 0.15 ns after core_clk.
-Release 1.1 allowed no lead of axil_clk beyond 0.03 ns.
+port, as the timing models see them (2.806 ns for core_clk at ss). The chip
+must hold the two clock ports edge-aligned. The constraints hold every path
+between the clocks to 0.15 ns of hold uncertainty, the specified 0.05 ns and
+0.1 ns more for the chip, in both directions and both modes. On the hand-off
+netlist and parasitics (``make clock-relation``) those paths keep +0.210 ns
+at ff from core_clk to axil_clk (``u_regs/rdata_q[20]``) and +0.195 ns from
+axil_clk to core_clk (``u_regs/u_core/command_seen_q[1]``) under that
+uncertainty. We ask the chip to keep axil_clk at its port within 0.1 ns of
+core_clk either way, which the 0.15 ns already covers, so it must not be
+added to the chip's own uncertainty a second time.
 
 Resets
 ------
@@ -147,12 +149,12 @@ Port           Minimum length        Clears
 ============== ===================== =========================================
 
 While the core logic is in reset, the clock gates of the FFT, CORDIC,
-resampler and correlator are held open, so their clock trees run. With every
-other input still, the block then draws 57.9 mW at tt. That is 18.5 mW more
-than release 1.1 drew in reset with its gates closed, and about half of the
-121.5 mW that the block draws on the sustained workload (``make reset-power``, runs/eco1.rst). The clock trees
-alone draw 11.6 mW in reset, more than their workload average of 9.3 mW, so
-a chip that parks the engine should disable it rather than hold its reset.
+resampler and correlator are held open, so their clock trees run, and every
+SRAM port's gate is closed, since no chip select is asserted. With every
+other input still, the block then draws 29.5 mW at tt, against 57.9 mW in
+release 1.2 (``make reset-power``). The clock trees and the registers'
+clock pins make almost all of it, so a chip that parks the engine should
+still disable it rather than hold its reset.
 
 Scan
 ----
@@ -164,7 +166,8 @@ and ``scan_mode`` held at 1. Every chain starts on core_clk flops at its
 (``scan_lockup_3``, open while core_clk is low), so ``scan_out[3]`` belongs
 to axil_clk and the other seven to core_clk. ``scan_mode`` passes the reset
 ports straight through the synchronizers, holds every macro's chip selects
-inactive and opens the scan output gates; with ``scan_mode`` at 0 every
+inactive and opens the scan output gates. ``scan_en`` also opens every used
+SRAM port's clock gate in shift, where the chip selects stay inactive; with ``scan_mode`` at 0 every
 ``scan_out`` reads 0. In the functional mode both must be tied to 0. The
 shift constraints are ``albatross.shift.sdc``. The scan shift simulation of
 every chain on the routed netlist is ``make check-scan``.

@@ -66,6 +66,28 @@ and pix macros write on port 0 and read on both ports. The tb and ref
 macros use port 0 alone, with port 1 tied off and its chip select inactive.
 Every chip select is inactive in scan mode.
 
+Each used port's clock pin is gated by its own clock gate in the SRAM
+wrapper, open in exactly the cycles in which the port's chip-select pin
+register is asserted, so a macro sees a clock edge only for an access. The
+gated ports are clk0 of all ten macros and clk1 of mag0, mag1, pix0 and
+pix1. clk1 of tb0 to tb3, ref0 and ref1 is driven by a gate held closed by a
+register that resets to 0, so it never toggles after the first clock edge.
+In scan shift ``scan_en`` opens the used ports' gates while the chip selects
+stay inactive.
+
+========== ============================ ===========================
+Macros     clk0                         clk1
+========== ============================ ===========================
+tb0..tb3   gated by ``csb0_q``          held off
+mag0, mag1 gated by ``csb0_q``          gated by ``csb1_q``
+ref0, ref1 gated by ``csb0_q``          held off
+pix0, pix1 gated by ``csb0_q``          gated by ``csb1_q``
+========== ============================ ===========================
+
+A pair of 11,642 cycles makes 30,432 accesses in all (the plan, "Release
+2.0"), and the ten macros' clock pins draw 3.9 mW on the sustained workload
+in place of 28.9 mW.
+
 The transpose buffer picks the macro by ``row[4:3]``, so a row pass writes
 one macro for eight rows and a column pass reads the four in turn. Half
 ``kx[0] = 0`` is bits 15:0 of the word and half 1 bits 31:16, written by the
