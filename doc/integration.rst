@@ -88,10 +88,12 @@ not free for the chip's own routing over the block.
 
 On the sustained workload at tt the block draws 96.9 mW, of which 63.9 mW is
 the macros' share as their Liberty and the stated 6 mW a macro give it (an
-estimate; release 1.2 drew 121.5 mW, 88.9 mW of it in the macros). With ideal supplies at the pin shapes, the worst static drop inside
-the block is 0.68% on VGND (12.2 mV) and 0.62% on VPWR (11.1 mV), both at
-``u_mem_ref1``. The specification allows 3% in all, so the chip's grid up to
-the block's edge pins may drop at most 2.3% of 1.8 V (41 mV) on each net.
+estimate; release 1.2 drew 121.5 mW, 88.9 mW of it in the macros). With
+ideal supplies at the pin shapes, the worst static drop inside the block is
+0.54% on VGND (9.7 mV, at ``u_mem_ref1``) and 0.49% on VPWR (8.9 mV, at a
+clock trunk cell near it). The specification allows 3% in all, so the chip's
+grid up to the block's edge pins may drop at most 2.4% of 1.8 V (44 mV) on
+each net.
 
 Clocks
 ------

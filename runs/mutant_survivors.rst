@@ -288,3 +288,25 @@ inside the design, so it checks the rule and not a port sequence. Its checks
 that the reset holds its level and that the engine is idle were not seen to
 fail. The sign-off command was not run again, and no equivalence proof was
 made for either mutant.
+
+Release 2.0
+-----------
+
+Sign-off's mutant check in the release 2.0 run (runs/release_2_0.rst) drew
+on the new base's RTL, with the reset terms folded into rtl/albatross.sv and
+the gated SRAM wrappers, and passed both figures. Its survivors are the five
+above, at the new line numbers::
+
+   survivor 24 (all): rtl/albatross.sv:157: core_logic_rst inverted in 'corr_clock_en | core_logic_rst'
+   survivor 26 (all): rtl/albatross_scan_out_gate.sv:9: u_regs.u_core.scan_mode stuck at 0 at pin A of u_scan_out_gate_7.u_and
+   survivor 91 (control): rtl/albatross_seq.sv:196: bit 0 of a constant inverted in '4'd14: begin'
+   survivor 92 (control): rtl/albatross.sv:136: core_logic_rst stuck at 1 in 'fft_clock_en | core_logic_rst'
+   survivor 105 (control): rtl/albatross_sram.sv:60: u_mem_tb1.read0_latched_q stuck at 1 as the condition of 'dout0_q <= macro_dout0;'
+
+No mutant of the draw fell on the new gate enables of the SRAM wrappers. A
+mutant there that only changes power (an enable stuck at 1, the held-off
+register loading 1) changes no output, so the bench could not catch it.
+tests/unit/macro_clocks counts each macro's clock pulses against its
+chip-select cycles and fails on an open gate (``make unit-faults``), which
+covers that kind of fault; it is not part of the bench, and the sign-off
+figures count the bench alone.

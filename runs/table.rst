@@ -30,6 +30,8 @@ release_1_0 (ba889ce)        albatross      GDS     +0.48     0.00      +0.083  
 release_1_1 (7f90f1f)        albatross      GDS     +0.50     0.00      +0.035    154 gcells over   0     4.81 mm2 core, 47.8%
 eco1 (run 2)                 albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
 release_1_2 (3f95b01)        albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
+power_recovery (7)           albatross      GDS     +0.66     0.00      +0.135    137 gcells over   --    4.81 mm2 core, 47.9%
+release_2_0 (a9ad745)      albatross      GDS     +0.66     0.00      +0.135    137 gcells over   0     4.81 mm2 core, 47.9%
 ============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
@@ -59,3 +61,9 @@ describes the closure runs, which failed sign-off's antenna check (1), the
 port clock check (2) and the DRC deck's npc.2 rule (4), and
 release_1_0.rst the release run. eco1.rst describes the ECO of release 1.2
 and release_1_2.rst its release run.
+
+power_recovery.rst describes the runs of release 2.0, whose last one is the
+layout of the release run (release_2_0.rst); its row took its timing from
+the slack, electrical, power and clocks checks alone, so its DRC column is
+empty. Release 2.0's overflow comes from its route stage's report, as for
+release 1.1.
