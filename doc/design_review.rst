@@ -351,3 +351,43 @@ or run that covers it.
      - The memory map, interface and integration notes still described release 1.2, and the clock relation allowance in the integration notes risked being counted twice against the 0.15 ns in the hand-off SDC.
      - The documents give the gated and held-off ports, the power figures and the uncertainty once.
      - doc/memory_map.rst, doc/integration.rst
+   * - R8-1
+     - high
+     - The base had no spare cells: a one-gate fix after tape-out would move placed cells, fail the frozen check with the base layers kept, and need every mask again.
+     - Spare groups are added after placement and before the clock tree, a complete group within 250 um of every logic cell.
+     - ``make check-spares`` on the placed layout (CI) and the routed one (release); sign-off's equivalence and LVS with the spares in
+   * - R8-2
+     - high
+     - The ID register's revision byte was a constant that synthesis folded into the read multiplexer, so a metal-only fix would read back as its base.
+     - Bits 7:0 come from eight kept tie cells, one a bit; the value stays ``0x464D5201``.
+     - tests/unit/revision; ``make check-revision`` on the routed netlist; the benches' ID reads
+   * - R8-3
+     - medium
+     - The spread with the SRAM clock pins counted six held-off pins that never toggle and set 0.489 ns.
+     - The figure counts the fourteen gated pins; the six are reported beside it.
+     - ``make tree-figures`` in the release run
+   * - R8-4
+     - medium
+     - The record said that delay cells beside the early west branch's driver changed nothing, without the arrivals that show where the delay went.
+     - The branch's root and leaf arrivals are recorded before and after each attempt, and the delay goes where the arrivals are set.
+     - runs/spares.rst; ``make tree-figures``
+   * - R8-5
+     - medium
+     - Release 2.0's release run began late and landed after the six-hour mark.
+     - The release run starts early, on the layout that looks closed.
+     - the release record's start and end times
+   * - P4-1
+     - high
+     - Groups spread by logic density alone leave the channels and the register band beyond 250 um of a group.
+     - Sites are chosen as a cover first, then for holes and by density.
+     - ``make check-spares``
+   * - P4-2
+     - high
+     - A plain spare flop can never join a scan chain, so the first fix that uses it leaves an unscanned register.
+     - The spare flop is a scan flop with its data, scan input, scan enable and reset tied inactive; project chain checks exempt unused spares only.
+     - the metal-only rehearsal (runs/metal_rehearsal.rst) and the scan shift of all eight chains on it
+   * - P4-3
+     - high
+     - Isolated spare flops would use up the tree power margin.
+     - Each flop stands beside a register where one is within 40 um; the others are counted and their distance bounded by the spare check.
+     - ``make tree-figures`` tree power; ``make check-spares``

@@ -919,7 +919,12 @@ within 300 um and without new feed buffers, before the branches are
 balanced there. Only nets of the gate's own polarity are offered. Both paths
 are read from sign-off's reports for each macro class. The figure of cells
 from the port to a clock gate counts the gates over registers; a macro gate
-is counted with the SRAM pin that it drives.
+is counted with the SRAM pin that it drives. The spread with the SRAM
+clock pins counts only the pins whose gate can open in the functional mode.
+A held-off port 1 gate keeps its enable at 0 from its first edge on, so its
+pin never sees an edge and no path's timing depends on its arrival. The
+figures show the arrivals of those six pins beside the spread, and a table
+of each trunk branch's root and register arrivals.
 
 **Hold between the clocks.** Release 1.2 held every path between the clocks
 to +0.10 ns with eight delay cells that the ECO added by hand. The
@@ -970,3 +975,176 @@ with the reset held is the project's own estimate at tt, with the macro
 gates closed and the unit gates open. Register groups whose clock and
 sequential power exceeds 1 mW behind one common enable may get a gate of
 their own, with the same reset term.
+
+Release 2.1: a base ready for metal-only fixes
+-----------------------------------------------
+
+Release 2.0 can only be changed after tape-out with a full new mask set: it
+has no spare cells, and the ID register's revision byte is a constant that
+synthesis folds into the read multiplexer, so a fixed block would still read
+as the old one. Three clock figures of release 2.0's own targets are also
+open. Release 2.1 is a new base built from RTL by release 2.0's flow,
+floorplan, pins, macro placement and clock and reset distribution, in the
+frozen outline, with the same targets, and adds what a later metal-only
+change needs.
+
+**Spare groups.** A group is thirteen cells, all drive strength 2 or more so
+that a fix can drive a few hundred microns of new wire:
+
+=========== ===== ========== ============== =========================================
+Cell        Count Area, um2  Leakage, tt nW Use in a fix
+=========== ===== ========== ============== =========================================
+inv_2       2     7.51       8.5            inversion, a polarity fix
+nand2_2     2     12.51      4.9            any two-input function, with the inverters
+nor2_2      2     12.51      3.8            the same, the other polarity
+a21oi_2     1     8.76       1.8            an added term on an enable
+o21ai_2     1     8.76       2.1            the same, the other polarity
+mux2_2      1     11.26      3.9            a select or a bypass
+xor2_2      1     16.27      5.6            a parity or compare bit
+buf_4       1     7.51       4.8            a repeater on a rerouted net
+sdfrtp_2    1     32.53      13.0           a register, on the scan chains once used
+conb_1      1     3.75       3.2            ties for the other twelve
+Group       13    121.37     51.7
+=========== ===== ========== ============== =========================================
+
+The leakage is the Liberty's default at tt; 48 groups add 5,826 um2 (about
+1.9% of the placed standard-cell area) and about 2.5 nW, nothing against the
+power target. The conb_1 ties the flop's reset to HI and every other spare
+input to LO, so every spare output is static, and a fix that uses a spare
+lifts only its tie in metal. The flop is a scan flop: a fix that uses it
+joins it to the nearest chain in metal (scan enable to the ``scan_en`` tree,
+scan input from a neighbour's scan output, its output to the next scan
+input), so that no register enters the design outside the chains. Its D,
+scan input, scan enable and reset are tied inactive. Every spare is named
+``spare_<group>_<cell>_<index>`` and the tie nets ``spare_<group>_lo`` and
+``spare_<group>_hi``. The logic spares, the tie and the tie nets are
+``dont_touch``; the flop is not, because the tree builder passes over a
+``dont_touch`` register, and its clock pin must hang on the local tree like
+any other.
+
+**Sites as a cover.** The flow adds the groups after the timing-driven
+global placement and before the clock tree, with the clock gates placed and
+legalized, so the logic stands where it will stay. The project's site script
+reads every logic cell (everything but taps, decaps, fill, diodes and the
+macros: 29,001 cells on the first run), bins them at 5 um and offers a
+candidate site every 10 um in the core outside the macros (5 um halo). A
+candidate's flop stands beside the register nearest the site where one is
+within 40 um, and at the site otherwise. A candidate reaches a cell when both
+the site and its flop are within the cover radius. Sites are chosen greedily,
+each the candidate that reaches the most cells not yet reached, a candidate
+with no register within 20 um weighed at 0.8, until every cell is reached;
+sites that the others make redundant are then dropped. The radius is 228 um:
+the 250 um of the target less 2.5 um of binning, about 12 um for the group's
+own extent (its twelve logic cells in a row of at most 24 um, centred on the
+site) and about 7 um for legalization. On the release 2.1 placement the
+cover takes 47 sites. The channels between the macros and the register band
+are covered like the rest, since the cells there (the SRAM pin drivers,
+placement buffers, the register block) count. Further groups then follow
+the logic's density, each at the candidate with the most cells within
+150 um against the square of one plus the groups already there, up to 48 in
+all (624 cells, about 2% of the placed cells). The design review's P4-1
+found that sites spread by density alone leave the channels and the
+register band without a group within reach.
+
+**Spare flops and the tree.** Each flop's clock joins the clock net of the
+register nearest its site (a tap's tree, a unit gate's tree or the axil_clk
+tree), so the tree builder hangs it on the same local tree as that register.
+Where that register is within 40 um, the flop stands beside it, within
+about 20 um of an existing leaf net. On the first placement 36 of the 48
+groups are so; the other 12 stand in channels with no register within
+40 um, where the flop stays at the site to keep the group complete, and its
+leaf wire runs up to about 400 um. The tree power estimate at tt and 75 MHz
+is C V^2 f on each flop's clock load: the pin's 2.44 fF and about 2 fF of
+leaf wire give about 1.1 uW a flop beside a register, 0.04 mW for 36, and an
+isolated flop with 100 to 400 um of leaf wire at about 0.15 fF/um draws 4 to
+11 uW, up to 0.13 mW for 12; the flops' own clock-pin internal power is
+counted with the registers, not the tree. That is about 0.17 mW against
+release 2.0's margin of 0.204 mW under 9.823 mW; flops on gated nets draw
+less. The tree power figure states the spares' share: the switching power
+of each spare flop's clock load, taken from the tree's drivers in
+proportion to their load capacitance. The review's P4-3 asked for flops
+near leaf nets for this reason.
+
+**The count and distance check.** The project's spare script reads the DEF
+of the placed layout (in CI) and of the routed one (in the release run). It
+counts groups and cells by kind, checks each group's mix and ties, and for
+every logic cell measures the distance to the nearest complete group, as
+the largest Manhattan distance from the cell's centre to any of the group's
+thirteen cells. It prints the worst distance and the cell it was measured
+from and fails above 250 um. It also prints each spare flop's distance to
+the nearest other register on its clock net. The project's own checks that
+would trip on the spares (scan flops off the chains, a flop with a constant
+D, unloaded cells) exempt the ``spare_`` prefix alone, and each is seen to
+fail once on a non-spare cell in the same state. Sign-off needs no entry:
+its equivalence reads the spares as unobservable, and its LVS compares the
+layout with the netlist that holds them.
+
+**Metal revision.** Bits 7:0 of the ID register come from eight conb_1
+cells instantiated in the register block's RTL, one for each bit, each bit
+on the HI or the LO output of its own cell, so a metal-only change sets any
+bit by moving that net to the other output of the same cell. The read
+multiplexer keeps the eight bits as live inputs, since synthesis cannot
+see through a kit cell. The value stays ``0x464D5201``, so the interface,
+every bench's expectation and the locked testbench stay unchanged; bits 7:0
+are the metal revision, ``0x01`` in this base and the next value in each
+metal-only change, whose bench then expects it. The cells are ``dont_touch``
+from synthesis on, so that tie repair, which otherwise gives each load a tie
+of its own, keeps them; they sit beside the read multiplexer with the kit's
+conb_1 placement padding. A test moves one tie to its other output in a copy
+of the RTL and reads a different ID; a check finds the eight cells and their
+nets by name in the routed netlist.
+
+**A metal-only change.** A later fix to this base is a level of its own,
+``albatross-m1`` for the first, whose frozen start is release 2.1's routed
+database, judged by sign-off's frozen check with the base layers, pins and
+outline kept. Release 2.1 rehearses one in a scratch build that is not
+released: one spare flop joins a scan chain and one spare gate is put into a
+net, in metal alone, then the frozen check and the scan shift of all eight
+chains run on it.
+
+**Clock figures.** Each is measured on sign-off's extraction of the routed
+layout by the tree figures (``make tree-figures``), one corner and mode a
+session:
+
+- The core tree's spread is the latest less the earliest clock arrival at
+  the core_clk register clock pins at ss in the functional mode, spare flops
+  included. Release 2.0's 0.303 ns comes from the branch of the west tap's
+  north half (the pixel store and the leaves along the north edge), early
+  by 0.16 ns on the placement estimates and 0.25 ns on the extraction. The
+  release gives the branch its delay where its arrivals are set (at the
+  branch root, or by moving that branch's tap) and records the branch's
+  root and leaf arrivals before and after each attempt, with the reason why
+  release 2.0's delay cells beside the branch driver changed nothing.
+- The spread with the SRAM clock pins counts the registers and the fourteen
+  gated SRAM clock pins that toggle. The six held-off port 1 pins never see
+  an edge, so no timed path depends on their arrival; they are reported
+  beside the figure and not counted (review R8-3).
+- The gap is the mean arrival at the axil_clk register clock pins less the
+  mean at the core_clk ones, at ss and at ff in the functional mode.
+
+If three different, well-founded attempts miss a figure, its pending row
+gives the best figure, the cause and the attempts, and the release goes on.
+
+**Targets.** These were set before the first routed layout of release 2.1.
+Every other target of release 2.0 stays, as do the pins, shapes and order of
+release 1.2's abstract, and release 2.0 stays buildable from its own commit.
+
+=================================================== ============== ==========================
+Figure                                              Release 2.0    Release 2.1
+=================================================== ============== ==========================
+spare groups; cells                                 none           about 44 to 48 groups of
+                                                                   13, a complete group
+                                                                   within 250 um of every
+                                                                   logic cell
+ID register                                         ``0x464D5201`` ``0x464D5201``, bits 7:0
+                                                    folded         from eight kept ties
+spread of the core tree's arrivals, ss              0.303 ns       at most 0.25 ns
+the same with the fourteen gated SRAM clock pins    0.489 ns [2]_  at most 0.30 ns
+mean of axil_clk less core_clk, ss and ff           +0.104,        within 0.1 ns
+                                                    -0.009 ns
+power on the sustained workload, tt                 96.86 mW       at most 100 mW
+tree power on the workload, spare flops included    9.619 mW       below 9.823 mW
+=================================================== ============== ==========================
+
+.. [2] Counted over all twenty SRAM clock pins, the six held-off ones
+   among them.
