@@ -180,6 +180,27 @@ constraint times that path. The tester must change ``core_rst_n`` there only
 while both clocks are stopped low, where the gates' latches are open and the
 gated clocks low.
 
+Metal revision
+--------------
+
+Bits 7:0 of the ID register are the metal revision of the layout. Each bit
+comes from a tie cell of its own (``sky130_fd_sc_hd__conb_1``, named
+``u_regs/u_rev_0`` to ``u_regs/u_rev_7``), whose net ``u_regs/rev_id[k]`` is
+taken from the HI output for a 1 or from the LO output for a 0 and goes to
+the register block's read multiplexer. This base has bit 0 on HI and bits 7:1
+on LO, so ID reads 0x464D5201 and the revision is 0x01. Software should
+identify the block by bits 31:8 and read bits 7:0 as its revision.
+
+A metal-only change sets the next revision by moving the net of each bit that
+changes to the other output of the same cell. The move touches only metal
+and vias next to the cell, so the base layers stay as they are. Going from
+0x01 to 0x02, for example, moves ``u_rev_0`` from HI to LO and ``u_rev_1``
+from LO to HI. The tie cells are kept through synthesis and layout, so no
+step folds the byte into a constant or lets another net share a tie.
+``make check-revision`` finds the eight cells and their nets by name in the
+routed netlist and checks each net's output and loads against ``REVISION``
+(0x01 by default), which a metal-only change sets to its own value.
+
 Keep-outs
 ---------
 

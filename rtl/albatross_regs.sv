@@ -67,7 +67,8 @@ module albatross_regs (
   localparam logic [9:0] WORD_LAST_HI = 10'd8;
   localparam logic [9:0] WORD_PAIR_CYCLES = 10'd9;
 
-  localparam logic [31:0] ID_VALUE = 32'h464D_5201;
+  // ID register, 0x464D5201: bits 31:8 fixed, bits 7:0 the metal revision
+  localparam logic [23:0] ID_BASE = 24'h464D_52;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -185,6 +186,25 @@ module albatross_regs (
     .last_pair_cycles (last_pair_cycles)
   );
 
+  // metal revision byte
+  // Each bit of ID[7:0] comes from a tie cell of its own, so that a
+  // metal-only change can flip the bit by moving its net to the other output
+  // of the same cell. The cells drive scalar nets because Verilator loses
+  // the kit model's pullup on a bit of a vector and reads HI as 0.
+  wire rev_0, rev_1, rev_2, rev_3, rev_4, rev_5, rev_6, rev_7;
+  (* keep *) wire [7:0] rev_id;
+
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_0 (.HI(rev_0), .LO());
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_1 (.HI(), .LO(rev_1));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_2 (.HI(), .LO(rev_2));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_3 (.HI(), .LO(rev_3));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_4 (.HI(), .LO(rev_4));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_5 (.HI(), .LO(rev_5));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_6 (.HI(), .LO(rev_6));
+  (* keep *) sky130_fd_sc_hd__conb_1 u_rev_7 (.HI(), .LO(rev_7));
+
+  assign rev_id = {rev_7, rev_6, rev_5, rev_4, rev_3, rev_2, rev_1, rev_0};
+
   // read mux
   // The core registers are read straight from their core_clk flops. Every
   // bit of one register is launched by the same core edge, so a read never
@@ -198,7 +218,7 @@ module albatross_regs (
 
   always_comb begin
     case (read_word)
-      WORD_ID:          read_value = ID_VALUE;
+      WORD_ID:          read_value = {ID_BASE, rev_id};
       WORD_CTRL:        read_value = {29'b0, window_q, emphasis_q, enable_q};
       WORD_PEAK_MIN:    read_value = {16'b0, peak_min_q};
       WORD_STATUS:      read_value = {23'b0, ~core_rst_sync_n, st_pass, st_result_waiting, st_live_valid, st_ref_valid, st_busy};

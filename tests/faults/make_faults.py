@@ -124,6 +124,28 @@ def drop_term(args):
     print(f"{copy}: {args.function} without '{args.term}'")
 
 
+def moved_tie(args):
+    # The outputs of the tie cell swap nets, as a metal-only change that
+    # moves the revision bit's net to the other output of the same cell.
+    text = Path(args.netlist).read_text()
+    cell = re.escape(args.instance).replace("/", "[./]")
+    pattern = re.compile(rf"^([ \t]*sky130_fd_sc_hd__conb_1\s+\\?{cell}\s+\()(.*?)(\);)", re.M | re.S)
+    matches = pattern.findall(text)
+    if len(matches) != 1:
+        fail(f"{args.netlist}: {len(matches)} conb_1 instances {args.instance}, expected one")
+
+    def swap(match):
+        body = re.sub(r"\.(HI|LO)(\s*\()", lambda pin: f".{'LO' if pin.group(1) == 'HI' else 'HI'}{pin.group(2)}",
+                      match.group(2))
+        return match.group(1) + body + match.group(3)
+
+    text = pattern.sub(swap, text, count=1)
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(text)
+    print(f"{out}: {args.instance} with HI and LO swapped")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -158,6 +180,12 @@ def main():
     command.add_argument("term", help="the term with its operator, such as '&& !hold'")
     command.add_argument("--out", required=True, help="folder of the copy")
     command.set_defaults(run=drop_term)
+
+    command = commands.add_parser("moved-tie", help="a netlist with one revision tie's net on its other output")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command.add_argument("--instance", default="u_regs/u_rev_3")
+    command.set_defaults(run=moved_tie)
 
     args = parser.parse_args()
     try:

@@ -3,9 +3,12 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_regs
 SEEDS ?= 1 2 3 4 5
 RTL := $(ROOT)/rtl/albatross_reset_sync.sv $(ROOT)/rtl/albatross_regs_core.sv $(ROOT)/rtl/albatross_regs.sv
+PDK_ROOT ?= /opt/pdk
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 VERILATOR_FLAGS := --binary --timing -j 2 --top-module albatross_regs_tb \
 	--x-assign unique --x-initial unique -Wno-fatal -Wno-UNUSEDSIGNAL \
-	--output-split-cfuncs 0
+	--output-split-cfuncs 0 -DFUNCTIONAL -DUNIT_DELAY= -Wno-TIMESCALEMOD \
+	-v $(CELLS)/primitives.v -v $(CELLS)/sky130_fd_sc_hd.v
 
 .PHONY: run
 run: $(BUILD)/obj/Valbatross_regs_tb
