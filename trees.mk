@@ -29,7 +29,9 @@ tree-figures: tree-tables
 
 # The figures once with the functional reset delay pushed to 99 ns, and
 # once with the reset's assertion slack pulled to -0.5 ns, each with no
-# pending row, which must fail on that figure.
+# pending row, which must fail on that figure. Then the spread with the
+# SRAM clock pins must stay as it was with the held-off pins 1 ns late, and
+# fail with one gated pin 1 ns late.
 TREE_FAULT := $(TREES)/fault
 TREE_FAULT_RUN = $(PYTHON) scripts/tree_figures.py $(TREE_FAULT) --power $(TREE_POWER) --pending $(TREE_FAULT)/pending \
   --rst $(TREE_FAULT)/tree_figures.rst
@@ -43,3 +45,12 @@ tree-figures-fault: tree-tables
 	awk -F'\t' -v OFS='\t' '$$1 == "reset_assert_slack_ns" { $$2 = "-0.5000" } 1' \
 	  $(TREES)/ss_100C_1v60.func.figures.tsv > $(TREE_FAULT)/ss_100C_1v60.func.figures.tsv
 	$(call expect_failure,$(TREE_FAULT_RUN),FAIL reset_assert_slack -0.500 ns misses)
+	cp $(TREES)/ss_100C_1v60.func.figures.tsv $(TREE_FAULT)/
+	$(TREE_FAULT_RUN) | grep '^core_spread_sram ' > $(TREE_FAULT)/core_spread_sram.txt
+	grep -q -P '^core_clk\tsram_held\t' $(TREES)/ss_100C_1v60.func.sinks.tsv
+	awk -F'\t' -v OFS='\t' '$$2 == "sram_held" { $$7 += 1; $$8 += 1 } 1' \
+	  $(TREES)/ss_100C_1v60.func.sinks.tsv > $(TREE_FAULT)/ss_100C_1v60.func.sinks.tsv
+	$(TREE_FAULT_RUN) | grep '^core_spread_sram ' | cmp - $(TREE_FAULT)/core_spread_sram.txt
+	awk -F'\t' -v OFS='\t' '$$2 == "sram" && !late { $$7 += 1; $$8 += 1; late = 1 } 1' \
+	  $(TREES)/ss_100C_1v60.func.sinks.tsv > $(TREE_FAULT)/ss_100C_1v60.func.sinks.tsv
+	$(call expect_failure,$(TREE_FAULT_RUN),FAIL core_spread_sram)

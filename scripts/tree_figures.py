@@ -22,7 +22,8 @@ FIGURE_NAMES = ["sinks", "tree_cells", "gate_depth", "core_sink_depth", "axil_si
                 "reset_pins", "reset_depth", "reset_delay_ns", "recovery_slack_ns"]
 # the functional sessions only, with the reset source a register
 ASSERT_NAMES = ["reset_assert_slack_ns", "reset_assert_other_ns", "reset_assert_negative"]
-SINK_COLUMNS = ["clock", "kind", "pin", "depth", "driver", "rise_early_ns", "rise_late_ns"]
+SINK_COLUMNS = ["clock", "kind", "pin", "depth", "driver", "branch", "rise_early_ns", "rise_late_ns"]
+BRANCH_COLUMNS = ["branch", "cell", "root_early_ns", "root_late_ns"]
 CELL_COLUMNS = ["clock", "instance", "cell", "role", "depth", "driver", "sinks"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -87,7 +88,16 @@ def read_run(trees, run):
         cell["sinks"] = number(path, cell["sinks"], int)
     if len(cells) != number(path, figures["tree_cells"][0], int):
         fail(f"{path} holds {len(cells)} cells, the figures count {figures['tree_cells'][0]}")
-    return figures, sinks, cells
+
+    path = trees / f"{run}.branches.tsv"
+    branches = read_table(path, BRANCH_COLUMNS)
+    for branch in branches:
+        branch["root"] = (number(path, branch["root_early_ns"]) + number(path, branch["root_late_ns"])) / 2
+    names = {branch["branch"] for branch in branches}
+    for sink in sinks:
+        if sink["branch"] != "-" and sink["branch"] not in names:
+            fail(f"{trees / f'{run}.sinks.tsv'}: {sink['pin']} lies below {sink['branch']}, which {path} does not list")
+    return figures, sinks, cells, branches
 
 
 def arrivals(sinks, clock, kinds=("register",)):
@@ -137,7 +147,7 @@ def main():
     args = parser.parse_args()
 
     runs = {run: read_run(args.trees, run) for run in RUNS}
-    figures, sinks, cells = runs[FUNC]
+    figures, sinks, cells, branches = runs[FUNC]
     shift_figures = runs[SHIFT][0]
     fast_sinks = runs[FAST][1]
     pending = read_pending(args.pending)
@@ -147,7 +157,11 @@ def main():
     axil_mean = statistics.mean(arrivals(sinks, "axil_clk"))
     fast_core = statistics.mean(arrivals(fast_sinks, "core_clk"))
     fast_axil = statistics.mean(arrivals(fast_sinks, "axil_clk"))
+    # A held-off SRAM pin never sees an edge, so it is shown beside the
+    # figure rather than counted in it.
     with_sram = arrivals(sinks, "core_clk", ("register", "sram"))
+    sram_count = sum(1 for sink in sinks if sink["clock"] == "core_clk" and sink["kind"] == "sram")
+    held_pins = sorted((sink for sink in sinks if sink["kind"] == "sram_held"), key=lambda sink: sink["arrival"])
     power = tree_power(args.power, cells)
     leaves = [cell for cell in cells if cell["role"] in ("buffer", "inverter") and cell["sinks"] > 0]
     if not leaves:
@@ -165,7 +179,8 @@ def main():
         ("core_sink_depth", *value(figures, "core_sink_depth", int), "{:d}", "cells", 12, "<="),
         ("core_mean", core_mean, f"{len(core)} core_clk registers", "{:.3f}", "ns", 3.3, "<="),
         ("core_spread", max(core) - min(core), f"{len(core)} core_clk registers", "{:.3f}", "ns", 0.25, "<="),
-        ("core_spread_sram", max(with_sram) - min(with_sram), "with SRAM clock pins", "{:.3f}", "ns", 0.30, "<="),
+        ("core_spread_sram", max(with_sram) - min(with_sram), f"with {sram_count} gated SRAM clock pins", "{:.3f}", "ns",
+         0.30, "<="),
         ("gap_ss", axil_mean - core_mean, f"axil_clk {axil_mean:.3f} less core_clk {core_mean:.3f}", "{:+.3f}", "ns",
          0.1, "|x|<="),
         ("gap_ff", fast_axil - fast_core, f"axil_clk {fast_axil:.3f} less core_clk {fast_core:.3f}", "{:+.3f}", "ns",
@@ -193,6 +208,10 @@ def main():
         ("sinks_per_leaf", sinks_per_leaf, f"{len(leaves)} leaf buffers, inverters", "{:.2f}",
          "sinks"),
     ]
+    if held_pins:
+        shown.append(("sram_held_latest", held_pins[-1]["arrival"],
+                      f"{len(held_pins)} held-off SRAM clock pins, {held_pins[-1]['pin']}",
+                      "{:.3f}", "ns"))
 
     rows = []
     failures = []
@@ -226,7 +245,25 @@ def main():
     by_type = [(cell, str(count["core_clk"]), str(count["axil_clk"]))
                for cell, count in sorted(types.items(), key=lambda item: (-item[1].total(), item[0]))]
 
+    # Each branch of the trunk, its root's arrival and its registers', at ss
+    by_branch = []
+    for branch in branches:
+        found = [sink["arrival"] for sink in sinks if sink["branch"] == branch["branch"] and sink["kind"] == "register"]
+        if not found:
+            by_branch.append((branch["branch"], branch["cell"].removeprefix("sky130_fd_sc_hd__"), f"{branch['root']:.3f}",
+                              "0", "-", "-", "-"))
+            continue
+        by_branch.append((branch["branch"], branch["cell"].removeprefix("sky130_fd_sc_hd__"), f"{branch['root']:.3f}",
+                          str(len(found)), f"{min(found):.3f}", f"{statistics.mean(found):.3f}", f"{max(found):.3f}"))
+    outside = sum(1 for sink in sinks if sink["clock"] == "core_clk" and sink["kind"] == "register" and sink["branch"] == "-")
+    if outside:
+        fail(f"{outside} core_clk registers lie below no branch of the trunk")
+
     table = layout(("figure", "value", "unit", "target", "status", "place"), rows)
+    table += [""] + layout(("branch", "driver", "root", "registers", "min", "mean", "max"), by_branch)
+    if held_pins:
+        table += [""] + layout(("held-off SRAM clock pin", "arrival", "driver"),
+                               [(sink["pin"], f"{sink['arrival']:.3f}", sink["driver"]) for sink in held_pins])
     table += [""] + layout(("tree cell", "core_clk", "axil_clk"), by_type)
     print("\n".join(table))
     # The excerpt is a literal block: instance names such as x$_DFF_P_ would

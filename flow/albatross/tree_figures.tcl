@@ -1,6 +1,7 @@
 # albatross: clock and reset distribution on sign-off's extraction, at one corner and mode
 
 source flow/lib/flow.tcl
+source flow/lib/trunk.tcl
 set corner [flow_env TREE_CORNER]
 set mode [flow_env TREE_MODE]
 set out [flow_env TREE_OUT]
@@ -127,6 +128,97 @@ proc rise_arrival {clock pin} {
     return [list $early $late]
 }
 
+# Early and late arrival at a pin of the edge that the clock's rise makes
+# there, which is a fall behind an odd count of inverters
+proc edge_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    set number {(-?[0-9.]+|---)}
+    if {![regexp "\\($clock \\^\\) r $number:$number f $number:$number" $text -> rise_early rise_late fall_early fall_late]} {
+        error "tree_figures: no arrival of $clock at [get_full_name $pin]"
+    }
+    if {$rise_early ne "---"} {
+        return [list $rise_early $rise_late]
+    }
+    if {$fall_early ne "---"} {
+        return [list $fall_early $fall_late]
+    }
+    error "tree_figures: no arrival of $clock at [get_full_name $pin]"
+}
+
+# The value that an input pin keeps in this mode: 0 or 1, or X where it
+# may change. Besides the mode's constants, a register keeps the constant
+# that it loads, once clocked, if its reset or set gives the same value.
+# Buffers and inverters pass a kept value on.
+proc kept_value {iterm} {
+    set value [sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]]
+    if {$value in {0 1} || [$iterm getNet] eq "NULL"} {
+        return $value
+    }
+    set source ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set source $other
+        }
+    }
+    if {$source eq ""} {
+        return X
+    }
+    set inst [$source getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {$cell eq ""} {
+        return X
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            dict set inputs [[$other getMTerm] getName] $other
+        }
+    }
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set value [kept_value [lindex [dict values $inputs] 0]]
+        if {$value ne "X" && [get_property $cell is_inverter]} {
+            set value [expr {1 - $value}]
+        }
+        return $value
+    }
+    if {![get_property $cell is_sequential] || ![dict exists $inputs D]} {
+        return X
+    }
+
+    # A scan flop loads D while its scan enable is 0. Only plain and scan
+    # flops are read; any other register is taken to change.
+    set data [dict keys $inputs]
+    if {[lsort $data] in {{CLK D} {CLK D RESET_B} {CLK D SET_B}}} {
+        set loaded [sta::pin_sim_logic_value [sta::db_to_sta_pin [dict get $inputs D]]]
+    } elseif {[lsort $data] in {{CLK D SCD SCE} {CLK D RESET_B SCD SCE} {CLK D SCD SCE SET_B}}} {
+        set select [sta::pin_sim_logic_value [sta::db_to_sta_pin [dict get $inputs SCE]]]
+        set loaded [expr {$select eq "0" ? [sta::pin_sim_logic_value [sta::db_to_sta_pin [dict get $inputs D]]] : "X"}]
+    } else {
+        return X
+    }
+    if {$loaded ni {0 1} || ([dict exists $inputs RESET_B] && $loaded != 0) || ([dict exists $inputs SET_B] && $loaded != 1)} {
+        return X
+    }
+    switch [[$source getMTerm] getName] {
+        Q { return $loaded }
+        Q_N { return [expr {1 - $loaded}] }
+    }
+    return X
+}
+
+# A clock gate is held off in this mode when every input but its clock
+# keeps 0. The macro pins behind such a gate never see an edge, so no
+# path's timing depends on their arrival.
+proc held_off {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[kept_value $iterm] ne "0"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # A gate whose output drives macro clock pins alone is a leaf of the
 # local tree and is counted with the macro pins that it drives.
 proc macro_gate {output} {
@@ -147,13 +239,50 @@ foreach clock {core_clk axil_clk} {
     tree_walk $clock
 }
 
+set held_gates [lmap name $macro_gates { expr {[held_off [flow_find_inst $name]] ? $name : [continue]} }]
+
+# Branches of the core_clk trunk, the trunk's cells that drive no other
+# cell of it, with the arrival at each one's output
+set above {}
+foreach cell $tree_cells {
+    dict set above [lindex $cell 1] [lindex $cell 5]
+}
+set branches {}
+set handle [open $out.branches.tsv w]
+puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
+puts $handle [join {branch cell root_early_ns root_late_ns} "\t"]
+foreach net [flow_trunk_branches core_clk_trunk] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            lappend branches [plain $inst]
+            puts $handle [join [list [plain $inst] [[$inst getMaster] getName] \
+                {*}[edge_arrival core_clk [sta::db_to_sta_pin $iterm]]] "\t"]
+        }
+    }
+}
+close $handle
+if {![llength $branches]} {
+    error "tree_figures: no branch of the core_clk trunk (core_clk_trunk_*)"
+}
+
 set driven {}
 set handle [open $out.sinks.tsv w]
 puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
-puts $handle [join {clock kind pin depth driver rise_early_ns rise_late_ns} "\t"]
+puts $handle [join {clock kind pin depth driver branch rise_early_ns rise_late_ns} "\t"]
 foreach sink $tree_sinks {
     lassign $sink clock kind name depth driver pin
-    puts $handle [join [list $clock $kind $name $depth $driver {*}[rise_arrival $clock $pin]] "\t"]
+    if {$kind eq "sram" && $driver in $held_gates} {
+        set kind sram_held
+    }
+    set branch $driver
+    while {$branch ni $branches && [dict exists $above $branch]} {
+        set branch [dict get $above $branch]
+    }
+    if {$branch ni $branches} {
+        set branch -
+    }
+    puts $handle [join [list $clock $kind $name $depth $driver $branch {*}[rise_arrival $clock $pin]] "\t"]
     dict incr driven $driver
 }
 close $handle
@@ -412,4 +541,4 @@ if {$mode eq "func"} {
 }
 close $handle
 puts "tree_figures: $corner $mode, [llength $tree_sinks] sinks, [llength $tree_cells] tree cells,\
-    [dict size $reset_pins] reset pins from $reset_source"
+    [llength $held_gates] macro gates held off, [llength $branches] trunk branches, [dict size $reset_pins] reset pins from $reset_source"
