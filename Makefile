@@ -101,7 +101,7 @@ pdn: $(B)/2_pdn.odb
 
 # placement: scan stitch, SRAM pin drivers, timing-driven placement
 $(B)/place.stamp: $(B)/2_pdn.odb FORCE
-	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) flow/albatross/place.tcl $(FLOW_SDC) $(FLOW_PLACE_HOOK)
+	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) flow/albatross/place.tcl scripts/spare_sites.py $(FLOW_SDC) $(FLOW_PLACE_HOOK)
 $(B)/3_place.odb: $(B)/place.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/place.tcl,$(B)/logs/3_place.log)

@@ -111,11 +111,12 @@ SCAN_NETLIST ?= $(B)/3_place.v
 check-scan:
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --pdk-root $(PDK_ROOT)
 
-# unit tests of the FFT, CORDIC, correlator, resampler, register block, SRAM
-# wrapper and scan output gate, and the top-level smoke test
+# unit tests of the FFT, CORDIC, correlator, resampler, register block and
+# its revision ties, SRAM wrapper and scan output gate, and the top-level
+# smoke test
 UNIT_BUILD := $(CHECKS)/unit
 UNIT_AT_WIDTH := fft cordic corr resamp top
-UNIT_PLAIN := sram scan_out_gate tile_in gate_reset macro_clocks
+UNIT_PLAIN := sram scan_out_gate tile_in gate_reset macro_clocks revision
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_BUILD); failed=""; \
@@ -218,3 +219,115 @@ FAULT_GATE_RESET = DESIGN_JSON=$(GATE_RESET_FAULT)/design.json BENCH_DIR=$(GATE_
 gate-reset-faults:
 	$(call patched_rtl,$(GATE_RESET_FAULT),tests/faults/gate_reset_dropped.patch)
 	$(call expect_failure,$(FAULT_GATE_RESET),BENCH FAIL reset_min: record 0)
+
+# ---- Spare cells: begin ----
+
+# Count, mix, ties, flop clocks and cover of the spare groups, on the placed
+# layout unless SPARE_DEF names another (the routed $(B)/final.def).
+SPARE_DEF ?= $(B)/3_place.def
+SPARE_CHECK := $(PYTHON) scripts/spare_check.py
+.PHONY: check-spares check-spares-fault check-spares-exemptions
+check-spares:
+	$(SPARE_CHECK) $(SPARE_DEF)
+
+# The check once on the placed layout, which must pass, and then on bad
+# copies of it: the groups of one stretch of the logic region taken out, a
+# cell of one group taken out, the flop's D tied high, an output joined to a
+# tie net, the flop's clock on a tie net, the group count against another
+# range, no flop allowed away from a register, a DEF cut before its nets and
+# a missing DEF.
+SPARE_FAULTS := $(FAULTS)/spares
+SPARE_SOURCE ?= $(B)/3_place.def
+SPARE_FAULT := $(PYTHON) tests/faults/spare_faults.py
+SPARE_FIXTURE_CHECK = $(SPARE_CHECK) $(SPARE_FAULTS)/$(1).def
+check-spares-fault:
+	rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	cp $(SPARE_SOURCE) $(SPARE_FAULTS)/spared.def
+	$(call SPARE_FIXTURE_CHECK,spared)
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,spared) --max-away 0,flops beyond 25 um. more than 0)
+	$(SPARE_FAULT) drop-region $(SPARE_FAULTS)/spared.def --box 2000 0 2700 1115 --out $(SPARE_FAULTS)/no_region.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,no_region),FAIL  a complete group within 250 um)
+	$(SPARE_FAULT) drop-cell $(SPARE_FAULTS)/spared.def spare_05_xor2_2_0 --out $(SPARE_FAULTS)/no_xor.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,no_xor),group 05: xor2_2 0 for 1)
+	$(SPARE_FAULT) retie $(SPARE_FAULTS)/spared.def spare_05_sdfrtp_2_0 D spare_05_hi --out $(SPARE_FAULTS)/d_high.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,d_high),spare_05_sdfrtp_2_0/D on spare_05_hi)
+	$(SPARE_FAULT) retie $(SPARE_FAULTS)/spared.def spare_05_inv_2_0 Y spare_05_lo --out $(SPARE_FAULTS)/loaded.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,loaded),spare_05_inv_2_0/Y drives spare_05_lo)
+	$(SPARE_FAULT) retie $(SPARE_FAULTS)/spared.def spare_05_sdfrtp_2_0 CLK spare_05_lo --out $(SPARE_FAULTS)/tied_clock.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,tied_clock),spare_05_sdfrtp_2_0/CLK on spare_05_lo. which reaches no register)
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,spared) --groups 70 80,FAIL  groups. 70 to 80: [0-9]* groups)
+	sed '/^END NETS/,$$d' $(SPARE_FAULTS)/spared.def > $(SPARE_FAULTS)/cut.def
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,cut),no NETS section)
+	$(call expect_failure,$(call SPARE_FIXTURE_CHECK,missing),cannot read)
+
+# The checks that the spares would trip, each once on a copy of the placed
+# layout and netlist with spare groups, which must pass, and once with one
+# spare flop renamed out of the prefix, which must fail or, in the flow's
+# stitch, be taken into a chain: the floorplan check, the scan shift
+# simulation, and the flow's scan stitch and constraint check. The scan
+# shift also runs once with a flop of the design taken off its chain, which
+# must fail, and once with a spare flop joined to a chain as a metal change
+# would join it, which must pass.
+SPARE_NETLIST_SOURCE ?= $(B)/3_place.v
+SPARE_EXEMPT := $(FAULTS)/spare_exemptions
+SPARE_RENAMED := unused_05_sdfrtp_2_0
+SPARE_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(SPARE_EXEMPT)/$(1)/3_place.def --synth $(B)/synth.v \
+  --lib $(LIB_SLOW) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+SPARE_SCAN = $(PYTHON) scripts/check_scan_shift.py --netlist $(SPARE_EXEMPT)/$(1)/3_place.v --pdk-root $(PDK_ROOT) \
+  --work $(SPARE_EXEMPT)/$(1)/scan
+define spare_flow
+	SPARE_LAYOUT=$(SPARE_EXEMPT)/$(1)/3_place.def SPARE_REPORT=$(SPARE_EXEMPT)/$(1)/check_setup.rpt \
+	  $(call run_openroad,tests/faults/spare_flow.tcl,$(SPARE_EXEMPT)/$(1)/flow.log)
+	grep spare_flow: $(SPARE_EXEMPT)/$(1)/flow.log
+endef
+check-spares-exemptions:
+	rm -rf $(SPARE_EXEMPT) && mkdir -p $(SPARE_EXEMPT)
+	mkdir -p $(SPARE_EXEMPT)/spared
+	cp $(SPARE_SOURCE) $(SPARE_EXEMPT)/spared/3_place.def
+	cp $(SPARE_NETLIST_SOURCE) $(SPARE_EXEMPT)/spared/3_place.v
+	$(SPARE_FAULT) rename $(SPARE_EXEMPT)/spared/3_place.def spare_05_sdfrtp_2_0 $(SPARE_RENAMED) \
+	  --netlist $(SPARE_EXEMPT)/spared/3_place.v --out $(SPARE_EXEMPT)/renamed/3_place.def \
+	  --netlist-out $(SPARE_EXEMPT)/renamed/3_place.v
+	$(PYTHON) tests/scan/make_fault.py skip-scd --netlist $(SPARE_EXEMPT)/spared/3_place.v \
+	  --pdk-root $(PDK_ROOT) --out $(SPARE_EXEMPT)/skip_scd/3_place.v
+	$(call SPARE_FLOORPLAN,spared)
+	$(call expect_failure,$(call SPARE_FLOORPLAN,renamed),1 scan flops on no chain. such as $(SPARE_RENAMED))
+	$(call SPARE_SCAN,spared)
+	$(call expect_failure,$(call SPARE_SCAN,renamed),scan flops are on no chain. such as $(SPARE_RENAMED))
+	$(call expect_failure,$(call SPARE_SCAN,skip_scd),1 of [0-9]* scan flops are on no chain. such as u_)
+	$(PYTHON) tests/scan/make_fault.py join-spare --spare spare_05_sdfrtp_2_0 --netlist $(SPARE_EXEMPT)/spared/3_place.v \
+	  --pdk-root $(PDK_ROOT) --out $(SPARE_EXEMPT)/joined/3_place.v
+	$(call SPARE_SCAN,joined)
+	$(call spare_flow,spared)
+	$(call spare_flow,renamed)
+	grep -q "the stitch takes $(SPARE_RENAMED)" $(SPARE_EXEMPT)/renamed/flow.log
+# ---- Spare cells: end ----
+
+# ---- metal revision byte ----
+
+# The eight revision ties of the ID register by name in the routed netlist,
+# each net on the output that REVISION sets, loaded and read into its bit of
+# the read data register.
+REVISION ?= 0x01
+REVISION_NETLIST ?= $(B)/final.v
+REVISION_FAULT := $(FAULTS)/moved_tie
+.PHONY: check-revision check-revision-fault unit-revision-fault
+check-revision:
+	$(PYTHON) scripts/check_revision.py $(REVISION_NETLIST) --revision $(REVISION) --lib $(LIB_SLOW) --lib $(MACRO_LIB)
+
+# The check once on the netlist with the net of u_rev_3 moved from LO to HI,
+# which must fail for 0x01 and pass for 0x09.
+check-revision-fault:
+	$(PYTHON) tests/faults/make_faults.py moved-tie $(REVISION_NETLIST) $(REVISION_FAULT)/final.v --instance u_regs/u_rev_3
+	$(call expect_failure,$(PYTHON) scripts/check_revision.py $(REVISION_FAULT)/final.v --revision 0x01 --lib $(LIB_SLOW) --lib $(MACRO_LIB),u_rev_3 drives .* from HI.* expected LO)
+	$(PYTHON) scripts/check_revision.py $(REVISION_FAULT)/final.v --revision 0x09 --lib $(LIB_SLOW) --lib $(MACRO_LIB)
+
+# The revision unit test once on a register block whose read multiplexer
+# takes the revision byte from a constant, as in release 2.0: a moved tie
+# then reads the base ID.
+unit-faults: unit-revision-fault
+unit-revision-fault:
+	rm -rf $(FAULTS)/revision_folded && mkdir -p $(FAULTS)/revision_folded
+	cp --parents rtl/albatross_regs_core.sv rtl/albatross_regs.sv $(FAULTS)/revision_folded/
+	patch -p1 -s -d $(FAULTS)/revision_folded < tests/faults/revision_folded.patch
+	$(call expect_failure,RTL=$(FAULTS)/revision_folded/rtl tests/unit/revision/run.sh $(abspath $(FAULTS))/revision_folded/unit,u_rev_0 still reads the base ID)

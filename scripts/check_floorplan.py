@@ -47,6 +47,7 @@ DUAL_PORT = {"u_mem_pix0", "u_mem_pix1", "u_mem_mag0", "u_mem_mag1"}
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)\w*_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
+SPARE_PREFIX = "spare_"
 
 
 def plain(name):
@@ -438,8 +439,19 @@ def follow(layout, lef, net, seen=None):
     return found
 
 
+def unused_spare(layout, name):
+    if not name.startswith(SPARE_PREFIX):
+        return False
+    group = SPARE_PREFIX + name[len(SPARE_PREFIX):].split("_")[0]
+    ties = {"D": "_lo", "SCD": "_lo", "SCE": "_lo", "RESET_B": "_hi"}
+    return all(layout.pin_net.get((name, pin)) == group + tie for pin, tie in ties.items())
+
+
 def check_scan(checker, layout, lef):
-    flops = {name for name, (master, _) in layout.components.items() if "SCD" in lef.direction.get(master, {})}
+    # Unused spare flops stay off the chains until a metal change joins one;
+    # a spare counts as unused only while its inputs are on its group's ties.
+    every = {name for name, (master, _) in layout.components.items() if "SCD" in lef.direction.get(master, {})}
+    flops = {name for name in every if not unused_spare(layout, name)}
     visited = set()
     problems = []
     lengths = []
@@ -502,7 +514,8 @@ def check_scan(checker, layout, lef):
     checker.check(f"{CHAINS} scan chains from scan_in to their output gates, a change of clock only behind a lockup latch",
                   not problems, "; ".join(problems[:6]) if problems else
                   f"{sum(lengths)} flops, chains of {min(lengths)} to {max(lengths)}, "
-                  f"{sum(1 for name in visited if LOCKUP.search(layout.components[name][0]))} lockup latches")
+                  f"{sum(1 for name in visited if LOCKUP.search(layout.components[name][0]))} lockup latches, "
+                  f"{len(every - flops)} spare flops off the chains")
     mean = sum(lengths) / len(lengths) if lengths else 0
     longest = max(lengths) if lengths else 0
     checker.check(f"chains balanced, longest at most {100 * CHAIN_SPREAD:.0f}% above the mean",

@@ -26,6 +26,7 @@ BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
+SPARE_PREFIX = "spare_"
 
 BUILD_TIMEOUT = 3600
 RUN_TIMEOUT = 600
@@ -62,6 +63,15 @@ def read_directions(paths):
 # netlist
 
 TOKEN = re.compile(r"\\\S+|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_][\w$]*|\d+|[()\[\]{}.,;:=#]|\S")
+
+
+def unused_spare(instance):
+    """A spare flop whose inputs are all still on its group's ties."""
+    if not instance.name.startswith(SPARE_PREFIX):
+        return False
+    group = SPARE_PREFIX + instance.name[len(SPARE_PREFIX):].split("_")[0]
+    ties = {"D": "_lo", "SCD": "_lo", "SCE": "_lo", "RESET_B": "_hi"}
+    return all(instance.pins.get(pin) == [group + tie] for pin, tie in ties.items())
 
 
 class Instance:
@@ -770,12 +780,16 @@ def main():
             print(f"chain {chain.index}: FAIL, cannot trace: {chain.problem}")
             failed = True
     on_chain = {flop.name for chain in chains for flop in chain.flops}
+    # Unused spare flops stay off the chains until a metal change joins one.
     scan_flops = [name for name, instance in netlist.instances.items() if "SCD" in instance.pins]
-    off_chain = sorted(set(scan_flops) - on_chain)
+    spares = [name for name in scan_flops if unused_spare(netlist.instances[name]) and name not in on_chain]
+    off_chain = sorted(set(scan_flops) - on_chain - set(spares))
     plain_flops = [name for name, instance in netlist.instances.items()
                    if re.search(r"__e?df\w*_\d+$", instance.cell)]
     if plain_flops:
         print(f"note: {len(plain_flops)} flops without scan, such as {plain_flops[0]}")
+    if spares:
+        print(f"note: {len(spares)} spare scan flops on no chain, such as {sorted(spares)[0]}")
     if failed:
         print("FAIL: scan shift not simulated, the chains above cannot be traced")
         return 1

@@ -7,6 +7,15 @@ flow_load 2_pdn
 read_sdc [flow_env FLOW_SDC]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The ID register's revision ties keep their cells and nets, which tie
+# repair would replace by a tie for each load (doc/plan.rst, "Release 2.1").
+set revision_ties [get_cells u_regs/u_rev_*]
+if {[llength $revision_ties] != 8} {
+    error "place: [llength $revision_ties] revision ties, not 8"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets {u_regs/rev_id[*]}]
+
 # ties next to their loads, buffers at the ports
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
@@ -89,7 +98,9 @@ global_placement -incremental -timing_driven -density $placement_density
 # Clock gates stand at the centre of the registers that they drive, and
 # each macro gate at its macro's clock pin.
 puts "place: [flow_place_clock_gates sky130_fd_sc_hd__sdlclkp_* $driver_gap] clock gates placed"
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
+
 estimate_parasitics -placement
 
 # Repair leaves nets under case analysis alone, and scan_en and scan_mode
@@ -98,6 +109,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
+flow_connect_supplies
+
+# Spare groups for metal-only changes: sites as a cover of the logic, a
+# complete group within 250 um of every logic cell, then more by density
+# (doc/plan.rst, "Release 2.1"). They come after repair, so that
+# its buffers are covered too.
+flow_spare_table [flow_path spare_cells.txt]
+exec python3 scripts/spare_sites.py [flow_path spare_cells.txt] [flow_path spare_sites.txt] \
+    --radius 221 --holes 3 --extra 2 --max-groups 60 >@ stdout
+set spares [flow_add_spares [flow_path spare_sites.txt]]
+puts "place: [flow_keep_spares $spares] spare cells kept dont_touch"
+detailed_placement
+# no later legalization moves a spare off its site
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
 flow_connect_supplies
 
 # the stage's checks

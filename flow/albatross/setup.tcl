@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/lib/trunk.tcl
+source flow/lib/spares.tcl
 
 set design_top albatross
 set flow_build [flow_env FLOW_BUILD]

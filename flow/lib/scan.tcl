@@ -61,10 +61,12 @@ proc flow_scan_swap {} {
     return $swapped
 }
 
+# Every scan flop but the spares, which stay off the chains with their
+# inputs tied until a metal change joins one.
 proc scan_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -244,8 +246,10 @@ proc flow_scan_stitch {count hosts {max_spread 0.02}} {
     set bands [lrepeat $count {}]
     set band 0
     set filled 0
+    # A unit goes to the next band once it would overrun this one's target
+    # by more than half its length, so that long units don't pile up.
     foreach unit [lsort -integer -index 2 [dict get $units $main]] {
-        while {$band < $count - 1 && $filled >= [lindex $targets $band]} {
+        while {$band < $count - 1 && $filled + [llength [lindex $unit 0]] / 2.0 > [lindex $targets $band]} {
             incr band
             set filled 0
         }

@@ -16,6 +16,7 @@ KINDS = {
     "swap": "the flops at POSITION and POSITION + 1 trade places in the stitch",
     "gate-high": "the scan_mode input of the chain's output gate is tied high",
     "bypass-lockup": "the flop after the chain's lockup latch takes the latch's input, so the chain changes clock without it",
+    "join-spare": "the spare flop --spare joins the chain before the flop at POSITION, as a metal change would join it",
 }
 
 
@@ -44,6 +45,7 @@ def main():
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=100, help="flop index from scan_in, from 0")
     parser.add_argument("--pdk-root", type=Path, default=Path("/opt/pdk"))
+    parser.add_argument("--spare", default="spare_00_sdfrtp_2_0", help="spare flop for join-spare")
     options = parser.parse_args()
 
     references = options.pdk_root / "sky130A" / "libs.ref"
@@ -78,6 +80,17 @@ def main():
         source = connectivity.pin_net(latch, "D")
         text = reconnect(text, flops[position], "SCD", source)
         change = f"{flops[position]}/SCD now on {source}, the input of {latch}"
+    elif options.kind == "join-spare":
+        if options.spare not in netlist.instances:
+            raise SystemExit(f"no spare flop {options.spare}")
+        joined = f"{options.spare}_scan_q"
+        text = reconnect(text, options.spare, "SCD", connectivity.pin_net(flops[position], "SCD"))
+        text = reconnect(text, options.spare, "SCE", connectivity.pin_net(flops[position], "SCE"))
+        text = reconnect(text, options.spare, "Q", joined)
+        text = reconnect(text, flops[position], "SCD", joined)
+        end = text.rindex("endmodule")
+        text = text[:end] + f" wire {joined};\n" + text[end:]
+        change = f"{options.spare} joined between {flops[position - 1]} and {flops[position]}"
     elif options.kind == "hold-sce":
         text = reconnect(text, flops[position], "SCE", "1'b0")
         change = f"{flops[position]}/SCE tied low"
