@@ -241,7 +241,7 @@ check-port-clocks-fault:
 SIGNOFF_FLAGS ?=
 LEVEL_CHECKS := checks check-floorplan check-port-clocks check-handoff tree-figures check-interclock-hold \
   four-state-sweep two-state-sweep four-state-netlist gate-reset-faults reset-power check-gate-timing check-scan \
-  check-abstract
+  check-abstract check-spares-routed check-revision
 signoff: $(B)/final.gds $(B)/synth.v handoff
 	@status=0; \
 	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
@@ -276,7 +276,8 @@ picture: $(B)/3_place.odb
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
 # floorplan check. Each step runs even after another fails.
-CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline
+CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline check-spares check-spares-fault \
+  check-spares-exemptions
 ci-bench:
 	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 

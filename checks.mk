@@ -229,6 +229,9 @@ SPARE_CHECK := $(PYTHON) scripts/spare_check.py
 .PHONY: check-spares check-spares-fault check-spares-exemptions
 check-spares:
 	$(SPARE_CHECK) $(SPARE_DEF)
+.PHONY: check-spares-routed
+check-spares-routed:
+	$(SPARE_CHECK) $(B)/final.def
 
 # The check once on the placed layout, which must pass, and then on bad
 # copies of it: the groups of one stretch of the logic region taken out, a

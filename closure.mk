@@ -265,3 +265,24 @@ congestion-summary:
 	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_cut.rpt),ends before its bbox line)
 	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_garbled.rpt),cannot parse)
 	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_empty.rpt),is empty)
+
+# ---------------------------------------------------------------------------
+# Metal-only rehearsal (scratch, not a release): one spare flop joined to
+# scan chain 0 and one spare buffer put into a signal net of the routed
+# base, wires alone changed, written to $(METAL). It runs beside the flow
+# on cores of its own and never rebuilds the base.
+METAL := $(B)/m1
+METAL_CPUS ?= 12-13
+METAL_THREADS ?= 2
+.PHONY: metal-rehearsal
+metal-rehearsal: PIN := taskset -c $(METAL_CPUS)
+metal-rehearsal: FLOW_THREADS := $(METAL_THREADS)
+metal-rehearsal:
+	test -f $(B)/final.odb || { echo "no routed base $(B)/final.odb"; exit 1; }
+	mkdir -p $(METAL)/logs
+	rm -f $(METAL)/final.*
+	METAL_OUT=$(METAL) $(call run_layout,flow/albatross/metal_rehearsal.tcl,$(METAL)/logs/metal_rehearsal.log)
+	$(PIN) $${PYTHON_EXE:-python3} scripts/gds_merge.py $(METAL)/final.def $(METAL)/final.gds --lef $(TECH_LEF) \
+	  --lef $(CELL_LEF) --lef $(MACRO_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --map $(KIT_MAP) \
+	  > $(METAL)/logs/gds.log 2>&1 || { cat $(METAL)/logs/gds.log; exit 1; }
+	cat $(METAL)/logs/gds.log

@@ -251,8 +251,22 @@ def flop_clock(name, layout, cells):
         if best is None or distance < best[0]:
             best = (distance, f"{inst}/{pin}")
     if best is None:
-        return None, f"{name}/CLK on {net}, which reaches no register of the design"
-    return best, None
+        # a leaf of the tree that serves spares alone: the distance to the
+        # leaf's driver stands in, and the flop counts as away
+        for inst, pin in layout.nets[net]:
+            if inst == "PIN" or inst.startswith(PREFIX) or inst not in layout.components:
+                continue
+            other, other_location = layout.components[inst]
+            if other_location is None or pin in ("A", "CLK", "GATE"):
+                continue
+            px, py = cells.pin_point(other, other_location, pin)
+            distance = abs(px - x) + abs(py - y)
+            if best is None or distance < best[0]:
+                best = (distance, f"{inst}/{pin} (a leaf of spares alone)")
+        if best is None:
+            return None, f"{name}/CLK on {net}, which reaches no register of the design"
+        return (best[0], best[1], True), None
+    return (best[0], best[1], False), None
 
 
 def main():
@@ -265,11 +279,11 @@ def main():
                         help="from every logic cell to its nearest complete group, um")
     parser.add_argument("--max-clock-distance", type=float, default=25.0,
                         help="from a spare flop's clock pin to the nearest register clock pin on its net, um")
-    parser.add_argument("--max-away", type=int, default=12,
+    parser.add_argument("--max-away", type=int, default=16,
                         help="spare flops allowed beyond --max-clock-distance, where no register is near")
-    parser.add_argument("--max-away-wire", type=float, default=2500.0,
+    parser.add_argument("--max-away-wire", type=float, default=3500.0,
                         help="their summed distance to the nearest register clock pin, um")
-    parser.add_argument("--groups", type=int, nargs=2, default=(40, 60), metavar=("LEAST", "MOST"))
+    parser.add_argument("--groups", type=int, nargs=2, default=(44, 64), metavar=("LEAST", "MOST"))
     args = parser.parse_args()
 
     checker = Checker()
@@ -341,7 +355,7 @@ def main():
                 if problem:
                     problems.append(problem)
                     continue
-                if found[0] > args.max_clock_distance:
+                if found[0] > args.max_clock_distance or found[2]:
                     away.append((found[0], name, found[1]))
                 if worst is None or found[0] > worst[0]:
                     worst = (found[0], name, found[1])

@@ -91,12 +91,9 @@ def main():
                         help="weight of a site with no register within 20 um")
     parser.add_argument("--root", nargs="*", default=["core_clk", "axil_clk"],
                         help="clock nets of the ports, which no gate holds")
-    parser.add_argument("--margin", type=float, default=150.0,
-                        help="free core within this distance of the logic may get a hole's group, um")
-    parser.add_argument("--edge", type=float, default=100.0,
-                        help="... and within this distance of the core's edge, where port nets run, um")
+    parser.add_argument("--margin", type=float, default=80.0,
+                        help="free core within this distance of the placed logic is covered too, um")
     parser.add_argument("--rarity", type=int, default=1, help="weigh bins by how few candidates reach them")
-    parser.add_argument("--holes", type=int, default=3, help="groups at most for holes")
     parser.add_argument("--near", type=float, default=150.0, help="reach of a density group, um")
     args = parser.parse_args()
 
@@ -132,6 +129,16 @@ def main():
         bins.setdefault((round(x / args.bin), round(y / args.bin)), []).append(index)
     keys = list(bins)
     centres = np.array([(k[0] * args.bin, k[1] * args.bin) for k in keys], dtype=np.float32)
+    # The free core near the logic counts as well, where the trees and
+    # repair add cells after this placement.
+    x0, y0, x1, y1 = boxes["core"]
+    step = 2 * args.bin
+    area = np.array([(x, y) for x in np.arange(x0 + step / 2, x1, step)
+                     for y in np.arange(y0 + step / 2, y1, step)], dtype=np.float32)
+    area = area[[not inside_macro(point, boxes["macro"], 0.0) for point in area]]
+    area = area[chunked(lambda rows: manhattan(rows, centres).min(axis=1), area) <= args.margin]
+    centres = np.concatenate([centres, area])
+    keys = keys + [("free", index) for index in range(len(area))]
     limit = args.radius - args.bin / 2
     reach = np.concatenate([(manhattan(centres[i:i + 2048], grid) <= limit)
                             & (manhattan(centres[i:i + 2048], flop) <= limit)
@@ -166,35 +173,10 @@ def main():
     if cover > args.max_groups:
         sys.exit(f"spare_sites: the cover needs {cover} groups, over {args.max_groups}")
 
-    # Holes: free core near the logic that the cover leaves farthest from a
-    # site, where repair and the trees add cells after this placement (scan
-    # enable buffers along the core's edge on the first layouts), get the
-    # first further groups.
-    x0, y0, x1, y1 = boxes["core"]
-    step = 2 * args.bin
-    area = np.array([(x, y) for x in np.arange(x0 + step / 2, x1, step)
-                     for y in np.arange(y0 + step / 2, y1, step)], dtype=np.float32)
-    area = area[[not inside_macro(point, boxes["macro"], 0.0) for point in area]]
-    area = area[chunked(lambda rows: manhattan(rows, centres).min(axis=1), area) <= args.margin]
-    edge = np.minimum(np.minimum(area[:, 0] - x0, x1 - area[:, 0]), np.minimum(area[:, 1] - y0, y1 - area[:, 1]))
-    area = area[edge <= args.edge]
-    holes = 0
-    hole_sites = set()
-    while holes < args.holes:
-        distance = chunked(lambda rows: manhattan(rows, grid[chosen]).min(axis=1), area)
-        if distance.max() <= limit:
-            break
-        hole = area[int(np.argmax(distance))]
-        site = int(np.argmin(manhattan(hole[None, :], grid)[0]))
-        chosen.append(site)
-        hole_sites.add(site)
-        holes += 1
-    print(f"spare_sites: {holes} groups for the free core within {args.margin:g} um of the logic")
-
     # density: most cells near, fewest groups near
     cells_near = (manhattan(centres, grid) <= args.near).T.astype(np.float32) @ np.array(
         [len(bins.get(k, ())) for k in keys], dtype=np.float32)
-    while len(chosen) < cover + holes + args.extra:
+    while len(chosen) < cover + args.extra:
         groups_near = (manhattan(grid, grid[chosen]) <= args.near).sum(axis=1)
         chosen.append(int(np.argmax(cells_near * weight / (1.0 + groups_near) ** 2)))
 
@@ -203,7 +185,7 @@ def main():
     # that its leaf wire is short while the group stays complete for them.
     flops = {site: flop[site].copy() for site in chosen}
     for site in chosen:
-        if beside[site] or site in hole_sites:
+        if beside[site]:
             continue
         others = [c for c in chosen if c != site]
         own = ~(reach[:, others].any(axis=1)) if others else np.ones(len(keys), dtype=bool)
@@ -231,7 +213,7 @@ def main():
     print(f"spare_sites: {int((~beside[chosen]).sum())} flops stand away from a register, "
           f"{leaf:.0f} um from their registers in all")
     print(f"spare_sites: {cover} groups cover {len(cells)} cells within {args.radius:.0f} um, "
-          f"{holes} more for holes, {len(chosen) - cover - holes} by density; {isolated} flops with no register within 20 um; "
+          f"{len(chosen) - cover} more by density; {isolated} flops with no register within 20 um; "
           f"worst site distance {worst[worst_cell]:.1f} um from {cells[worst_cell][0]}")
 
 

@@ -122,6 +122,26 @@ def tree_power(path, cells):
     return parts
 
 
+# The spare flops' share of the tree power, an estimate: a leaf driver's
+# switching power in proportion to the sinks it drives, and the whole power
+# of a driver that serves spare flops alone. The extra wire to a far flop is
+# left out of the first part.
+def spare_share(path, cells, sinks, prefix="spare_"):
+    table = {row["instance"]: row for row in read_table(path, POWER_COLUMNS)}
+    by_driver = Counter(sink["driver"] for sink in sinks if sink["pin"].startswith(prefix))
+    sink_count = {cell["instance"]: cell["sinks"] for cell in cells}
+    share = 0.0
+    for driver, spares in by_driver.items():
+        row = table.get(driver)
+        if row is None or driver not in sink_count:
+            fail(f"spare flops hang on {driver}, which neither the power table nor the tree lists")
+        if spares >= sink_count[driver]:
+            share += number(path, row["total_w"]) * 1e3
+        else:
+            share += number(path, row["switching_w"]) * 1e3 * spares / sink_count[driver]
+    return share, sum(by_driver.values()), sum(1 for d, n in by_driver.items() if n >= sink_count[d])
+
+
 def read_pending(path):
     rows = {}
     if not path.is_file():
@@ -208,6 +228,9 @@ def main():
         ("sinks_per_leaf", sinks_per_leaf, f"{len(leaves)} leaf buffers, inverters", "{:.2f}",
          "sinks"),
     ]
+    spare_mw, spare_flops, spare_leaves = spare_share(args.power, cells, sinks)
+    shown.append(("tree_power_spares", spare_mw,
+                  f"{spare_flops} spare flops, {spare_leaves} leaves of spares alone (estimate)", "{:.3f}", "mW"))
     if held_pins:
         shown.append(("sram_held_latest", held_pins[-1]["arrival"],
                       f"{len(held_pins)} held-off SRAM clock pins, {held_pins[-1]['pin']}",

@@ -90,7 +90,11 @@ read_sdc [flow_env FLOW_SDC]
 estimate_parasitics -placement
 flow_report_timing [flow_path reports/4_cts_tree] $flow_corners
 
+# as at placement, with the scan ports' case lifted so that their nets are
+# repaired too
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup at ss, then hold with a margin at both corners. The fast corner
 # has the shortest paths; the margin covers the move from estimated to

@@ -94,7 +94,11 @@ puts "eco: delay cells at the tree roots [llength $delay_cells_before] before, [
 # Slew and load limits with a margin. Sign-off's extraction read up to 7%
 # more transition than the flow's on long nets, where the antenna repair had
 # hung a large load gate on a small driver.
+# The scan outputs' nets are constant under the functional case analysis,
+# which repair passes over; sign-off times them in the shift mode too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Timing repair only where a corner misses.
 set missed 0

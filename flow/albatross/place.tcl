@@ -117,7 +117,7 @@ flow_connect_supplies
 # its buffers are covered too.
 flow_spare_table [flow_path spare_cells.txt]
 exec python3 scripts/spare_sites.py [flow_path spare_cells.txt] [flow_path spare_sites.txt] \
-    --radius 221 --holes 3 --extra 2 --max-groups 60 >@ stdout
+    --radius 221 --margin 80 --extra 2 --max-groups 64 >@ stdout
 set spares [flow_add_spares [flow_path spare_sites.txt]]
 puts "place: [flow_keep_spares $spares] spare cells kept dont_touch"
 detailed_placement

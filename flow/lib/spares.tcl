@@ -2,7 +2,8 @@
 #
 # Each group stands at a site chosen by scripts/spare_sites.py from the
 # placed logic. Its conb_1 ties every input of the group: the flop's reset
-# to HI, every other input to LO, so all spare outputs are static. The
+# to HI and its other inputs to LO, the logic cells' inputs to LO and HI in
+# turn, so all spare outputs are static. The
 # flop's clock joins the clock net of the register nearest the site and
 # the flop stands beside that register, so that the tree builder hangs it
 # on the local tree like any register.
@@ -88,6 +89,7 @@ proc flow_add_spares {sites_file} {
             for {set index 0} {$index < $count} {incr index} {
                 set name ${spare_prefix}${group}_${cell}_$index
                 set inst [odb::dbInst_create $block $master $name]
+                set input 0
                 foreach iterm [$inst getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     if {$cell eq "conb_1"} {
@@ -98,8 +100,13 @@ proc flow_add_spares {sites_file} {
                             $iterm connect $clock_net
                         } elseif {$pin eq "RESET_B"} {
                             $iterm connect $hi
-                        } else {
+                        } elseif {$cell eq "sdfrtp_2"} {
                             $iterm connect $lo
+                        } else {
+                            # Neighbouring inputs of one cell take
+                            # different ties: same-net contacts side by
+                            # side broke the deck's contact spacing (ct.2).
+                            $iterm connect [expr {[incr input] % 2 ? $lo : $hi}]
                         }
                     }
                 }
