@@ -175,8 +175,16 @@ proc flow_buffer_bare_outputs {cell} {
         if {$driver eq "" || [regexp {__(buf|clkbuf|inv|clkinv)_} [[[$driver getInst] getMaster] getName]]} continue
         if {[[$driver getInst] findITerm CLK] ne "NULL"} continue
         set name [string map {[ _ ] {}} [$bterm getName]]
+        # at the port, so that the long wire lies before the buffer, where
+        # repair can reach it
+        set core [[ord::get_db_block] getCoreArea]
+        set box [$bterm getBBox]
+        set x [expr {min(max([flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]], [flow_microns [$core xMin]] + 3.0), \
+            [flow_microns [$core xMax]] - 3.0)}]
+        set y [expr {min(max([flow_microns [expr {([$box yMin] + [$box yMax]) / 2}]], [flow_microns [$core yMin]] + 3.0), \
+            [flow_microns [$core yMax]] - 3.0)}]
         set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${name}_port \
-            -net_name ${name}_port -location [flow_driver_location $net]]
+            -net_name ${name}_port -location [list $x $y]]
         set_dont_touch $buffer
         incr count
     }

@@ -323,7 +323,7 @@ proc flow_hook_macro_gates {gates taps clock corner reach rounds tolerance feed_
         while {$net ne "NULL" && ![$net isDoNotTouch] && ![llength [flow_net_loads $net]]} {
             set driver ""
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [flow_cell_kind [[[$iterm getInst] getMaster] getName]] eq "buffer"} {
+                if {[$iterm isOutputSignal] && [flow_cell_kind [[[$iterm getInst] getMaster] getName]] in {buffer inverter}} {
                     set driver [$iterm getInst]
                 }
             }
