@@ -391,3 +391,58 @@ or run that covers it.
      - Isolated spare flops would use up the tree power margin.
      - Each flop stands beside a register where one is within 40 um; the others are counted and their distance bounded by the spare check.
      - ``make tree-figures`` tree power; ``make check-spares``
+   * - P5-1
+     - high
+     - Twelve isolated spare flops with about 3,000 um of leaf wire draw about 0.16 mW, nearly all of the 0.204 mW tree power margin; the plan's 11 uW a flop on 400 um was an arithmetic slip (15 uW).
+     - Flops beside a register where one is within 40 um, a gated one first; isolated sites weighed down in the cover; the spare check bounds the isolated flops' count and summed distance; the tree figures state the spares' share.
+     - ``make tree-figures`` (``tree_power``, ``tree_power_spares``); ``make check-spares``
+   * - P5-2
+     - high
+     - The axil_clk and core_clk gap moves in steps of a delay cell (0.22 to 0.31 ns at ss), wider than the 0.1 ns window.
+     - The gap is measured on each layout; sizing the axil_clk root's delay cells after the balance was tried in the clock attempts (runs/clock_branches.rst).
+     - ``make tree-figures`` (``gap_ss``, ``gap_ff``)
+   * - P5-3
+     - medium
+     - The spare flops count in the core spread and, on a shared leaf, could set it.
+     - They stay counted like any register; the spare check keeps most beside a register, and the tree figures list the extremes.
+     - ``make tree-figures`` (``core_spread``)
+   * - P5-4
+     - high
+     - The read multiplexer could fold the tie's constant while the cells and nets survive by name, and tie repair ran before any dont_touch.
+     - The ties are dont_touch before tie repair; the check traces each tie net to the D pin of its read data bit.
+     - ``make check-revision`` on the routed netlist and its fault; tests/unit/revision
+   * - P5-5
+     - high
+     - Exempting spares by name alone hides a used spare left off the chains.
+     - A spare is exempt only while its data, scan input, scan enable and reset are on its group's ties.
+     - ``make check-spares-exemptions``
+   * - P5-6
+     - medium
+     - The cover radius left too little for the group's extent and legalization; rows could start outside the core; spares could move in later legalization; cells added after the sites were chosen were not covered.
+     - Radius 221 um, rows clamped inside the core, spares fixed once legalized, and the free core within 80 um of the logic covered too.
+     - ``make check-spares`` on the placed and the routed layout
+   * - P5-7
+     - low
+     - That sign-off needs no entry for the spares was unproven.
+     - Sign-off's structure, equivalence and RTL checks were run on the first layout with spares and passed.
+     - the release run
+   * - P5-8
+     - low
+     - The leakage column was in pW, not nW.
+     - Relabelled.
+     - the plan's table
+   * - P5-9
+     - low
+     - The SRAM spread changed definition after a miss.
+     - Release 2.0's figure over the fourteen gated pins (0.303 ns) is given beside the twenty-pin 0.489 ns; the change follows review R8-3.
+     - ``make tree-figures`` (``core_spread_sram``)
+   * - P5-10
+     - low
+     - One group of headroom under a cap of 48 would stop the flow.
+     - The site script allows 64 and the check 44 to 64.
+     - the placement log; ``make check-spares``
+   * - P5-11
+     - low
+     - The layers a metal-only fix may change were not stated.
+     - The rehearsal keeps the base layers, pins and outline; its record names the layers that changed.
+     - runs/metal_rehearsal.rst

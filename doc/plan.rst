@@ -992,7 +992,7 @@ change needs.
 that a fix can drive a few hundred microns of new wire:
 
 =========== ===== ========== ============== =========================================
-Cell        Count Area, um2  Leakage, tt nW Use in a fix
+Cell        Count Area, um2  Leakage, tt pW Use in a fix
 =========== ===== ========== ============== =========================================
 inv_2       2     7.51       8.5            inversion, a polarity fix
 nand2_2     2     12.51      4.9            any two-input function, with the inverters
@@ -1007,77 +1007,90 @@ conb_1      1     3.75       3.2            ties for the other twelve
 Group       13    121.37     51.7
 =========== ===== ========== ============== =========================================
 
-The leakage is the Liberty's default at tt; 48 groups add 5,826 um2 (about
-1.9% of the placed standard-cell area) and about 2.5 nW, nothing against the
-power target. The conb_1 ties the flop's reset to HI and every other spare
-input to LO, so every spare output is static, and a fix that uses a spare
-lifts only its tie in metal. The flop is a scan flop: a fix that uses it
-joins it to the nearest chain in metal (scan enable to the ``scan_en`` tree,
-scan input from a neighbour's scan output, its output to the next scan
-input), so that no register enters the design outside the chains. Its D,
-scan input, scan enable and reset are tied inactive. Every spare is named
-``spare_<group>_<cell>_<index>`` and the tie nets ``spare_<group>_lo`` and
-``spare_<group>_hi``. The logic spares, the tie and the tie nets are
-``dont_touch``; the flop is not, because the tree builder passes over a
-``dont_touch`` register, and its clock pin must hang on the local tree like
-any other.
+The leakage is the Liberty's default at tt, in pW; the 62 groups that the
+cover takes on the release 2.1 placement add 7,525 um2 (about 2.4% of the
+placed standard-cell area) and about 3.2 nW, nothing against the power
+target. The conb_1 ties the flop's reset to HI and its data, scan input and
+scan enable to LO, and the logic cells' inputs to LO and HI in turn, so that
+every spare output is static and no two neighbouring inputs of one cell
+share a net: on the first layout two same-net contacts side by side at an
+``xor2_2`` broke the deck's contact spacing. A fix that uses a spare lifts
+only its tie in metal. The flop is a scan flop: a fix that uses it joins it
+to the nearest chain in metal (scan enable to the ``scan_en`` tree, scan
+input from a neighbour's scan output, its output to the next scan input),
+so that no register enters the design outside the chains (review P4-2).
+Every spare is named ``spare_<group>_<cell>_<index>`` and the tie nets
+``spare_<group>_lo`` and ``spare_<group>_hi``. The logic spares, the tie and
+the tie nets are ``dont_touch``; the flop is not, because the tree builder
+passes over a ``dont_touch`` register, and its clock pin must hang on the
+local tree like any other. Once legalized, every spare is fixed in place.
 
-**Sites as a cover.** The flow adds the groups after the timing-driven
-global placement and before the clock tree, with the clock gates placed and
-legalized, so the logic stands where it will stay. The project's site script
-reads every logic cell (everything but taps, decaps, fill, diodes and the
-macros: 29,001 cells on the first run), bins them at 5 um and offers a
-candidate site every 10 um in the core outside the macros (5 um halo). A
+**Sites as a cover.** The flow adds the groups at the end of the placement
+stage, after the timing-driven global placement and the repair of slew and
+load, and before the clock tree, so the logic and its repair buffers stand
+where they will stay. The project's site script reads every logic cell
+(everything but taps, decaps, fill, diodes and the macros: 28,955 cells on
+the release placement), bins them at 5 um, and adds the free core within
+80 um of them on a 10 um grid, where the clock tree, timing repair and the
+ECO add cells later: on a cover of the placed cells alone, the routed
+layout had seven such cells 250 to 312 um from every group. A candidate
+site stands every 10 um in the core outside the macros (5 um halo). A
 candidate's flop stands beside the register nearest the site where one is
-within 40 um, and at the site otherwise. A candidate reaches a cell when both
-the site and its flop are within the cover radius. Sites are chosen greedily,
-each the candidate that reaches the most cells not yet reached, a candidate
-with no register within 20 um weighed at 0.8, until every cell is reached;
-sites that the others make redundant are then dropped. The radius is 228 um:
-the 250 um of the target less 2.5 um of binning, about 12 um for the group's
-own extent (its twelve logic cells in a row of at most 24 um, centred on the
-site) and about 7 um for legalization. On the release 2.1 placement the
-cover takes 47 sites. The channels between the macros and the register band
-are covered like the rest, since the cells there (the SRAM pin drivers,
-placement buffers, the register block) count. Further groups then follow
-the logic's density, each at the candidate with the most cells within
-150 um against the square of one plus the groups already there, up to 48 in
-all (624 cells, about 2% of the placed cells). The design review's P4-1
-found that sites spread by density alone leave the channels and the
-register band without a group within reach.
+within 40 um, a register behind a clock gate first, and at the site
+otherwise. A candidate reaches a bin when both the site and its flop are
+within the cover radius. Sites are chosen greedily, each the candidate that
+reaches the most bins not yet reached, a bin weighed by how few candidates
+reach it and a candidate with no register within 20 um weighed at 0.5,
+until every bin is reached; sites that the others make redundant are then
+dropped. A flop that stands at its site moves toward its register as far as
+the bins that only its group reaches allow. The radius is 221 um: the
+250 um of the target less 2.5 um of binning, about 15 um for the group's
+own extent (its twelve logic cells in rows of at most 24 um, clamped inside
+the core) and about 11 um for legalization (review P5-6). On the release
+placement the cover takes 60 sites and two more follow the density of the
+logic, each at the candidate with the most cells within 150 um against the
+square of one plus the groups already there: 62 groups, 806 cells. The
+plan's first estimate of 44 to 48 groups (review P4-1) covered the placed
+cells only; the free core near the logic and the flop beside a register
+take the rest. The channels between the macros and the register band are
+covered like the rest, since the cells there (the SRAM pin drivers, repair
+buffers, the register block) count.
 
 **Spare flops and the tree.** Each flop's clock joins the clock net of the
-register nearest its site (a tap's tree, a unit gate's tree or the axil_clk
+register beside which it stands, or, for a flop at its site, of the
+register nearest the site (a tap's tree, a unit gate's tree or the axil_clk
 tree), so the tree builder hangs it on the same local tree as that register.
-Where that register is within 40 um, the flop stands beside it, within
-about 20 um of an existing leaf net. On the first placement 36 of the 48
-groups are so; the other 12 stand in channels with no register within
-40 um, where the flop stays at the site to keep the group complete, and its
-leaf wire runs up to about 400 um. The tree power estimate at tt and 75 MHz
-is C V^2 f on each flop's clock load: the pin's 2.44 fF and about 2 fF of
-leaf wire give about 1.1 uW a flop beside a register, 0.04 mW for 36, and an
-isolated flop with 100 to 400 um of leaf wire at about 0.15 fF/um draws 4 to
-11 uW, up to 0.13 mW for 12; the flops' own clock-pin internal power is
-counted with the registers, not the tree. That is about 0.17 mW against
-release 2.0's margin of 0.204 mW under 9.823 mW; flops on gated nets draw
-less. The tree power figure states the spares' share: the switching power
-of each spare flop's clock load, taken from the tree's drivers in
-proportion to their load capacitance. The review's P4-3 asked for flops
-near leaf nets for this reason.
+On the release placement 49 of the 62 flops stand within 25 um of a
+register clock pin on their net; 13 stand in channels with no register
+within 40 um, where the flop stays with its group, and their leaf wire runs
+36 to 410 um (about 2,100 um in all). The estimate at tt and 75 MHz is
+C V^2 f on each flop's clock load: the pin's 2.44 fF and a few fF of leaf
+wire give about 1.1 uW a flop beside a register, and an isolated flop with
+100 to 400 um of leaf wire at about 0.2 fF/um draws 5 to 15 uW, so about
+0.05 mW and 0.13 mW; flops on gated nets draw less. That uses most of
+release 2.0's margin of 0.204 mW under 9.823 mW (review P4-3, P5-1). The
+tree figures state the spares' share as an estimate: each leaf driver's
+switching power in proportion to the spare flops among its sinks, and the
+whole power of a leaf driver that serves spare flops alone. The spare flops
+are counted in the core tree's spread like any register.
 
 **The count and distance check.** The project's spare script reads the DEF
 of the placed layout (in CI) and of the routed one (in the release run). It
-counts groups and cells by kind, checks each group's mix and ties, and for
-every logic cell measures the distance to the nearest complete group, as
-the largest Manhattan distance from the cell's centre to any of the group's
-thirteen cells. It prints the worst distance and the cell it was measured
-from and fails above 250 um. It also prints each spare flop's distance to
-the nearest other register on its clock net. The project's own checks that
-would trip on the spares (scan flops off the chains, a flop with a constant
-D, unloaded cells) exempt the ``spare_`` prefix alone, and each is seen to
-fail once on a non-spare cell in the same state. Sign-off needs no entry:
-its equivalence reads the spares as unobservable, and its LVS compares the
-layout with the netlist that holds them.
+counts groups (44 to 64) and cells by kind, checks each group's mix and
+ties, and for every logic cell measures the distance to the nearest complete
+group, as the largest Manhattan distance from the cell's centre to any of
+the group's thirteen cells. It prints the worst distance and the cell it
+was measured from and fails above 250 um. It also prints each spare flop's
+distance to the nearest other register clock pin on its net (or to its
+leaf's driver, where a leaf serves spares alone) and fails if more than 16
+flops stand beyond 25 um or their distances sum to more than 3,500 um. The
+project's own checks that would trip on the spares (scan flops off the
+chains) exempt a spare only while its data, scan input, scan enable and
+reset are on its group's ties (review P5-5), and each was seen to fail on a
+non-spare flop in the same state. Sign-off needs no entry: its equivalence
+read the spares as unobservable on the first layout with them (the
+``structure``, ``equiv`` and ``rtl`` checks passed), and its LVS compares
+the layout with the netlist that holds them.
 
 **Metal revision.** Bits 7:0 of the ID register come from eight conb_1
 cells instantiated in the register block's RTL, one for each bit, each bit
@@ -1088,9 +1101,12 @@ see through a kit cell. The value stays ``0x464D5201``, so the interface,
 every bench's expectation and the locked testbench stay unchanged; bits 7:0
 are the metal revision, ``0x01`` in this base and the next value in each
 metal-only change, whose bench then expects it. The cells are ``dont_touch``
-from synthesis on, so that tie repair, which otherwise gives each load a tie
-of its own, keeps them; they sit beside the read multiplexer with the kit's
-conb_1 placement padding. A test moves one tie to its other output in a copy
+in the layout from the start of placement, ahead of tie repair, which
+otherwise gives each load a tie of its own; they sit beside the read
+multiplexer with the kit's conb_1 placement padding. The check traces each
+tie net through the multiplexer to the D pin of its bit of the read data
+register, so a folded constant fails it even where the cells survive
+(review P5-4). A test moves one tie to its other output in a copy
 of the RTL and reads a different ID; a check finds the eight cells and their
 nets by name in the routed netlist.
 
