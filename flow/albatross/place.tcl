@@ -62,9 +62,11 @@ if {[llength $reset_nets] != 2} {
     error "place: [llength $reset_nets] reset nets, not the core and AXI4-Lite ones"
 }
 lassign $reset_nets core_reset axil_reset
-# A stage every 1,000 um at most: the 1,064 um stage into the taps read
-# 0.775 ns of slew at ss on the release 2.1 layout, against 0.75 ns.
-lassign [flow_build_trunk $core_reset 4 1000 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 core_reset_trunk] \
+# A stage every 1,000 um at most, and the tree's nodes halfway to their
+# taps: on the release 2.1 layout the 1,064 um stage into the middle read
+# 0.775 ns of slew at ss, and the 890 um from the middle to the four tap
+# drivers of each half 0.783 ns, against 0.75 ns.
+lassign [flow_build_trunk $core_reset 4 1000 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 core_reset_trunk 1] \
     trunk_cells trunk_nets reset_taps
 lassign [flow_build_trunk $axil_reset 2 1100 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 axil_reset_trunk] \
     axil_cells axil_nets axil_taps

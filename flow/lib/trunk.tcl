@@ -382,7 +382,8 @@ proc flow_is_unit_gate {iterm} {
 # gate and its tree take about as long as the trunk levels below the middle.
 # A macro's gate is a load like a register. Returns the trunk's cells, its
 # nets, the tap nets and the nets into the gates over registers.
-proc flow_build_trunk {net tap_count spacing inverter buffer prefix} {
+proc flow_build_trunk {net tap_count spacing inverter buffer prefix {midway 0}} {
+    set ::flow_trunk_midway $midway
     set y [flow_channel_y]
     set loads [flow_net_loads $net]
     set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
@@ -458,7 +459,15 @@ proc flow_trunk_node {net members indices taps y inverter name} {
         set loads [concat {*}[lmap index $part { expr {[dict exists $members $index] ? [dict get $members $index] : [continue]} }]]
         if {![llength $loads]} continue
         if {[llength $part] > 1} {
-            set cell [flow_insert_cell $inverter ${name}_$side $loads [list $here $y]]
+            # With midway set, a node's cell stands halfway to the centre of
+            # the taps it serves, so that no net of the trunk spans the whole
+            # way from a node to its taps' drivers.
+            set at $here
+            if {$::flow_trunk_midway} {
+                set there [expr {([lindex $taps [lindex $part 0]] + [lindex $taps [lindex $part end]]) / 2}]
+                set at [expr {($here + $there) / 2}]
+            }
+            set cell [flow_insert_cell $inverter ${name}_$side $loads [list $at $y]]
             lappend ::flow_trunk_cells $cell
             flow_trunk_node [flow_output_net $cell] $members $part $taps $y $inverter ${name}_$side
             continue
