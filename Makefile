@@ -265,7 +265,7 @@ signoff-quick: $(B)/final.gds
 
 # picture of the routed layout for the documents
 PICTURE_ROUTED ?= doc/figures/routed.png
-PICTURE_FLAGS ?= --trunks --mark 'u_mem_*u_icg'
+PICTURE_FLAGS ?= --trunks --mark 'u_mem_*u_icg' --spares spare_
 picture-routed: $(B)/final.def
 	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< $(PICTURE_ROUTED) --width 1200 $(PICTURE_FLAGS)
 

@@ -32,6 +32,10 @@ TRUNK_WIDTH = {"core_reset_trunk": 12.0, "core_clk_trunk": 5.0}
 MARK = ("marked", 0x00c000)
 MARK_RADIUS = 40.0
 MARK_WIDTH = 10.0
+# spare groups given by --spares, each in a square about its cells
+SPARES = ("spares", 0xe6b800)
+SPARE_HALF = 45.0
+SPARE_WIDTH = 10.0
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap)")
 
 
@@ -42,6 +46,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--trunks", action="store_true", help="draw the clock and reset trunks")
     parser.add_argument("--mark", help="ring the cells whose names match this pattern, such as u_mem_*")
+    parser.add_argument("--spares", help="frame each spare group, its cells named PREFIX<group>_...")
     args = parser.parse_args()
 
     lef = Lef([os.environ["CELL_LEF"], os.environ["MACRO_LEF"]])
@@ -49,7 +54,7 @@ def main():
     drawing = db.Layout()
     drawing.dbu = 0.01
     top = drawing.create_cell("placed")
-    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)] + TRUNKS + [MARK]
+    colours = UNITS + [("other", OTHER), ("macro", MACRO), ("die", 0x000000)] + TRUNKS + [MARK, SPARES]
     layers = {name: drawing.layer(index, 0) for index, (name, _) in enumerate(colours)}
 
     # Gates that synthesis named by number take the unit of the registers
@@ -104,6 +109,20 @@ def main():
                               centre.y + MARK_RADIUS * math.sin(step * math.pi / 12)) for step in range(25)]
             top.shapes(layers["marked"]).insert(db.DPath(ring, MARK_WIDTH))
         print(f"picture: {len(marked)} cells ringed")
+    if args.spares:
+        groups = {}
+        for name in layout.components:
+            if name.startswith(args.spares) and layout.components[name][1] is not None:
+                group = name[len(args.spares):].split("_")[0]
+                groups[group] = groups.get(group, db.DBox()) + db.DBox(*box(layout, lef, name))
+        if not groups:
+            raise SystemExit(f"picture: no cell of {args.def_file} starts with {args.spares}")
+        for frame in groups.values():
+            centre = frame.center()
+            square = db.DBox(centre.x - SPARE_HALF, centre.y - SPARE_HALF, centre.x + SPARE_HALF, centre.y + SPARE_HALF)
+            top.shapes(layers["spares"]).insert(db.DPath([square.p1, db.DPoint(square.right, square.bottom), square.p2,
+                                                          db.DPoint(square.left, square.top), square.p1], SPARE_WIDTH))
+        print(f"picture: {len(groups)} spare groups framed")
     die = db.DBox(*layout.die)
     top.shapes(layers["die"]).insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2,
                                                db.DPoint(die.left, die.top), die.p1], 2.0))
