@@ -267,9 +267,9 @@ congestion-summary:
 	$(call expect_failure,$(call CONGESTION_RUN,$(CLOSURE_FAULTS)/congestion_empty.rpt),is empty)
 
 # ---------------------------------------------------------------------------
-# Metal-only rehearsal (scratch, not a release): one spare flop joined to
-# scan chain 0 and one spare buffer put into a signal net of the routed
-# base, wires alone changed, written to $(METAL). It runs beside the flow
+# Metal-only rehearsal (scratch, not a release): one spare flop joined to a
+# scan chain, one spare buffer put into a signal net of the routed base and
+# the metal revision raised by one, wires alone changed, written to $(METAL). It runs beside the flow
 # on cores of its own and never rebuilds the base.
 METAL := $(B)/m1
 METAL_CPUS ?= 12-13

@@ -201,6 +201,32 @@ step folds the byte into a constant or lets another net share a tie.
 routed netlist and checks each net's output and loads against ``REVISION``
 (0x01 by default), which a metal-only change sets to its own value.
 
+Spare cells
+-----------
+
+The layout holds 63 spare groups for metal-only changes, placed so that a
+complete group stands within 250 um (Manhattan) of every logic cell. Each
+group ``spare_<NN>`` holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``,
+one each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2`` and ``buf_4``, a
+scan flop ``sdfrtp_2`` and a ``conb_1``, named
+``spare_<NN>_<cell>_<index>``. The ``conb_1`` drives ``spare_<NN>_lo`` and
+``spare_<NN>_hi``: the flop's reset is on HI and its D, scan input and scan
+enable on LO; the logic spares' inputs are on LO and HI in turn. Every spare
+output is unconnected, so the spares draw leakage only, and each spare flop,
+whose clock is on a leaf of the local tree, the power of its clock pin.
+
+A metal-only change uses a spare by lifting its inputs from the tie nets and
+connecting them, and its output, in metal and vias alone; no cell moves.
+A spare flop that takes part in the logic must join a scan chain in the same
+change: its scan enable to the ``scan_en`` net of a neighbouring register,
+its scan input from a chain neighbour's output and its output to the next
+neighbour's scan input, inside one clock domain (the flop's clock is already
+on the tree of the register nearest it). ``make check-spares`` counts the
+groups and measures the distance on a layout; ``make metal-rehearsal`` is a
+scripted example of such a change (runs/metal_rehearsal.rst). A change is
+its own sign-off level, judged by the frozen check with the base layers,
+pins and outline kept, and it sets its own revision byte.
+
 Keep-outs
 ---------
 

@@ -1,67 +1,117 @@
 Metal-only rehearsal on the release 2.1 base
 ============================================
 
-The release 2.1 base carries 48 spare groups so that a fix after tape-out
-can be made in metal alone (the plan, "Release 2.1: a base ready for
-metal-only fixes"; review rows R8-1 and P4-2). This is a rehearsal of such a
-fix in a scratch build: one spare flop joins a scan chain and one spare
-buffer goes into a signal net of the routed base, and the result is judged
-by sign-off's frozen check with the base layers, pins and outline kept and
-by the scan shift simulation of all eight chains. It is not a release and
-sets no revision byte. The base that we used has the spare groups but not
-yet the register block's metal revision tie cells, so that part of a
-metal change was not rehearsed.
+The release 2.1 base carries 62 spare groups and the ID register's eight
+revision tie cells, so that a fix after tape-out can be made in metal alone
+and the metal revision read back over the register bus (the plan, "Release
+2.1: a base ready for metal-only fixes"; review rows R8-1 and P4-2). This
+run rehearses such a fix in a scratch build on the release 2.1 candidate
+base, the routed layout of commit cda4f99. It is not a release. One spare
+flop joins a scan chain, one spare buffer goes into a signal net, and the
+revision byte goes from 0x01 to 0x02, all in wires. The result is judged by
+sign-off's frozen check with the base layers, pins and outline kept, by the
+revision check, by the scan shift simulation of all eight chains and by
+sign-off's routing, DRC and LVS checks.
+
+The stage
+---------
+
+The stage (flow/albatross/metal_rehearsal.tcl, ``make metal-rehearsal``)
+reads the routed base, build/albatross/final.odb, and finds every object by
+query, so it runs on any base of this flow. It extracts the base first,
+since the buffer's load is picked by its slack on the base's wires.
+
+The spare flop is taken from the unused ones (D, SCD and SCE on the group's
+LO tie, RESET_B on its HI tie, Q open). A place for it is a pair of
+consecutive scan flops A and B on the spare's own clock net, with B's SCD on
+A's Q. Pairs whose link also feeds B's D (a synchronizer's stages) are
+passed over, as are pairs whose scan_en net already has 40 loads, the limit
+of the buffer tree check. The places are ranked by the wire that the detour
+A to spare to B adds over A to B, measured between the pin centres and the
+spare's centre, with ties broken by the spare's name. The first place whose
+group's ``buf_4`` is unused and has a suitable load wins.
+
+A suitable load is an input of a logic gate (no register, latch, clock
+gate, buffer, inverter or tie) that is neither a spare nor ``dont_touch``,
+on a cell-driven signal net, within 30 um of the buffer's output pin. The
+nearest such pin with more than 2 ns of setup slack and a positive hold
+slack over both corners is taken.
+
+The revision is read from the ties: each ``u_regs/u_rev_N`` must drive
+``u_regs/rev_id[N]`` from exactly one output, HI for a 1. The new revision is
+the base's plus one. Each tie whose bit changes swaps its two nets, so that
+the rev_id net moves to the other output and the unused net goes with it.
+The ties and their rev_id nets are ``dont_touch``, as are the logic spares
+and their tie nets, so the flag is lifted for each move and set again after
+it.
+
+The edits are made inside an incremental global route, the wires of every
+net whose pins changed are destroyed, and global and detailed routing and
+the router's antenna check follow. No fill cell is taken out. The stage
+stops if any cell of the base was added, removed, moved, resized or turned,
+or if the router leaves a violation. It writes final.odb, final.def,
+final.v, final.pg.v (with supply pins), base.spef and final.spef to
+build/albatross/m1, and the GDS is merged as for the base. It took 29 s on
+two threads, GDS included.
 
 Change
 ------
 
-Group 40 stands south of ``u_mem_ref1`` in the register band of the
-reference phase store. Its flop is on the leaf clock net
-``clknet_leaf_4_core_clk_trunk_0_1_0_south_out``, which also clocks
-``u_mem_ref1/din0_q[4]`` and ``u_mem_ref1/din0_q[6]``, neighbours in chain
-0. The spare now stands between them, as flop 24 of chain 0 counted from 0
-at ``scan_in[0]``. The group's ``buf_4`` stands 9 um from ``_31809_``, a
-``nand2_1`` load of the resampler's ``cos_q[12]``, whose paths through that
-pin had 4.27 ns of setup slack at ss in the base.
+The stage picked group 00, which stands among the registers of the
+resampler's sine multiplier, ``u_resamp/u_coord/u_mul_sin``. Its flop is on
+the leaf clock net ``clknet_leaf_20__00643_``, which also clocks that
+multiplier's ``product[23]`` and ``sum_q[23]``, neighbours in chain 2. The
+spare stands inside the box that their link spans, so the detour is 0 um.
+It is now flop 67 of chain 2, counted from 0 at ``scan_in[2]``. The group's
+``buf_4`` stands 1.8 um from ``_29333_/A1``, an ``o21a_1`` input on net
+``_10782_`` (driven by the ``a22o_1`` ``_29330_``), whose paths had 8.290 ns
+of setup slack at ss and 0.402 ns of hold slack at ff in the base.
 
-=================================== ================================ ================================
-Pin                                 Base                             Rehearsal
-=================================== ================================ ================================
-``spare_40_sdfrtp_2_0/SCD``         ``spare_40_lo``                  ``u_mem_ref1/din0_q[4]``
-``spare_40_sdfrtp_2_0/SCE``         ``spare_40_lo``                  ``net1338`` (scan_en tree)
-``spare_40_sdfrtp_2_0/Q``           open                             ``spare_40_sdfrtp_2_0_q``
-``u_mem_ref1/din0_q[6]/SCD``        ``u_mem_ref1/din0_q[4]``         ``spare_40_sdfrtp_2_0_q``
-``spare_40_buf_4_0/A``              ``spare_40_lo``                  ``u_resamp/u_coord/cos_q[12]``
-``spare_40_buf_4_0/X``              open                             ``spare_40_buf_4_0_x``
-``_31809_/B``                       ``u_resamp/u_coord/cos_q[12]``   ``spare_40_buf_4_0_x``
-=================================== ================================ ================================
+In the table, the two registers go by their RTL names without the
+``$_DFF_P_`` suffix of the netlist.
 
-The spare flop's D stays on the tie and its RESET_B on ``spare_40_hi``.
-``net1338`` is the scan_en net of both neighbours and has 16 loads now.
+============================================== ============================================== ==============================================
+Pin                                            Base                                           Rehearsal
+============================================== ============================================== ==============================================
+``spare_00_sdfrtp_2_0/SCD``                    ``spare_00_lo``                                ``u_resamp/u_coord/u_mul_sin/product[23]``
+``spare_00_sdfrtp_2_0/SCE``                    ``spare_00_lo``                                ``net8405`` (scan_en tree)
+``spare_00_sdfrtp_2_0/Q``                      open                                           ``spare_00_sdfrtp_2_0_q``
+``u_resamp/u_coord/u_mul_sin/sum_q[23]/SCD``   ``u_resamp/u_coord/u_mul_sin/product[23]``     ``spare_00_sdfrtp_2_0_q``
+``spare_00_buf_4_0/A``                         ``spare_00_lo``                                ``_10782_``
+``spare_00_buf_4_0/X``                         open                                           ``spare_00_buf_4_0_x``
+``_29333_/A1``                                 ``_10782_``                                    ``spare_00_buf_4_0_x``
+``u_regs/u_rev_0/HI``                          ``u_regs/rev_id[0]``                           ``_00771_``
+``u_regs/u_rev_0/LO``                          ``_00771_``                                    ``u_regs/rev_id[0]``
+``u_regs/u_rev_1/HI``                          ``_00784_``                                    ``u_regs/rev_id[1]``
+``u_regs/u_rev_1/LO``                          ``u_regs/rev_id[1]``                           ``_00784_``
+============================================== ============================================== ==============================================
 
-The stage (flow/albatross/metal_rehearsal.tcl, ``make metal-rehearsal``)
-reads the routed base, build/albatross/final.odb, and stops unless the base
-is as the change expects: the link, the shared clock net, the tied pins and
-the unused outputs. It starts an incremental global route, moves the pins,
-and destroys the wires of the six nets whose pins changed. The spare buffer
-and the tie net are ``dont_touch``, so the flag is lifted for each move and
-set again after it. Incremental global route, detailed route and the
-router's antenna check follow. No fill cell is taken out. The stage stops
-if any cell of the base was added, removed, moved or resized, or if the
-router leaves a violation. It writes final.odb, final.def, final.v,
-final.pg.v (with supply pins) and final.spef to build/albatross/m1, and the
-GDS is merged as for final.gds. It took 25 s on two threads::
+The spare flop's D stays on the tie and its RESET_B on ``spare_00_hi``.
+``net8405`` is the scan_en net of ``sum_q[23]`` and has 18 loads now, 17
+before. ``_00771_`` and ``_00784_`` are the ties' unused nets and carry no
+load. The stage's log::
 
-   rehearsal: 6 nets routed again: net1338, spare_40_buf_4_0_x, spare_40_lo, spare_40_sdfrtp_2_0_q, u_mem_ref1\/din0_q\[4\], u_resamp\/u_coord\/cos_q\[12\]
+   rehearsal: 62 unused spare flops, 283 places on a chain
+   rehearsal: spare_00_sdfrtp_2_0 between u_resamp\/u_coord\/u_mul_sin\/product\[23\]$_DFF_P_ and u_resamp\/u_coord\/u_mul_sin\/sum_q\[23\]$_DFF_P_, 0.0 um of detour
+   rehearsal: spare_00_buf_4_0 into _29333_/A1 on _10782_, 1.8 um away, setup slack 8.290 ns, hold slack 0.402 ns
+   rehearsal: revision 0x01 of the base becomes 0x02
+   rehearsal: u_regs\/u_rev_0 drives rev_id[0] from LO
+   rehearsal: u_regs\/u_rev_1 drives rev_id[1] from HI
+   rehearsal: 10 nets routed again: _00771_, _00784_, _10782_, net8405, spare_00_buf_4_0_x, spare_00_lo, spare_00_sdfrtp_2_0_q, u_regs\/rev_id\[0\], u_regs\/rev_id\[1\], u_resamp\/u_coord\/u_mul_sin\/product\[23\]
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
-   rehearsal: 285301 cells as in the base
-   flow: scan_en drives a tree of 586 nets
+   rehearsal: 284791 cells as in the base
+   flow: scan_en drives a tree of 565 nets
+
+The router also warns that 25 nets keep their non-default rule only as
+taper near pins (DRT-9919) and that the clock net
+``clknet_2_3__f_core_clk_trunk_1_1_1_north_out`` has guides and no wire
+(ANT-9311). The base's ECO stage prints both warnings with the same figures.
 
 The base's and the rehearsal's DEF have the same components, special nets
-and pins, and their nets differ in exactly these six, so the router moved
-no neighbour. The netlists differ only in the seven pins above and the two
-new nets.
+and pins, and their nets differ in exactly the ten above, so the router
+moved no neighbour. The netlists differ only in the eleven pins of the table
+and the two new nets.
 
 Commands
 --------
@@ -69,80 +119,90 @@ Commands
 ::
 
    make metal-rehearsal
+   make check-revision REVISION_NETLIST=build/albatross/m1/final.v REVISION=0x02
+   make check-revision REVISION_NETLIST=build/albatross/m1/final.v REVISION=0x01
    taskset -c 12-13 signoff run -j 2 tests/cases/metal_rehearsal/albatross_m1.toml --only frozen --out build/signoff/m1_frozen
+   taskset -c 12-13 python3 scripts/check_scan_shift.py --netlist build/albatross/m1/final.v --pdk-root /opt/pdk --work build/checks/scan/m1 --jobs 2
    taskset -c 12-13 signoff run -j 2 tests/cases/metal_rehearsal/albatross_m1.toml --only routing,drc,lvs --out build/signoff/m1_layout
-   taskset -c 12-13 python3 scripts/check_scan_shift.py --netlist build/albatross/m1/final.v --work build/checks/scan/m1 --jobs 2
 
-The scan check ran with VERILATE as the make include sets it for ``make
-check-scan``. The scratch configuration restates the block's settings from
-the level's own and points at build/albatross/m1. Its frozen start is the
-base's DEF rather than its database, since sign-off's OpenROAD refuses the
-layout tool's database ("incompatible database schema revision 0.139 >
-0.129").
+The scan check is the command of ``make check-scan`` with
+``SCAN_NETLIST=build/albatross/m1/final.v``, a folder of its own and two
+build threads, with VERILATE as the make include sets it. The scratch
+configuration restates the block's settings from the level's own and points
+at build/albatross/m1. Its frozen start is the base's DEF, since sign-off's
+OpenROAD cannot read the layout tool's database.
+
+Revision check
+--------------
+
+The check finds the ties by name in the rehearsal's netlist and passes for
+0x02::
+
+   bit  cell            kind    want  driving  net               loads  reaches
+   0    u_regs/u_rev_0  conb_1  LO    LO       u_regs/rev_id[0]  1      u_regs/rdata_q[0]$_DFFE_PP0P_/D (5 cells)
+   1    u_regs/u_rev_1  conb_1  HI    HI       u_regs/rev_id[1]  1      u_regs/rdata_q[1]$_DFFE_PP0P_/D (6 cells)
+   2    u_regs/u_rev_2  conb_1  LO    LO       u_regs/rev_id[2]  1      u_regs/rdata_q[2]$_DFFE_PP0P_/D (5 cells)
+   ...
+   7    u_regs/u_rev_7  conb_1  LO    LO       u_regs/rev_id[7]  1      u_regs/rdata_q[7]$_DFFE_PP0P_/D (6 cells)
+   PASS revision 0x02: 8 tie cells, each net loaded and read into its rdata_q bit
+
+With the base's revision it fails on the two moved ties::
+
+     bit 0: u_regs/u_rev_0 drives u_regs/rev_id[0] from LO, expected HI for revision 0x01
+     bit 1: u_regs/u_rev_1 drives u_regs/rev_id[1] from HI, expected LO for revision 0x01
+   FAIL revision 0x01: 2 problems
 
 Frozen check
 ------------
 
 ::
 
-   PASS  frozen       3 of 3 items passed, 55 s
+   PASS  frozen       3 of 3 items passed, 60 s
 
-The items ``base_layers``, ``pins`` and ``outline`` each read "0 changes",
-and the figures were 0 cells added, removed, resized and moved, and 6 nets
-rerouted. To see that the configuration can fail, we moved the spare buffer
-one site east in a copy of the rehearsal's DEF (build/checks/frozen_fault)
-and ran the same check on it with ``-D layout=build/checks/frozen_fault``::
-
-   FAIL  frozen       2 of 3 items passed, 52 s
-           fail base_layers: 2 changes: spare_40_buf_4_0 (sky130_fd_sc_hd__buf_4 gone from 1427.38 427.04 MX), spare_40_buf_4_0 (sky130_fd_sc_hd__buf_4 new at 1427.84 427.04 MX)
-
-Routing, DRC and LVS
---------------------
-
-The three checks took 30 minutes on two threads::
-
-   FAIL  drc          3 of 4 items passed, 1443 s
-           fail rule/ct.2: 1 of 'ct.2 : min. mcon spacing : 0.19um' at (15.87, 493.68) in albatross
-   FAIL  routing      5 of 6 items passed, 1616 s
-           fail rules/Cut_Spacing/mcon: 1 in .../m1_layout/routing/violations.txt: spare_14_lo at 15.870 493.680 um
-   PASS  lvs          10 of 10 items passed, 1772 s
-
-LVS compared 285,301 instances, 34,491 nets and 232 ports. Routing found no
-open, short or wire outside the die. The one marker that both routing and
-DRC report lies on group 14's tie net, over ``spare_14_xor2_2_0`` (whose A
-and B both take ``spare_14_lo``) near the core's west edge, about 1.4 mm from
-the change. That net's wires are the base's, unchanged, and the kit's deck
-run on a 40 um clip around the point finds the same ct.2 marker in the
-base's GDS as in the rehearsal's. The fault is the base's: its sign-off
-would fail routing and drc on it too. The layout tool's own checker finds
-nothing there in either layout.
+The items ``base_layers``, ``pins`` and ``outline`` each read "0 changes".
+The figures were 0 cells added, removed, resized and moved, and 8 nets
+rerouted: the ten nets above less ``_00771_`` and ``_00784_``, which have a
+single pin and no wire.
 
 Scan shift
 ----------
 
-The script traces every chain from the netlist, so the longer chain needs
-no setting::
+::
 
-   FAIL: 47 of 5591 scan flops are on no chain, such as spare_00_sdfrtp_2_0
-   chain 0: 693 flops, u_mem_mag1/addr0_q[4]$_DFFE_PP_ to u_mem_mag0/addr0_q[3]$_DFFE_PP_, clock core_clk (rise), 235 buffers and inverters, 0 inversions
-   PASS: chain lengths 693 693 694 695 693 693 693 690, mean 693.0, longest 0.29% above it (at most 2.0%)
-   chain 0: PASS, length 693, 2122 cycles compared (1400 shifted bits, 18 with scan_mode 0)
-   ...
-   chain 7: PASS, length 690, 2125 cycles compared (1403 shifted bits, 18 with scan_mode 0)
-   FAIL: scan shift of 8 chains in 4 s
+   note: 61 spare scan flops on no chain, such as spare_01_sdfrtp_2_0
+   PASS: chain lengths 692 693 698 691 688 693 693 696, mean 693.0, longest 0.72% above it (at most 2.0%)
+   chain 2: PASS, length 698, 2129 cycles compared (1404 shifted bits, 18 with scan_mode 0)
+   PASS: scan shift of 8 chains in 6 s
 
-All eight chains shift, chain 0 at 693 flops against the base's 692. The
-check as a whole fails because the 47 unused spare flops lie on no chain.
-The base fails it the same way with 48, so this is the script's rule that
-every scan flop is on a chain, not a fault of the change. The plan asks
-that the chain checks exempt unused spares by their prefix, and the script
-does not do so yet. We left it unchanged.
+All eight chains shift. Chain 2 has 698 flops against the base's 697, and
+the other chains keep their lengths. The 61 unused spares are exempt, since
+their inputs are still on their ties, and spare_00 is traced on the chain
+like any flop. The base gives the same result with 62 exempt spares.
 
 With the spare's SCE tied low in a copy of the netlist
-(``tests/scan/make_fault.py hold-sce --chain 0 --position 24``) the trace
-is unchanged and chain 0 fails::
+(``tests/scan/make_fault.py hold-sce --chain 2 --position 67``), the trace
+is unchanged and chain 2 fails from the first cycles that pass the spare::
 
-   chain 0: FAIL, length 693, 1416 of 2122 cycles differ, first at cycles 694 (shift, 0 for 1), 695 (shift, 0 for 1), 696 (shift, 0 for 1), 697 (shift, 0 for 1)
+   chain 2: FAIL, length 698, 1423 of 2129 cycles differ, first at cycles 702 (shift, 0 for 1), 703 (shift, 0 for 1), 706 (shift, 0 for 1), 707 (shift, 0 for 1)
+
+The other seven chains then differ only in unload cycles, after the wrong
+chain 2 contents have been captured.
+
+Routing, DRC and LVS
+--------------------
+
+The three checks took 25 minutes on two threads::
+
+   PASS  drc          3 of 3 items passed, 1157 s
+   PASS  routing      6 of 6 items passed, 1322 s
+   PASS  lvs          10 of 10 items passed, 1497 s
+
+Routing found no open of 33,835 signal nets, no short, no rule violation
+and no wire outside the die or above met4. The kit's deck ran 236 rules
+without a marker, with the SRAM as a black box and density not checked.
+LVS compared 284,791 instances, 34,765 nets and 232 ports. The make target
+was run once more after the checks, and it wrote the same DEF and netlist
+and a GDS that differed only in its time stamps.
 
 Timing
 ------
@@ -151,20 +211,26 @@ These figures are the layout tool's, on its own extraction of each layout,
 and not sign-off's. The chain's links are read in shift, the buffer's path
 in the functional mode.
 
-============================================ ================= ================= ================ ================
-Path                                         Setup at ss, base Setup at ss, m1   Hold at ff, base Hold at ff, m1
-============================================ ================= ================= ================ ================
-``din0_q[4]`` to ``din0_q[6]``, shift        +37.850 ns        (replaced)        +0.292 ns        (replaced)
-``din0_q[4]`` to the spare, shift            --                +37.695 ns        --               +0.338 ns
-the spare to ``din0_q[6]``, shift            --                +38.124 ns        --               +0.223 ns
-``cos_q[12]`` through ``_31809_/B``, func    +4.272 ns         +4.062 ns         +0.732 ns        +0.808 ns
-worst of the block, func                     +0.45 ns          +0.45 ns          +0.09 ns         +0.09 ns
-============================================ ================= ================= ================ ================
+==================================================== ================= ================= ================ ================
+Path                                                 Setup at ss, base Setup at ss, m1   Hold at ff, base Hold at ff, m1
+==================================================== ================= ================= ================ ================
+``product[23]`` to ``sum_q[23]``, shift              +38.236 ns        (replaced)        +0.312 ns        (replaced)
+``product[23]`` to the spare, shift                  (new)             +37.995 ns        (new)            +0.350 ns
+the spare to ``sum_q[23]``, shift                    (new)             +38.228 ns        (new)            +0.218 ns
+through ``_29333_/A1``, func                         +8.290 ns         +8.062 ns         +0.402 ns        +0.458 ns
+worst of the block, func                             +0.56 ns          +0.56 ns          +0.04 ns         +0.04 ns
+==================================================== ================= ================= ================ ================
 
-Not checked
------------
+Not rehearsed or not checked
+----------------------------
 
-Sign-off's slack, antenna, equivalence, power and bench checks were not
-run on the rehearsal, and no other sign-off check than those above. The
-marker on ``spare_14_lo`` stays open in the base, as does the spare prefix
-in the scan shift check.
+Only wires were changed, and only a flop, a buffer and two ties were used.
+The other spare gates, a change of logic function, and a repair of antenna
+or timing after the change were not rehearsed. The RTL still instantiates
+the ties for 0x01, so sign-off's rtl and equiv checks would find the two
+revision bits changed. A real metal release needs the same move in the RTL,
+which this scratch build does not make. Sign-off's slack, antenna,
+equivalence, crossings, power and bench checks were not run on the
+rehearsal, and neither was the ID register's unit test. The benches still
+expect the ID with revision 0x01, and a metal level would have to raise
+that expectation too.

@@ -308,7 +308,12 @@ def remove(text, components, nets):
     removed = {"COMPONENTS": 0, "NETS": 0}
     lines = []
     section = None
+    skipping = False
     for line in text.splitlines(keepends=True):
+        # the rest of an entry being removed, up to its closing semicolon
+        if skipping:
+            skipping = not line.rstrip().endswith(";")
+            continue
         header = re.match(r"^(COMPONENTS|NETS)\s+\d+\s*;", line)
         if header:
             section = header.group(1)
@@ -317,8 +322,7 @@ def remove(text, components, nets):
         elif section:
             entry = re.match(r"^\s*-\s+(\S+)", line)
             if entry and spare.plain(entry.group(1)) in (components if section == "COMPONENTS" else nets):
-                if not line.rstrip().endswith(";"):
-                    fail(f"{entry.group(1)} spans several lines")
+                skipping = not line.rstrip().endswith(";")
                 removed[section] += 1
                 continue
             if section == "NETS" and components:

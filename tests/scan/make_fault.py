@@ -24,7 +24,7 @@ def verilog_net(name):
     return f"{name} " if name.startswith("\\") else name
 
 
-def reconnect(text, instance, pin, net):
+def reconnect(text, instance, pin, net, add=False):
     escaped = re.escape(f"\\{instance} " if re.search(r"[^\w]", instance) else f"{instance} ")
     statement = re.compile(r"(\bsky130_fd_sc_hd__\w+\s+" + escaped + r"\s*\()([^;]*)(\);)")
     match = statement.search(text)
@@ -32,6 +32,9 @@ def reconnect(text, instance, pin, net):
         raise SystemExit(f"instance {instance} not found")
     body, count = re.subn(r"(\." + pin + r"\s*\()[^()]*(\))", lambda m: m.group(1) + verilog_net(net) + m.group(2),
                           match.group(2))
+    if count == 0 and add:
+        # an output left open is not in the netlist's port list
+        body, count = match.group(2).rstrip() + f",\n    .{pin}({verilog_net(net)})", 1
     if count != 1:
         raise SystemExit(f"{instance} has {count} {pin} pins")
     return text[:match.start(2)] + body + text[match.end(2):]
@@ -86,7 +89,7 @@ def main():
         joined = f"{options.spare}_scan_q"
         text = reconnect(text, options.spare, "SCD", connectivity.pin_net(flops[position], "SCD"))
         text = reconnect(text, options.spare, "SCE", connectivity.pin_net(flops[position], "SCE"))
-        text = reconnect(text, options.spare, "Q", joined)
+        text = reconnect(text, options.spare, "Q", joined, add=True)
         text = reconnect(text, flops[position], "SCD", joined)
         end = text.rindex("endmodule")
         text = text[:end] + f" wire {joined};\n" + text[end:]
