@@ -80,7 +80,8 @@ has no effect; every other access answers OKAY.
 ======= ============ ==== ============ ========================================================
 Offset  Name         Type Reset        Fields
 ======= ============ ==== ============ ========================================================
-0x000   ID           RO   0x464D5201   identification
+0x000   ID           RO   0x464D5201   bits 31:8 identification 0x464D52, bits 7:0 the metal
+                                       revision (0x01 in this base; doc/integration.rst)
 0x004   CTRL         RW   0x00000007   bit 0 ENABLE (pairs may start), bit 1 EMPHASIS
                                        (high-pass emphasis in the log-polar passes), bit 2
                                        WINDOW (raised-cosine window on the tile passes)
