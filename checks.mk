@@ -320,10 +320,11 @@ check-revision:
 
 # The check once on the netlist with the net of u_rev_3 moved from LO to HI,
 # which must fail for 0x01 and pass for 0x09.
+REVISION_CHECK = $(PYTHON) scripts/check_revision.py $(1) --revision $(2) --lib $(LIB_SLOW) --lib $(MACRO_LIB)
 check-revision-fault:
 	$(PYTHON) tests/faults/make_faults.py moved-tie $(REVISION_NETLIST) $(REVISION_FAULT)/final.v --instance u_regs/u_rev_3
-	$(call expect_failure,$(PYTHON) scripts/check_revision.py $(REVISION_FAULT)/final.v --revision 0x01 --lib $(LIB_SLOW) --lib $(MACRO_LIB),u_rev_3 drives .* from HI.* expected LO)
-	$(PYTHON) scripts/check_revision.py $(REVISION_FAULT)/final.v --revision 0x09 --lib $(LIB_SLOW) --lib $(MACRO_LIB)
+	$(call expect_failure,$(call REVISION_CHECK,$(REVISION_FAULT)/final.v,0x01),u_rev_3 drives .* from HI.* expected LO)
+	$(call REVISION_CHECK,$(REVISION_FAULT)/final.v,0x09)
 
 # The revision unit test once on a register block whose read multiplexer
 # takes the revision byte from a constant, as in release 2.0: a moved tie
