@@ -31,7 +31,13 @@ release_1_1 (7f90f1f)        albatross      GDS     +0.50     0.00      +0.035  
 eco1 (run 2)                 albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
 release_1_2 (3f95b01)        albatross_eco1 ECO     +0.50     0.00      +0.042    153 gcells over   0     4.81 mm2 core, 47.8%
 power_recovery (7)           albatross      GDS     +0.66     0.00      +0.135    137 gcells over   --    4.81 mm2 core, 47.9%
-release_2_0 (a9ad745)      albatross      GDS     +0.66     0.00      +0.135    137 gcells over   0     4.81 mm2 core, 47.9%
+release_2_0 (a9ad745)        albatross      GDS     +0.66     0.00      +0.135    137 gcells over   0     4.81 mm2 core, 47.9%
+spares (1) 48 groups         albatross      GDS     +0.61     0.00      +0.110    not recorded      --    4.81 mm2 core
+spares (3) 62 groups         albatross      GDS     +0.69     0.00      +0.111    not recorded      0     4.81 mm2 core
+spares (6a) ports, ties      albatross      GDS     +0.69     0.00      +0.119    not recorded      --    4.81 mm2 core
+spares (6b) reset stages     albatross      GDS     +0.71     0.00      +0.135    not recorded      --    4.81 mm2 core
+spares (7) clock attempt 3   albatross      GDS     +0.71     0.00      +0.136    not recorded      --    4.81 mm2 core
+spares (candidate)           albatross      GDS     +1.03     0.00      +0.142    221 gcells over   --    4.81 mm2 core
 ============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
@@ -67,3 +73,9 @@ layout of the release run (release_2_0.rst); its row took its timing from
 the slack, electrical, power and clocks checks alone, so its DRC column is
 empty. Release 2.0's overflow comes from its route stage's report, as for
 release 1.1.
+
+spares.rst describes the runs of release 2.1 and metal_rehearsal.rst the
+scratch metal-only change on its candidate layout; their timing comes from
+the slack, electrical, power and clocks checks alone, and DRC from a run of
+the routing, antenna and DRC checks where one was made. The candidate's
+overflow comes from its route stage's report.
