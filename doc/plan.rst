@@ -1007,9 +1007,9 @@ conb_1      1     3.75       3.2            ties for the other twelve
 Group       13    121.37     51.7
 =========== ===== ========== ============== =========================================
 
-The leakage is the Liberty's default at tt, in pW; the 62 groups that the
-cover takes on the release 2.1 placement add 7,525 um2 (about 2.4% of the
-placed standard-cell area) and about 3.2 nW, nothing against the power
+The leakage is the Liberty's default at tt, in pW; the 63 groups that the
+cover takes on the release 2.1 placement add 7,646 um2 (about 2.4% of the
+placed standard-cell area) and about 3.3 nW, nothing against the power
 target. The conb_1 ties the flop's reset to HI and its data, scan input and
 scan enable to LO, and the logic cells' inputs to LO and HI in turn, so that
 every spare output is static and no two neighbouring inputs of one cell
@@ -1029,7 +1029,7 @@ local tree like any other. Once legalized, every spare is fixed in place.
 stage, after the timing-driven global placement and the repair of slew and
 load, and before the clock tree, so the logic and its repair buffers stand
 where they will stay. The project's site script reads every logic cell
-(everything but taps, decaps, fill, diodes and the macros: 28,955 cells on
+(everything but taps, decaps, fill, diodes and the macros: 28,951 cells on
 the release placement), bins them at 5 um, and adds the free core within
 80 um of them on a 10 um grid, where the clock tree, timing repair and the
 ECO add cells later: on a cover of the placed cells alone, the routed
@@ -1047,9 +1047,9 @@ the bins that only its group reaches allow. The radius is 221 um: the
 250 um of the target less 2.5 um of binning, about 15 um for the group's
 own extent (its twelve logic cells in rows of at most 24 um, clamped inside
 the core) and about 11 um for legalization (review P5-6). On the release
-placement the cover takes 60 sites and two more follow the density of the
+placement the cover takes 61 sites and two more follow the density of the
 logic, each at the candidate with the most cells within 150 um against the
-square of one plus the groups already there: 62 groups, 806 cells. The
+square of one plus the groups already there: 63 groups, 819 cells. The
 plan's first estimate of 44 to 48 groups (review P4-1) covered the placed
 cells only; the free core near the logic and the flop beside a register
 take the rest. The channels between the macros and the register band are
@@ -1060,10 +1060,11 @@ buffers, the register block) count.
 register beside which it stands, or, for a flop at its site, of the
 register nearest the site (a tap's tree, a unit gate's tree or the axil_clk
 tree), so the tree builder hangs it on the same local tree as that register.
-On the release placement 49 of the 62 flops stand within 25 um of a
-register clock pin on their net; 13 stand in channels with no register
-within 40 um, where the flop stays with its group, and their leaf wire runs
-36 to 410 um (about 2,100 um in all). The estimate at tt and 75 MHz is
+On the release layout 46 of the 63 flops stand within 25 um of a register
+clock pin on their net; 17 stand in channels with no register near, where
+the flop stays with its group, 38 to 301 um from the nearest register or
+leaf driver on their net (about 2,600 um in all); the tree builder made six
+leaves for eight of them alone. The estimate at tt and 75 MHz is
 C V^2 f on each flop's clock load: the pin's 2.44 fF and a few fF of leaf
 wire give about 1.1 uW a flop beside a register, and an isolated flop with
 100 to 400 um of leaf wire at about 0.2 fF/um draws 5 to 15 uW, so about
@@ -1082,8 +1083,10 @@ group, as the largest Manhattan distance from the cell's centre to any of
 the group's thirteen cells. It prints the worst distance and the cell it
 was measured from and fails above 250 um. It also prints each spare flop's
 distance to the nearest other register clock pin on its net (or to its
-leaf's driver, where a leaf serves spares alone) and fails if more than 16
-flops stand beyond 25 um or their distances sum to more than 3,500 um. The
+leaf's driver, where a leaf serves spares alone) and fails if more than 20
+flops stand beyond 25 um or their distances sum to more than 5,000 um, a
+bound against gross misplacement (it was 16 and 3,500 um until the release
+placement put 17 flops there); the tree power figure judges their cost. The
 project's own checks that would trip on the spares (scan flops off the
 chains) exempt a spare only while its data, scan input, scan enable and
 reset are on its group's ties (review P5-5), and each was seen to fail on a

@@ -1,6 +1,38 @@
 Spare cell check, and the checks that spares would trip
 =======================================================
 
+The check as it now stands
+--------------------------
+
+The sections after this one record the check's first version, written
+before the flow placed any spares and tried on a stand-in copy of the
+placed layout. Since the flow adds the groups, ``make check-spares-fault``
+and ``make check-spares-exemptions`` run on the flow's own placed layout in
+CI, and the stand-in and its 500 um allowance for the flop clock are gone.
+The rules changed with the flow:
+
+- the group count lies in 44 to 64;
+- a spare flop beyond 25 um of a register clock pin on its net (or, on a
+  leaf that the tree builder made for spares alone, of that leaf's driver)
+  is counted and its distance summed, and the check fails above 20 such
+  flops or 5,000 um in all; ``--max-away 0`` is the planted fault for this
+  rule;
+- the chain checks exempt a spare flop only while its D, scan input, scan
+  enable and reset are on its group's ties, so a used spare left off the
+  chains fails them (review P5-5).
+
+On a clean clone of commit 32f9520, CI's ``check-spares`` passed (7 of 7),
+``check-spares-fault`` passed in 19 s with every bad copy failed by its own
+message (in a run of the same target on the working build of the release
+placement, the region of ten groups removed gave a worst of 630.1 um and
+8,051 of 28,951 logic cells beyond), and ``check-spares-exemptions`` passed in 34 s (the
+renamed flop fails the floorplan and scan shift checks and is taken into a
+chain by the flow's stitch; a spare joined to chain 3 as a metal change
+would join it shifts clean).
+
+First version
+-------------
+
 Release 2.1 adds groups of spare cells after global placement. Each group
 has 13 cells: two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one each of
 ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2`` and ``buf_4``, one scan

@@ -38,6 +38,7 @@ spares (6a) ports, ties      albatross      GDS     +0.69     0.00      +0.119  
 spares (6b) reset stages     albatross      GDS     +0.71     0.00      +0.135    not recorded      --    4.81 mm2 core
 spares (7) clock attempt 3   albatross      GDS     +0.71     0.00      +0.136    not recorded      --    4.81 mm2 core
 spares (candidate)           albatross      GDS     +1.03     0.00      +0.142    221 gcells over   --    4.81 mm2 core
+release_2_1 (33566a8)        albatross      GDS     +1.03     0.00      +0.142    221 gcells over   0     4.81 mm2 core, 48.1%
 ============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
