@@ -1,18 +1,18 @@
 name,figure,value
 albatross,bench_pair_cycles,11642
-albatross,cell_area_um2,352597
+albatross,cell_area_um2,362267
 albatross,core_area_um2,4.81455e+06
 albatross,die_area_um2,4.93293e+06
-albatross,excepted_endpoints,1230
+albatross,excepted_endpoints,1232
 albatross,exceptions,7
-albatross,hold_slack_ns,0.134543
+albatross,hold_slack_ns,0.141777
 albatross,max_delays_ns,12
 albatross,period_ns,13.333
-albatross,power_mw,96.8564
-albatross,setup_slack_ns,0.664048
-albatross,synth_cells,23193
-albatross,timed_endpoints,26255
-albatross,wire_length_um,1.68528e+06
+albatross,power_mw,97.3596
+albatross,setup_slack_ns,1.02556
+albatross,synth_cells,22869
+albatross,timed_endpoints,26256
+albatross,wire_length_um,1.7284e+06
 albatross-eco1,bench_pair_cycles,11642
 albatross-eco1,cell_area_um2,348465
 albatross-eco1,core_area_um2,4.81455e+06

@@ -9,39 +9,40 @@ correlator with peak search run fourteen passes per pair through ten
 256x32 SRAMs. The block is one flat level, `albatross`, on sky130hd at 75 MHz,
 in a 4:1 strip.
 
-This is release 2.0, a new base built from the RTL by the same flow,
-floorplan, pins, clock trunk and reset tree as release 1.1. Each SRAM port's
-clock passes a clock gate opened by that port's chip-select pin register, so
-a macro sees a clock edge only in a cycle in which it is accessed, and the
-unused port 1 of the six single-port macros has a gate that stays closed.
-The macros' Liberty charges every clock edge, selected or not, so this cuts
-the block's power on the sustained workload from 121.6 mW to 96.9 mW.
-Release 1.2's fix, unit clock gates held open while the core logic reset is
-asserted, is folded into the RTL, and the constraints keep 0.15 ns of hold
-margin between the two clocks (the plan, "Release 2.0"; runs/power_recovery.rst).
+This is release 2.1, a base ready for metal-only fixes. It is built from the
+RTL by release 2.0's flow, floorplan, pins, macro placement and clock and
+reset distribution, in the frozen outline, and adds what a change after
+tape-out needs: 63 groups of spare cells, a complete group within 250 um of
+every logic cell, and a metal-programmable revision byte, bits 7:0 of the ID
+register, taken from eight kept tie cells (`0x01` in this base; the ID still
+reads `0x464D5201`). A scratch rehearsal joined a spare flop to a scan chain,
+put a spare buffer into a net and raised the revision to `0x02` in metal
+alone, and passed sign-off's frozen check with the base layers kept (the
+plan, "Release 2.1"; runs/spares.rst, runs/metal_rehearsal.rst).
 
-The layout and figures below come from the release run on commit a9ad745
-(runs/release_2_0.rst): `make release` on a clean checkout with an empty
-build folder and home, which built the layout from the RTL, signed it off,
-ran the project's own checks, built the hand-off views and ran sign-off again
-with its release bars. Earlier releases are rebuilt from their own commits
-with the same command: release 1.2 is commit f2da0e9 (its run was on commit
-3f95b01, runs/release_1_2.rst), release 1.1 is commit 7f90f1f
-(runs/release_1_1.rst) and release 1.0 is commit 39177c0 (its run was on
-commit ba889ce, runs/release_1_0.rst). Later commits than a9ad745 change
+The layout and figures below come from the release run on commit 33566a8
+(runs/release_2_1.rst): `make release SIGNOFF_FLAGS=--record` on a clean
+checkout with an empty build folder and home, which built the layout from
+the RTL, signed it off, ran the project's own checks, built the hand-off
+views and ran sign-off again with its release bars. Earlier releases are
+rebuilt from their own commits with the same command: release 2.0 is commit
+4a4a5b5 (its run was on commit a9ad745, runs/release_2_0.rst), release 1.2 is
+commit f2da0e9 (run on 3f95b01), release 1.1 is commit 7f90f1f and release
+1.0 is commit 39177c0 (run on ba889ce). Later commits than 33566a8 change
 documents and the sign-off record that the run wrote, not what the flow
 builds.
 
-![Routed layout of release 2.0](doc/figures/routed.png)
+![Routed layout of release 2.1](doc/figures/routed.png)
 
-The picture is the routed layout of release 2.0, drawn from the DEF of the
-working tree's build of commit a9ad745, which equals the release run's, by
-scripts/picture.py (`make picture-routed`): macros hatched, standard cells
-coloured by unit (resampler green, FFT red, CORDIC orange, correlator purple,
-sequencer brown, register block blue, tile writer cyan, result output pink,
-memory interfaces grey), the core_clk trunk in black, the core reset trunk in
-magenta, and the twenty SRAM port clock gates ringed in green, each at its
-macro's clock pin.
+The picture is the routed layout of release 2.1, drawn by
+scripts/picture.py (`make picture-routed`) from the routed DEF of an earlier
+release run on commit f1a3890, which has the same SHA-256 as the release
+run's (runs/release_2_1.rst): macros hatched,
+standard cells coloured by unit (resampler green, FFT red, CORDIC orange,
+correlator purple, sequencer brown, register block blue, tile writer cyan,
+result output pink, memory interfaces grey), the core_clk trunk in black,
+the core reset trunk in magenta, the twenty SRAM port clock gates ringed in
+green, and each of the 63 spare groups framed in gold.
 
 ## Targets and results
 
@@ -52,35 +53,37 @@ and so is the SRAM power.
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `make signoff` |
 | Release bars | nothing open | SIGNOFF PASS, 32 checks | `signoff run --release` |
-| Power on the sustained workload at tt | at most 100 mW (release 1.2: 121.55 mW) | 96.86 mW | sign-off goal `power_mw` |
-| Macros' share of it | at most 66 mW (release 1.2: 88.9 mW) | 63.87 mW | sign-off goal `macro_power_mw` |
-| Power with the core reset held, other inputs still, tt | at most 35 mW (release 1.2: 57.9 mW) | 29.5 mW | `make reset-power` |
+| Spare groups | about 44 to 48 groups of 13 cells, a complete group within 250 um of every logic cell | 63 groups, 819 cells; worst cell 246.4 um from a complete group | `make check-spares` (placed, CI), `check-spares-routed` |
+| Metal revision byte | ID `0x464D5201`, bits 7:0 from eight kept ties | `0x464D5201`; eight ties found by name, each read into its data bit; a moved tie reads `0x464D5200` | `make check-revision`, tests/unit/revision |
+| Metal-only use of the spares | rehearsed in a scratch build | a spare flop on chain 2, a spare buffer in a net, revision `0x02`: frozen check (base layers, pins, outline), scan shift of 8 chains, routing, DRC, LVS passed | runs/metal_rehearsal.rst |
+| Power on the sustained workload at tt | at most 100 mW | 97.36 mW | sign-off goal `power_mw` |
+| Macros' share of it | at most 66 mW | 63.87 mW | sign-off goal `macro_power_mw` |
+| Power with the core reset held, other inputs still, tt | at most 35 mW | 30.1 mW | `make reset-power` |
 | Cycles per tile pair, sustained | at most 15,000 | 11,642 | bench `test=workload` |
-| Setup at ss, 1.60 V, 100 C with 5% OCV, both modes | slack >= 0 | +0.664 ns (func), +6.828 ns (shift) | sign-off slack |
-| Hold at ss, tt and ff, both modes | slack >= 0 | +0.135 ns (ff) | sign-off slack |
-| Hold between axil_clk and core_clk at ff, both modes | +0.10 ns beyond the specified 0.05 ns, a slack of 0 under 0.15 ns | +0.196 ns under 0.15 ns | `make check-interclock-hold` |
+| Setup at ss, 1.60 V, 100 C with 5% OCV, both modes | slack >= 0 | +1.026 ns (func), +6.892 ns (shift) | sign-off slack |
+| Hold at ss, tt and ff, both modes | slack >= 0 | +0.142 ns (ff) | sign-off slack |
+| Hold between axil_clk and core_clk at ff, both modes | +0.10 ns beyond the specified 0.05 ns, a slack of 0 under 0.15 ns | +0.197 ns under 0.15 ns | `make check-interclock-hold` |
 | Gate enables, 4 unit and 14 macro port gates, both modes, ss and ff | slack >= 0 | all positive | `make check-gate-timing` |
-| Static IR drop, VPWR and VGND, fed at the west and east edges | at most 3% | 0.49% and 0.54% | sign-off ir |
+| Static IR drop, VPWR and VGND, fed at the west and east edges | at most 3% | 0.50% and 0.54% | sign-off ir |
 | Die area, outline fixed at RTL freeze | at most 4,932,932 um2 | 4,932,931 um2 (4,423.36 x 1,115.20 um) | sign-off goals |
 | Ports, pin shapes and order against release 1.2 | unchanged | 232 pins unchanged | `make check-abstract` |
-| Cells at W = 16 | at most 46,000 | 23,190 synthesized; 30,689 placed | sign-off size |
+| Cells at W = 16 | at most 46,000 | 22,869 synthesized; 31,433 placed | sign-off size |
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 | sign-off drc, lvs, antenna |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 94.8% lines, 90.6% branches; 28 of 30 and 17 of 20 | sign-off coverage, mutants |
 | Gated registers clocked in reset, from any start | four-state seeds 1 to 40 of each reset test, two-state `reset_min` starts 1 to 300, netlist seeds 7, 18, 25, 35 | 160 of 160, 300 of 300, 16 of 16 | `make four-state-sweep`, `two-state-sweep`, `four-state-netlist` |
-| Macro clock pulses against chip-select cycles | equal on every port, none on an unused one | equal, 16 of 16 runs | tests/unit/macro_clocks |
 | Signal layers | met1 to met4, met5 for the grid | met1 to met4 | floorplan check |
-| Scan | eight chains, shift at 25 MHz | eight chains of 690 to 695 flops, one lockup latch | scan shift check |
+| Scan | eight chains, shift at 25 MHz | eight chains of 688 to 697 flops, one lockup latch; 63 spare flops off the chains with their inputs tied | scan shift check |
 | Cells from the core_clk port to a clock gate over registers | at most 8 | 5 | `make tree-figures` |
 | Cells from the core_clk port to any register or SRAM clock pin | at most 12 | 11 | `make tree-figures` |
-| Mean core_clk arrival at the registers, ss | at most 3.3 ns | 3.087 ns | `make tree-figures` |
-| Spread of arrivals in the core tree, ss | at most 0.25 ns | 0.303 ns, pending | `make tree-figures` |
-| The same with the SRAM clock pins, ss | at most 0.30 ns (release 1.2: 0.252 ns) | 0.489 ns, pending | `make tree-figures` |
-| Mean arrival of axil_clk less core_clk | within 0.1 ns at ss and ff | +0.104 ns (pending) and -0.009 ns | `make tree-figures` |
-| Cells from the core logic reset source to any reset pin | at most 16 | 7 | `make tree-figures` |
-| Delay of that reset to any reset pin, ss | at most 5.0 ns | 4.215 ns | `make tree-figures` |
-| Slack of the reset's assertion at ports, gates and SRAM selects, ss | at least 0 | +0.891 ns | `make tree-figures` |
-| Clock tree power on the sustained workload | below 9.823 mW | 9.619 mW | `make tree-figures` |
-| Hand-off read-back | within 20 ps of sign-off at each port, ss, tt and ff | within 3 ps (ss), 1 ps (tt) and 13 ps (ff) | `make check-handoff` |
+| Mean core_clk arrival at the registers, ss | at most 3.3 ns | 3.385 ns, pending | `make tree-figures` |
+| Spread of arrivals in the core tree, ss | at most 0.25 ns | 0.331 ns, pending | `make tree-figures` |
+| The same with the fourteen gated SRAM clock pins, ss | at most 0.30 ns | 0.362 ns, pending (release 2.0: 0.303 ns over 14 pins, 0.489 ns over 20) | `make tree-figures` |
+| Mean arrival of axil_clk less core_clk | within 0.1 ns at ss and ff | +0.041 ns (ss) and -0.019 ns (ff) | `make tree-figures` |
+| Cells from the core logic reset source to any reset pin | at most 16 | 9 | `make tree-figures` |
+| Delay of that reset to any reset pin, ss | at most 5.0 ns | 4.139 ns | `make tree-figures` |
+| Slack of the reset's assertion at ports, gates and SRAM selects, ss | at least 0 | +1.195 ns | `make tree-figures` |
+| Clock tree power on the sustained workload, spare flops included | below 9.823 mW | 9.745 mW, of it about 0.137 mW for the spare flops (estimate) | `make tree-figures` |
+| Hand-off read-back | within 20 ps of sign-off at each port, ss, tt and ff | within 1 ps (ss), 18 ps (tt) and 14 ps (ff) | `make check-handoff` |
 | No 512x32 macro anywhere | none | none | no-512 check |
 
 The clock and reset figures are read at ss (and ff for the gap) on sign-off's
@@ -88,40 +91,56 @@ extraction by the project's own script, in the release run itself.
 
 ## Status
 
-Closed in release 2.0:
+Closed in release 2.1:
 
-- Every used SRAM port is clocked only when it is accessed, and the six
-  unused ports never toggle after the first clock edge: the workload draws
-  96.86 mW and the macros 63.87 mW, and holding the core reset draws 29.5 mW
-  (review rows R7-1, P2-1, P2-3). A unit test counts each macro's clock
-  pulses against its chip-select cycles and fails on release 1.2's wrapper,
-  on a gate held open and on a gate opened a cycle early; the last is also
-  a planted fault that fails sign-off's bench.
-- Release 1.2's reset term at the unit gates is in the RTL, with the bench
-  run from `reset_min` start 14; the planted gate reset fault fails the bench
-  and the four-state run (R7-2).
-- Every path between the clocks holds 0.15 ns of hold uncertainty in the
-  constraints, so the margin no longer rests on hand-placed cells (R7-4,
-  P2-2); the reset tree reaches the unit gates' reset terms (R7-3).
-- The base is built again from the RTL with release 1.2's pins, shapes and
-  order, drawn from a table of its abstract, and the ECO level has left the
-  tree. An independent review of the release 2.0 plan added P3-1 to P3-13
+- Spare groups for metal-only changes (review rows R8-1, P4-1 to P4-3,
+  P5-1, P5-5, P5-6): 63 groups of thirteen cells, added after placement and
+  repair and before the clock tree at sites chosen as a cover of the logic
+  and of the free core within 80 um of it, every spare named `spare_` and
+  fixed in place, the logic spares and their ties `dont_touch`. The spare
+  flop is a scan flop with its inputs tied inactive and its clock on the
+  local tree. The project's spare check passes on the placed layout in CI
+  and on the routed layout in the release run, and fails on a layout with
+  the groups of one region removed and on seven other bad inputs. The scan
+  chain checks exempt a spare only while its inputs are on its ties, and
+  fail on a non-spare flop off the chains.
+- The metal revision byte (R8-2, P5-4): bits 7:0 of the ID register come
+  from eight kept tie cells, `0x01` in this base. A unit test reads
+  `0x464D5200` and `0x464D5209` from copies with a tie moved, and fails on
+  a read multiplexer that folds the byte; the revision check finds the ties
+  by name in the routed netlist and traces each to its read data bit.
+- A metal-only change was rehearsed in a scratch build (P4-2, P5-11): sign-off's
+  frozen check with the base layers, pins and outline kept, the scan shift
+  of all eight chains, routing, DRC and LVS passed, and the revision check
+  read `0x02` (runs/metal_rehearsal.rst).
+- The SRAM clock spread counts the fourteen gated pins, the six held-off
+  ones shown beside it (R8-3); the gap between the trees' means is met at
+  ss and ff; the reset trunk's stages and the scan outputs' port buffers
+  were fixed on the way (runs/spares.rst).
+- An independent review of the release 2.1 plan added P5-1 to P5-11
   (doc/design_review.rst).
 
 Open and known limits:
 
 - Three clock figures miss their targets and stand in signoff/pending with
-  their causes: the spread of the core tree (0.303 ns against 0.25), the same
-  with the SRAM clock pins (0.489 ns against 0.30) and the gap between the
-  trees' means at ss (+0.104 ns against 0.1). One branch in the west stays
-  early after every balance, and the held-off port 1 pin of `u_mem_tb3`
-  arrives late, its gate 400 um away from it. Sign-off's own clock checks
-  pass (runs/power_recovery.rst).
-- Five mutants survive sign-off's bench, as in release 1.2: two in the unit
-  gates' reset terms, caught by tests/unit/gate_reset, and three older ones
-  (runs/mutant_survivors.rst). Mutants that change only power at the SRAM
-  gates could not be caught by the bench; tests/unit/macro_clocks covers
-  them.
+  their causes and the attempts made: the core tree's spread (0.331 ns
+  against 0.25), the same with the fourteen gated SRAM pins (0.362 ns
+  against 0.30) and the mean core_clk arrival (3.385 ns against 3.3 ns). The
+  branch of the west tap that set release 2.0's spread is no longer early;
+  three attempts at it are recorded in runs/clock_branches.rst, and the
+  spread now lies between other branches (R8-4). Sign-off's own clock
+  checks pass.
+- The cover takes 63 groups, more than the plan's estimate of 44 to 48,
+  which covered the placed cells only; the routed layout needs the free core
+  near the logic covered as well. Seventeen spare flops stand in channels
+  with no register near, eight of them on leaves that the tree builder made
+  for spares alone; the spares' share of the tree power is estimated at
+  about 0.14 mW.
+- The global route reports 221 gcells over capacity (release 2.0: 137,
+  release 1.0: 71); detailed routing is clean.
+- Five mutants survive sign-off's bench, as in release 2.0
+  (runs/mutant_survivors.rst); tests/unit/gate_reset and
+  tests/unit/macro_clocks catch the gate ones.
 - The router's own noise estimate flags the long reset trunk nets, which are
   kept from its repair and routed with double spacing; sign-off does not
   analyse crosstalk.
@@ -145,12 +164,15 @@ checks, the unit tests, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the equivalence proof of the placed netlist
 against the RTL, the early sign-off on the placed layout, the floorplan
-check and the fixed-outline check.
+check, the fixed-outline check, and the spare check on the placed layout
+with its planted faults and the chain checks' spare exemptions.
 
 `make signoff` builds the layout from the RTL to GDS and the hand-off views,
 and runs the whole sign-off and the project's own checks, the clock and
-reset figures, the reset sweeps, the reset power, the gate timing and the
-abstract check among them. `make release` adds sign-off's release bars.
+reset figures, the reset sweeps, the reset power, the gate timing, the
+abstract check, the spare check on the routed layout and the revision check
+among them. `make metal-rehearsal` builds the scratch metal-only change on
+the routed layout (runs/metal_rehearsal.rst). `make release` adds sign-off's release bars.
 Only SIGNOFF PASS counts as signed off.
 
 Required tools: the sign-off command `signoff`, the synthesis, layout,
