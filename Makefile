@@ -49,6 +49,12 @@ export SYNTH_STAGES := $(B)/synth_stages
 export SYNTH_REPORTS := $(B)/reports/synth
 export FLOW_SDC := constraints/func.sdc
 
+# The layout is built against the 90 MHz grade's period and judged at both
+# grades. The SDC reads the period from the environment.
+CORE_PERIOD ?= 11.111
+export CORE_PERIOD
+PERIOD_VALUE := --value "CORE_PERIOD=$(CORE_PERIOD)"
+
 STAMP = $(PYTHON) scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 
@@ -75,7 +81,7 @@ views: $(B)/views/done
 # synthesis
 $(B)/synth.stamp: $(B)/views/done $(DESIGN_FILES) FORCE
 	@test -n "$(DESIGN_FILES)" || { echo "no RTL files for $(DESIGN)"; exit 1; }
-	@$(STAMP) $@ $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIB) --value "DONT_USE=$(DONT_USE)"
+	@$(STAMP) $@ $(DESIGN_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIB) --value "DONT_USE=$(DONT_USE)" $(PERIOD_VALUE)
 $(B)/synth.v: $(B)/synth.stamp
 	$(run_synthesis)
 	$(PYTHON) scripts/cell_count.py $@ --lib $(LIB_SLOW) --macro-lef $(MACRO_LEF) > $(B)/reports/synth/count.txt
@@ -84,7 +90,7 @@ synth: $(B)/synth.v
 
 # floorplan: outline, macros, pins, taps, scan swap
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/pins.tcl flow/albatross/outline.tcl $(FLOW_SDC)
+	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/pins.tcl flow/albatross/outline.tcl $(FLOW_SDC) $(PERIOD_VALUE)
 $(B)/1_floorplan.odb: $(B)/floorplan.stamp
 	mkdir -p $(B)/logs $(B)/reports
 	rm -f $@ $(@:.odb=.def)
@@ -101,7 +107,7 @@ pdn: $(B)/2_pdn.odb
 
 # placement: scan stitch, SRAM pin drivers, timing-driven placement
 $(B)/place.stamp: $(B)/2_pdn.odb FORCE
-	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) flow/albatross/place.tcl scripts/spare_sites.py $(FLOW_SDC) $(FLOW_PLACE_HOOK)
+	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) flow/albatross/place.tcl scripts/spare_sites.py $(FLOW_SDC) $(PERIOD_VALUE) $(FLOW_PLACE_HOOK)
 $(B)/3_place.odb: $(B)/place.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/place.tcl,$(B)/logs/3_place.log)
@@ -109,7 +115,7 @@ place: $(B)/3_place.odb
 
 # clock trees, then setup and hold repair at the slow and fast corners
 $(B)/cts.stamp: $(B)/3_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_place.odb $(FLOW_LIB) flow/albatross/cts.tcl $(FLOW_SDC) $(LIB_ff_n40C_1v95) $(FLOW_CTS_HOOK)
+	@$(STAMP) $@ $(B)/3_place.odb $(FLOW_LIB) flow/albatross/cts.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(LIB_ff_n40C_1v95) $(FLOW_CTS_HOOK)
 $(B)/4_cts.odb: $(B)/cts.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/cts.tcl,$(B)/logs/4_cts.log)
@@ -117,7 +123,7 @@ cts: $(B)/4_cts.odb
 
 # global route with repair, antennas, detailed route, decap and fill cells
 $(B)/route.stamp: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(RC_RULES)
+	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES)
 $(B)/5_route.odb: $(B)/route.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/route.tcl,$(B)/logs/5_route.log)
@@ -161,7 +167,7 @@ $(ECO_SPEF)/%.spef: $(B)/route_parasitics.stamp
 .SECONDARY: $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
 
 $(B)/eco.stamp: $(B)/5_route.odb $(ECO_DIODES) $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef) FORCE
-	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(RC_RULES) $(ECO_DIODES) \
+	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(ECO_DIODES) \
 	  $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
 $(B)/6_eco.odb: $(B)/eco.stamp
 	rm -f $@ $(@:.odb=.def)

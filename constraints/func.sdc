@@ -1,12 +1,17 @@
 # albatross functional mode
 
 # clocks
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+# One set of constraints serves both speed grades, and only the periods
+# differ. CORE_PERIOD is 11.111 for the 90 MHz grade and 13.333 for the
+# 75 MHz grade, and the layout is built against the first.
+set core_period $::env(CORE_PERIOD)
+set axil_period [format %.3f [expr {2 * $core_period}]]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # The AXI4-Lite clock comes from the same divider as core_clk and rises with
 # it, so it is created on its own port with the same origin and every path
 # between the two clocks is timed as synchronous.
-create_clock -name axil_clk -period 26.666 -waveform {0 13.333} [get_ports axil_clk]
+create_clock -name axil_clk -period $axil_period -waveform [list 0 $core_period] [get_ports axil_clk]
 
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -16,7 +16,7 @@ def main():
     parser.add_argument("stamp", type=Path)
     parser.add_argument("inputs", nargs="*", type=Path)
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE that the stage also depends on")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     digest = hashlib.sha256()
     lines = []

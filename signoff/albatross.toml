@@ -1,61 +1,15 @@
-# Albatross-FMR, flat block on sky130hd
-include = "signoff/albatross.limits.toml"
+# Albatross-FMR, flat block on sky130hd, 75 MHz grade
+include = ["signoff/albatross.limits.toml", "signoff/albatross_common.toml"]
 design = "design.json"
-
-# core_clk and axil_clk come from one divider, edge-aligned
-related_clocks = [["core_clk", "axil_clk"]]
-
-[files]
-synth = "build/albatross/synth.v"
-def = "build/albatross/final.def"
-gds = "build/albatross/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "13.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-# run-time copy of the kit LEF with antenna gate areas on the input pins
-lef = "build/albatross/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_mem_*/u_macro/addr0*", "u_mem_*/u_macro/addr1*", "u_mem_*/u_macro/wmask0*"]
-reason = "the macro's Liberty limits these pins to 0.04 ns of transition, which no sky130hd cell meets at the slow corner; each pin has a strong driver placed at the pin, and the SDC sets the limit that holds them"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axil_rst_n"]
-reason = "asynchronous reset ports, each taken through a two-flop synchronizer in its own domain"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]", "s_axil_wstrb[2]"]
-reason = "registers are 32-bit aligned and none is wider than 16 bits, so the byte offset and the upper half of the write data are not used"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from core_clk to axil_clk registers; it feeds only a scan flop's scan data input, which scan_en at 0 leaves unread"
-
-# hand-off views: the committed abstract and timing models equal a rebuild from the routed layout
-[[rebuilt]]
-committed = "views/albatross.lef"
-built = "build/albatross/handoff/albatross.lef"
-
-[[rebuilt]]
-committed = "views/albatross.*.lib"
-built = "build/albatross/handoff/albatross.*.lib"
 
 # The RTL with the resampler's clock gate left on its plain enable: the
 # bench's reset_min run from start 14 and the four-state run from seed 25
