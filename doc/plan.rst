@@ -1167,3 +1167,188 @@ tree power on the workload, spare flops included    9.619 mW       below 9.823 m
 
 .. [2] Counted over all twenty SRAM clock pins, the six held-off ones
    among them.
+
+Release 3.0: a 90 MHz grade of the same block
+---------------------------------------------
+
+Release 3.0 is a faster grade of the release 2.1 block. One layout is built
+from the RTL against 90 MHz constraints, with ``core_clk`` at 11.111 ns and
+``axil_clk`` at 22.222 ns, both still rising together from one divider. The
+layout is judged twice, as the level ``albatross-90`` at 90 MHz and as
+``albatross`` at 75 MHz with that level's limits unchanged. The function,
+the cycle counts, the outline, pins, macro placement, spare groups and
+revision byte are those of release 2.1. A pair still takes 11,642 cycles,
+which is 129.4 us at 90 MHz, so the grade registers about 7,730 pairs/s
+against 6,440 at 75 MHz.
+
+One set of functional constraints (constraints/func.sdc) serves both
+grades. It reads the core period from the variable ``CORE_PERIOD`` and
+gives axil_clk twice that period, and the two grades differ in nothing
+else. Release 2.1 stays buildable from its own commit.
+
+**Register paths.** A path between registers has the period less the
+0.4 ns of setup uncertainty, the capturing flop's setup time and the
+launching flop's clock-to-output, with 5% OCV on cells and wires. Release
+2.1 met 75 MHz with +1.026 ns at ss. The period shrinks by 2.222 ns, so any
+path with less than +2.222 ns of slack at 75 MHz fails at 90 MHz, and the
+worst must lose about 1.2 ns.
+
+**Ports.** The port budgets stay in nanoseconds as the specification gives
+them, since the neighbours' delays do not shrink with this block's clock.
+Sign-off counts them from the mean clock arrival at the registers (review
+P6-2), so the insertion delay cancels and a port register spends only its
+offset from that mean. After the mean arrival the ports have:
+
+================================= ======== ==================
+Ports                             Budget   Derivation
+================================= ======== ==================
+``s_tile_tready``, north          4.71 ns  11.111 - 0.4 - 6.0
+tile inputs, north                4.71 ns  11.111 - 0.4 - 6.0
+``m_res_*``, south                5.41 ns  11.111 - 0.4 - 5.3
+AXI4-Lite, west, on axil_clk      9.82 ns  22.222 - 0.4 - 12
+================================= ======== ==================
+
+At the north ready output, the launching register may lag the mean by up to
+300 ps (sign-off's clock check holds it there), and with OCV on the
+unshared clock path about 4 ns remain for the clock-to-output, the port
+buffer and the wire. A tile input has its 4.71 ns from the port to the
+capturing register, and there the offset counts the other way, since a
+register clocked early captures sooner. The port registers must therefore
+stay within the offset on both sides of the mean, because an early capture
+costs the inputs what a late launch costs the outputs.
+
+**SRAM read data.** The read data still leaves each macro after the falling
+edge, and the half period shrinks from 6.667 to 5.556 ns. With the macro's
+clock-to-output, the uncertainty and the setup time of "Sizes and margins",
+5.556 - 0.53 - 0.4 - 0.3 = 4.3 ns remain for the read bus to the capture
+registers.
+
+**Between the clocks.** Paths between core_clk and axil_clk are timed as
+synchronous, now with 11.111 ns from a core edge to the next AXI4-Lite
+edge. Hold does not depend on the period, so the hold targets stand at both
+grades, with the 0.15 ns of hold uncertainty between the clocks.
+
+**Reset assertion.** The core logic reset's assertion must reach the output
+ports, the clock gate enables and the SRAM selects within the cycle (review
+P6-1). Release 2.1 does this with +1.195 ns at 75 MHz through a 4.14 ns
+trunk, worst at ``m_res_tdata[8]`` with its 5.3 ns output delay. At
+11.111 ns the same path would come out about -1.03 ns. The timer follows
+it only with its preset and clear arcs enabled, so a setup report of the
+register paths does not show it. The assertion figure, and every other
+figure of the project that depends on the period, is therefore measured
+at both grades. The port registers may take their clear from a short
+branch of their own, kept out of the balanced trunk. On the worst path
+such a branch must deliver the clear more than 1.03 ns sooner than the
+trunk does.
+
+**Unit latencies.** Every unit keeps its latency from the cycle table, so
+no pass gets longer and the locked testbench, which counts in cycles,
+serves both grades:
+
+============================================== ======
+Unit                                           Cycles
+============================================== ======
+Resampler                                      20
+Bank select register                           1
+Buffer read                                    4
+FFT                                            44
+CORDIC                                         10
+Reference phase read                           3
+Phasor former                                  3
+Peak search                                    2
+Warp setup                                     3
+============================================== ======
+
+A path that is too long is fixed inside its unit's latency and never by
+adding a stage. We move a register from a short stage into the long one
+beside it, keep a product in carry-save form across the register and
+resolve it in the next stage, turn constant factors into shifts and adds,
+or move work that the resampler does for each point into the three cycles
+of the warp setup.
+
+Added registers cost clock tree power (review P6-3). Release 2.1's tree
+draws 9.745 mW on the workload at 75 MHz against the target of 9.823 mW,
+and a flop costs about 2 uW of it, so the margin pays for about 39 flops.
+We keep the RTL work to about 35 flops net. A product kept in carry-save
+form across a register adds a sum and a carry word, about 31 flops for one
+32-bit product, so moves that keep the flop count come first: a register
+moved across logic of the same width, or a carry-save pair resolved before
+it is registered again.
+
+**Power and IR.** The power targets keep release 2.0's energy a cycle, so
+they scale with the clock. The 100 mW at 75 MHz is 120 mW at 90 MHz, the
+macros' 66 mW is 79 mW, and the power with the core reset held goes from
+35 to 42 mW. Scaled the same way, release 2.1's 97.36, 63.87 and 30.1 mW
+come to about 116.8, 76.6 and 36.1 mW. The sustained run is made at each
+grade's clock, so that the power of each grade reads the activity at its
+clock. The
+static IR analysis takes the specification's 6 mW a macro at full access
+rate at 75 MHz and the same scaled with the clock, 7.2 mW, at 90 MHz.
+Scan shift stays at 25 MHz in both grades.
+
+**Open points.** The plan carries four:
+
+- The core tree's spread (review R9-1). Release 2.1 left it at 0.331 ns,
+  which is 3% of the 90 MHz period, and a port register on either extreme
+  branch can break sign-off's 300 ps clock check. Attempts go at the
+  branches that now set the figure, the east tap's north half (early, at
+  3.206 ns) and trunk branch 0_1_0 south (late, at 3.537 ns). The port
+  registers' offsets from the mean are read before any attempt.
+- Global route overflow (review R9-2). It has grown with each base, to
+  221 gcells in release 2.1, and a metal-only change has fewer free tracks
+  than its base. The new base must not exceed 221 gcells.
+- Spare flops away from any register (review R9-3). The spare check's
+  bound on them is set once from the tree power margin, see below, and
+  the placement is held to it.
+- Telling the bases apart (review P6-4). Both read the ID ``0x464D5201``,
+  so the block's ID and revision byte alone cannot tell one base from the
+  other. The 90 MHz grade goes into a chip as a new mask set with a new
+  chip ID, and the integration notes describe how the two bases are told
+  apart.
+
+**Trial.** Release 2.1's RTL was synthesized against 11.111 ns and placed
+with the scan flops, clock gates, OCV and uncertainty in. Synthesis gave
+24,278 cells and 265,137 um2 of cell area, against 22,869 cells and
+259,574 um2 at 75 MHz, with the same 5,543 flops. Placed timing at ss was
+-0.05 ns worst, with a TNS of -0.09 ns, well inside 5% of the period. The
+two failing register groups were ``im_high_q`` and ``re_high_q`` in the
+FFT's second twiddle multiplier (``u_fft/u_twiddle8``), behind 8.9 ns of
+logic. The same run, taken on through the clock tree, routing and the ECO,
+gave +0.74 ns after the tree's repair and +0.67 ns at ss in the flow's
+routed timing. On that evidence no RTL change is planned for setup, and
+the RTL work above applies only if sign-off at 90 MHz shows failing paths.
+
+**Targets.** Both grades are judged on the one layout, and a figure that
+depends on the period is read at each grade.
+
+==================================================== ============ ================ ================
+Figure                                               Release 2.1  Release 3.0      At 75 MHz on
+                                                     (75 MHz)     at 90 MHz        the same layout
+==================================================== ============ ================ ================
+setup at ss, 5% OCV, 0.4 ns uncertainty, both modes  +1.026 ns    at least 0       at least 0
+hold at ss, tt and ff                                +0.142 ns    at least 0       at least 0
+hold between the clocks at ff under 0.15 ns          +0.197 ns    at least 0 [3]_  at least 0
+port budgets, north 6.0, south 5.3, west 12 ns       met          met              met
+power on the sustained workload, tt                  97.36 mW     at most 120 mW   at most 100 mW
+macros' share of it                                  63.87 mW     at most 79 mW    at most 66 mW
+power with the core reset held, tt                   30.1 mW      at most 42 mW    at most 35 mW
+static IR drop, VPWR and VGND                        0.50%, 0.54% at most 3%, at   at most 3%, at
+                                                                  7.2 mW a macro   6 mW a macro
+cycles a pair, sustained run                         11,642       11,642           11,642
+tree power on the workload at 75 MHz                 9.745 mW     —                below 9.823 mW
+cells from core_clk to a register or SRAM clock pin  11           at most 12       one layout
+mean core_clk arrival at the registers, ss           3.385 ns     at most 3.3 ns   one layout
+spread of the core tree's arrivals, ss               0.331 ns     at most 0.25 ns  one layout
+the same with the fourteen gated SRAM clock pins     0.362 ns     at most 0.30 ns  one layout
+slack of the reset's assertion, ss                   +1.195 ns    at least 0       at least 0
+==================================================== ============ ================ ================
+
+.. [3] That is +0.10 ns beyond the specified 0.05 ns, as in release 2.0.
+
+The clock, reset, spare, revision and hand-off targets of releases 2.0 and
+2.1 stay, measured once on the shared layout. The hand-off views serve both
+grades, with a standalone SDC for each grade's functional mode, and the
+timing read back from them at ss, tt and ff must lie within 20 ps at each
+port at both grades. The spare check's bound on spare flops away from any
+register is set from the tree power margin that the release layout leaves
+under 9.823 mW, and is entered here once that figure is read.
