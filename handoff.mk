@@ -8,8 +8,25 @@ HANDOFF ?= $(B)/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
 VIEWS ?= views
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES = func shift
 HANDOFF_SESSION = FLOW_BUILD=$(HANDOFF_FROM)
+
+# The one layout is judged at two speed grades, which differ only in the
+# clock periods. The timing models and the abstract come from the 90 MHz
+# grade, which the layout is built for, and each grade has its own
+# functional constraints and its own sign-off folder.
+HANDOFF_GRADES = 90 75
+GRADE_PERIOD_90 = 11.111
+GRADE_PERIOD_75 = 13.333
+GRADE_SIGNOFF_90 ?= build/signoff/$(DESIGN)-90
+GRADE_SIGNOFF_75 ?= build/signoff/$(DESIGN)
+VIEWS_GRADE = 90
+HANDOFF_GRADE ?= $(VIEWS_GRADE)
+HANDOFF_FUNC_SDC = $(HANDOFF)/albatross.func_$(HANDOFF_GRADE)mhz.sdc
+
+# constraint files by name: func_90mhz, func_75mhz and shift
+HANDOFF_CONSTRAINTS = $(foreach grade,$(HANDOFF_GRADES),func_$(grade)mhz) shift
+constraint_mode = $(firstword $(subst _, ,$(1)))
+constraint_period = $(GRADE_PERIOD_$(patsubst %mhz,%,$(word 2,$(subst _, ,$(1)))))
 
 export LIB_tt_025C_1v80 = $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
@@ -29,15 +46,15 @@ export HANDOFF_MODEL_tt_025C_1v80 = $(VIEWS)/albatross.tt_025C_1v80.lib
 export HANDOFF_MODEL_ff_n40C_1v95 = $(VIEWS)/albatross.ff_n40C_1v95.lib
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/albatross.,gds lef v pg.v clocks.tsv \
-  $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) $(addsuffix .sdc,$(HANDOFF_MODES)))
+  $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) $(addsuffix .sdc,$(HANDOFF_CONSTRAINTS)))
 
 .PHONY: handoff handoff-views check-handoff check-handoff-readback check-handoff-arcs check-handoff-pins \
-  check-handoff-equivalence check-handoff-no512 handoff-faults
+  check-handoff-equivalence check-handoff-no512 handoff-faults $(foreach grade,$(HANDOFF_GRADES),check-handoff-readback-$(grade))
 handoff: $(HANDOFF_FILES)
 
 # Stamps of the pattern rules stay, so that a stage redoes on a change alone.
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/corner.$(corner).stamp $(HANDOFF_WORK)/extract.$(corner).stamp) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc.$(mode).stamp)
+  $(foreach name,$(HANDOFF_CONSTRAINTS),$(HANDOFF_WORK)/sdc.$(name).stamp)
 
 # GDS as sign-off reads it
 $(HANDOFF_WORK)/gds.stamp: $(HANDOFF_FROM)/final.gds FORCE
@@ -83,10 +100,11 @@ $(HANDOFF)/albatross.%.spef: $(HANDOFF_WORK)/extract.%.stamp
 # kept only where the session's log names the one cell library of its corner.
 $(HANDOFF_WORK)/corner.%.stamp: $(HANDOFF_FROM)/final.def $(HANDOFF_WORK)/func.views.sdc $(HANDOFF)/albatross.%.spef FORCE
 	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_corner.tcl scripts/handoff_views.py \
-	  $(HANDOFF_WORK)/func.views.sdc $(LIB_$*) $(MACRO_LIB) $(HANDOFF_SPEF_$*)
+	  $(HANDOFF_WORK)/func.views.sdc $(LIB_$*) $(MACRO_LIB) $(HANDOFF_SPEF_$*) \
+	  --value CORE_PERIOD=$(GRADE_PERIOD_$(VIEWS_GRADE))
 $(HANDOFF)/albatross.%.lib: $(HANDOFF_WORK)/corner.%.stamp
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
-	$(HANDOFF_SESSION) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
+	$(HANDOFF_SESSION) CORE_PERIOD=$(GRADE_PERIOD_$(VIEWS_GRADE)) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_$*) \
 	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/func.views.sdc HANDOFF_LIB=$(HANDOFF_WORK)/albatross.$*.raw.lib \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/clocks.$*.tsv \
 	  $(call run_layout,flow/albatross/handoff_corner.tcl,$(HANDOFF_WORK)/logs/corner.$*.log)
@@ -101,15 +119,20 @@ $(HANDOFF)/albatross.clocks.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/
 	printf 'corner\tclock\treference_pin\tmean_ns\tearly_ns\tlate_ns\n' > $@
 	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks.$(corner).tsv) >> $@
 
-# constraints of each mode, every budget resolved on the layout at all three corners
+# Constraints of each mode, every budget resolved on the layout at all three
+# corners. The functional mode gets one file a grade, each with its own
+# CORE_PERIOD.
 $(HANDOFF_WORK)/sdc.%.stamp: $(HANDOFF_FROM)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albatross.$(corner).lib) FORCE
 	@$(STAMP) $@ $(HANDOFF_FROM)/final.odb $(FLOW_LIB) flow/albatross/handoff_sdc.tcl scripts/handoff_views.py \
-	  constraints/$*.sdc $(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)) $(HANDOFF_SPEF_$(corner))) $(MACRO_LIB)
+	  constraints/$(call constraint_mode,$*).sdc $(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)) $(HANDOFF_SPEF_$(corner))) \
+	  $(MACRO_LIB) $(if $(call constraint_period,$*),--value CORE_PERIOD=$(call constraint_period,$*))
 $(HANDOFF)/albatross.%.sdc: $(HANDOFF_WORK)/sdc.%.stamp
-	$(HANDOFF_SESSION) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$(HANDOFF_WORK)/albatross.$*.raw.sdc \
+	$(HANDOFF_SESSION) $(if $(call constraint_period,$*),CORE_PERIOD=$(call constraint_period,$*)) \
+	  HANDOFF_MODE_SDC=constraints/$(call constraint_mode,$*).sdc HANDOFF_SDC=$(HANDOFF_WORK)/albatross.$*.raw.sdc \
 	  $(call run_layout,flow/albatross/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc.$*.log)
-	$(PYTHON) scripts/handoff_views.py sdc $(HANDOFF_WORK)/albatross.$*.raw.sdc --mode $* \
-	  --generator "make handoff (flow/albatross/handoff_sdc.tcl, scripts/handoff_views.py) from constraints/$*.sdc on the routed layout" \
+	$(PYTHON) scripts/handoff_views.py sdc $(HANDOFF_WORK)/albatross.$*.raw.sdc --mode $(call constraint_mode,$*) \
+	  $(if $(call constraint_period,$*),--period $(call constraint_period,$*)) \
+	  --generator "make handoff (flow/albatross/handoff_sdc.tcl, scripts/handoff_views.py) from constraints/$(call constraint_mode,$*).sdc on the routed layout" \
 	  --out $@
 
 # copies of the abstract and the timing models to commit
@@ -140,18 +163,19 @@ check-abstract-fault: $(B)/handoff/albatross.lef
 # stand beside it at each corner; the flat timing must lie within 20 ps of
 # sign-off on each port's own worst path. The flat sessions also show that
 # the constraints of both modes read on the netlist alone, with nothing left
-# unmatched. HANDOFF_SIGNOFF is sign-off's folder of the same layout.
-READBACK = $(HANDOFF_WORK)/readback
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
+# unmatched. Each grade is read back with its own functional constraints
+# against its own sign-off folder of the same layout, HANDOFF_SIGNOFF.
+READBACK = $(HANDOFF_WORK)/readback_$(HANDOFF_GRADE)mhz
+HANDOFF_SIGNOFF = $(GRADE_SIGNOFF_$(HANDOFF_GRADE))
 define handoff_top_session
-	$(PYTHON) scripts/handoff_top.py sdc $(HANDOFF)/albatross.func.sdc --clocks $(HANDOFF)/albatross.clocks.tsv \
+	$(PYTHON) scripts/handoff_top.py sdc $(HANDOFF_FUNC_SDC) --clocks $(HANDOFF)/albatross.clocks.tsv \
 	  --corner $(2) --generator "make check-handoff-readback (scripts/handoff_top.py)" --out $(1)/top.$(2).sdc
 	HANDOFF_CORNER=$(2) HANDOFF_TOP=$(1)/top.v HANDOFF_TOP_SDC=$(1)/top.$(2).sdc HANDOFF_SLACK=$(1)/top.$(2).tsv $(3) \
 	  $(call run_layout,flow/albatross/handoff_readback.tcl,$(1)/top.$(2).log)
 endef
 define handoff_flat_session
 	HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(or $(4),$(HANDOFF_SPEF_$(2))) \
-	  HANDOFF_SDC=$(HANDOFF)/albatross.$(3).sdc HANDOFF_PATHS=$(1)/$(3).$(2).tsv \
+	  HANDOFF_SDC=$(if $(filter func,$(3)),$(HANDOFF_FUNC_SDC),$(HANDOFF)/albatross.$(3).sdc) HANDOFF_PATHS=$(1)/$(3).$(2).tsv \
 	  $(call run_openroad,flow/albatross/handoff_flat.tcl,$(1)/$(3).$(2).log)
 endef
 define handoff_signoff_session
@@ -169,7 +193,11 @@ handoff_each_corner = $(foreach corner,$(HANDOFF_CORNERS),$(call $(1),$(READBACK
 
 READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --signoff $(HANDOFF_SIGNOFF)/timing/func \
   --retimed $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/signoff.$(corner).tsv)
-check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))
+READBACK_GRADES = $(foreach grade,$(HANDOFF_GRADES),check-handoff-readback-$(grade))
+$(foreach grade,$(HANDOFF_GRADES),$(eval check-handoff-readback-$(grade): override HANDOFF_GRADE = $(grade)))
+check-handoff-readback: $(READBACK_GRADES)
+$(READBACK_GRADES): $(HANDOFF_FILES) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))
+	@test -d $(HANDOFF_SIGNOFF)/timing/func || { echo "$(HANDOFF_SIGNOFF): no sign-off timing of the $(HANDOFF_GRADE) MHz grade"; exit 1; }
 	mkdir -p $(READBACK)
 	$(PYTHON) scripts/handoff_top.py verilog $(HANDOFF)/albatross.v --generator "make check-handoff-readback (scripts/handoff_top.py)" \
 	  --out $(READBACK)/top.v
@@ -180,11 +208,12 @@ check-handoff-readback: $(HANDOFF_FILES) $(HANDOFF_LEF) $(foreach corner,$(HANDO
 	$(READBACK_COMPARE) --corners $(HANDOFF_CORNERS) --top $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/top.$(corner).tsv) \
 	  --flat $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/func.$(corner).tsv) --table $(READBACK)/slack.txt
 
-# timing arcs of every signal port in each model
-HANDOFF_ARCS = $(PYTHON) scripts/check_handoff_arcs.py --sdc $(HANDOFF)/albatross.func.sdc --netlist $(HANDOFF)/albatross.v \
+# timing arcs of every signal port in each model, against each grade's constraints
+handoff_arcs = $(PYTHON) scripts/check_handoff_arcs.py --sdc $(HANDOFF)/albatross.func_$(1)mhz.sdc --netlist $(HANDOFF)/albatross.v \
   --signoff signoff/$(DESIGN).toml --held 'scan_out*' --reset core_rst_n=core_clk --reset axil_rst_n=axil_clk
+HANDOFF_ARCS = $(call handoff_arcs,$(HANDOFF_GRADE))
 check-handoff-arcs: $(HANDOFF_FILES)
-	$(HANDOFF_ARCS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))
+	$(foreach grade,$(HANDOFF_GRADES),$(call handoff_arcs,$(grade)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))$(newline))
 
 # the abstract's pins against the netlist's ports and the layout's pins
 HANDOFF_PINS = $(PYTHON) scripts/check_handoff_pins.py --netlist $(HANDOFF)/albatross.pg.v --def $(HANDOFF_FROM)/final.def
@@ -232,7 +261,7 @@ handoff-faults: check-handoff-readback
 	$(call handoff_flat_session,$(HANDOFF_FAULTS)/heavy_net,ss_100C_1v60,func,$(HANDOFF_FAULTS)/heavy_net/albatross.ss_100C_1v60.spef)
 	$(call expect_failure,$(READBACK_COMPARE) --top $(READBACK)/top.ss_100C_1v60.tsv --flat $(HANDOFF_FAULTS)/heavy_net/func.ss_100C_1v60.tsv,s_axil_rdata\[27\] setup at ss_100C_1v60: the flat timing)
 	$(call expect_failure,$(PYTHON) scripts/handoff_views.py lib $(HANDOFF_WORK)/albatross.ff_n40C_1v95.raw.lib --cell albatross \
-	  --session-log $(HANDOFF_WORK)/logs/sdc.func.log --library $(basename $(notdir $(LIB_ff_n40C_1v95))) \
+	  --session-log $(HANDOFF_WORK)/logs/sdc.func_$(VIEWS_GRADE)mhz.log --library $(basename $(notdir $(LIB_ff_n40C_1v95))) \
 	  --generator handoff-faults --out $(HANDOFF_FAULTS)/all_corners/albatross.ff_n40C_1v95.lib,the session holds the cell libraries)
 	$(PYTHON) tests/faults/handoff_faults.py dropped-arc $(HANDOFF_MODEL_ff_n40C_1v95) s_tile_tvalid hold_rising \
 	  --out $(HANDOFF_FAULTS)/dropped_arc/albatross.ff_n40C_1v95.lib
@@ -261,6 +290,6 @@ clock-relation: $(HANDOFF_FILES)
 .PHONY: clock-relation-corner
 clock-relation-corner:
 	mkdir -p $(HANDOFF_WORK)/logs
-	HANDOFF_CORNER=$(CORNER) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(SPEF) HANDOFF_SDC=$(HANDOFF)/albatross.func.sdc \
+	HANDOFF_CORNER=$(CORNER) HANDOFF_NETLIST=$(HANDOFF)/albatross.v HANDOFF_SPEF=$(SPEF) HANDOFF_SDC=$(HANDOFF_FUNC_SDC) \
 	  CLOCK_RELATION=$(HANDOFF_WORK)/clock_relation.$(CORNER).tsv \
 	  $(call run_layout,flow/albatross/clock_relation.tcl,$(HANDOFF_WORK)/logs/clock_relation.$(CORNER).log)

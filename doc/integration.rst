@@ -33,10 +33,24 @@ File                            Contents
 ``albatross.ss_100C_1v60.spef`` parasitics at the slow extraction corner
 ``albatross.tt_025C_1v80.spef`` parasitics at the typical extraction corner
 ``albatross.ff_n40C_1v95.spef`` parasitics at the fast extraction corner
-``albatross.func.sdc``          functional constraints, standing alone
+``albatross.func_90mhz.sdc``    functional constraints of the 90 MHz grade,
+                                standing alone
+``albatross.func_75mhz.sdc``    functional constraints of the 75 MHz grade,
+                                standing alone
 ``albatross.shift.sdc``         scan shift constraints, standing alone
 ``albatross.clocks.tsv``        mean, early and late clock arrival of each tree
 =============================== ==============================================
+
+The one layout serves both speed grades. Their functional constraints
+differ only in the clock periods, and the abstract and the timing models,
+written at the 90 MHz grade, serve both.
+
+====== ============== ============== ============================
+Grade  core_clk (ns)  axil_clk (ns)  Functional constraints
+====== ============== ============== ============================
+90 MHz 11.111         22.222         ``albatross.func_90mhz.sdc``
+75 MHz 13.333         26.666         ``albatross.func_75mhz.sdc``
+====== ============== ============== ============================
 
 The parasitics come from OpenROAD's extraction of the routed layout, the
 extraction that sign-off runs, with the kit's maximum, typical and minimum

@@ -103,12 +103,18 @@ def sdc_facts(path):
     return clocks, port_clock, constant, no_check
 
 
-def unread_inputs(path):
+def unread_inputs(path, seen=()):
+    """Unread inputs that a sign-off level allows, with those of the files it includes."""
+    if path in seen:
+        raise CheckError(f"{path}: included twice")
     config = tomllib.loads(Path(path).read_text())
     names = set()
     for entry in config.get("allow", []):
         if entry.get("what") == "unread_input":
             names |= set(entry.get("names", []))
+    # Included files are named from the project root, as sign-off reads them.
+    for included in config.get("include", []):
+        names |= unread_inputs(included, (*seen, path))
     return names
 
 
