@@ -173,10 +173,11 @@ def main():
     if cover > args.max_groups:
         sys.exit(f"spare_sites: the cover needs {cover} groups, over {args.max_groups}")
 
-    # density: most cells near, fewest groups near
+    # density: most cells near, fewest groups near, as far as the ceiling
+    # on groups allows
     cells_near = (manhattan(centres, grid) <= args.near).T.astype(np.float32) @ np.array(
         [len(bins.get(k, ())) for k in keys], dtype=np.float32)
-    while len(chosen) < cover + args.extra:
+    while len(chosen) < min(cover + args.extra, args.max_groups):
         groups_near = (manhattan(grid, grid[chosen]) <= args.near).sum(axis=1)
         chosen.append(int(np.argmax(cells_near * weight / (1.0 + groups_near) ** 2)))
 

@@ -109,7 +109,7 @@ foreach corner $flow_corners {
 }
 if {$missed} {
     repair_design
-    repair_timing -setup -setup_margin 0.03
+    repair_timing -setup -setup_margin 0.03 -skip_last_gasp
 }
 
 # Hold is repaired whatever the timing above showed: the tree balances

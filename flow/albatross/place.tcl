@@ -68,6 +68,8 @@ lassign $reset_nets core_reset axil_reset
 # drivers of each half 0.783 ns, against 0.75 ns.
 lassign [flow_build_trunk $core_reset 4 1000 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 core_reset_trunk 1] \
     trunk_cells trunk_nets reset_taps
+set core_tap_count [llength $reset_taps]
+set core_reset_tree [concat $trunk_nets $reset_taps]
 lassign [flow_build_trunk $axil_reset 2 1100 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16 axil_reset_trunk] \
     axil_cells axil_nets axil_taps
 lappend trunk_cells {*}$axil_cells
@@ -84,8 +86,33 @@ foreach net [concat $trunk_nets $reset_taps] {
 set reset_cells $trunk_cells
 set index 0
 foreach tap $reset_taps {
-    lappend reset_cells {*}[flow_build_buffer_tree $tap 16 {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} reset_group_$index]
+    set group [flow_build_buffer_tree $tap 16 {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} reset_group_$index]
+    lappend reset_cells {*}$group
+    if {$index < $core_tap_count} {
+        lappend core_reset_tree {*}[lmap inst $group { flow_output_net $inst }]
+    }
     incr index
+}
+
+# Registers that drive output ports take the core reset from a short branch
+# of their own, off the balanced trunk. A reset asserted mid-pass must clear
+# the outputs within the cycle, and through the trunk it reached
+# m_res_tdata 0.9 ns late at 90 MHz.
+set port_registers [lmap cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only] {
+    expr {[get_full_name $cell] eq "" ? [continue] : $cell}
+}]
+set reset_names [lmap inst $reset_cells { $inst getName }]
+lassign [flow_reset_branch $core_reset $port_registers $core_reset_tree sky130_fd_sc_hd__buf_16 \
+    {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} core_reset_ports] branch_cells branch_nets
+set reset_cells [lmap name $reset_names {
+    set inst [[ord::get_db_block] findInst $name]
+    expr {$inst eq "NULL" ? [continue] : $inst}
+}]
+lappend reset_cells {*}$branch_cells
+foreach net $branch_nets {
+    if {[regexp {_feed_out$} [$net getName]]} {
+        assign_ndr -ndr reset_trunk -net [$net getName]
+    }
 }
 
 # Repair would buffer the long trunk nets against switching neighbours

@@ -34,7 +34,7 @@ flow_report_timing $reports/5_route_global $flow_corners
 
 # repair on global routes, then the route again over the moved cells
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
 flow_repair_static_tree scan_en
 flow_repair_static_tree scan_mode

@@ -744,3 +744,73 @@ proc flow_report_branches {nets clock corner} {
         puts [format "branch %s %d %.3f" [$net getName] [llength $sinks] [flow_mean_arrival $sinks $clock $corner]]
     }
 }
+
+# Moves the reset pins of some registers from a reset tree onto a branch of
+# their own: a driver beside the tree's source and one level of buffers
+# over groups of the loads. Buffers of the tree that are left with no load
+# are removed. Returns the branch's cells and nets.
+proc flow_reset_branch {source registers tree_nets driver cells prefix} {
+    set block [ord::get_db_block]
+    set tree [lmap net $tree_nets { $net getName }]
+    set branch [odb::dbNet_create $block ${prefix}_out]
+    $branch setSigType [$source getSigType]
+    set moved 0
+    foreach cell $registers {
+        set inst [sta::sta_to_db_inst $cell]
+        foreach pin {RESET_B SET_B} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [lsearch -exact $tree [[$iterm getNet] getName]] < 0} continue
+            $iterm disconnect
+            $iterm connect $branch
+            incr moved
+        }
+    }
+    if {!$moved} {
+        error "flow: no register of the list is on the reset tree of [$source getName]"
+    }
+
+    # group buffers left without a load
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach name $tree {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match reset_group_* [$inst getName]]} continue
+                set out [flow_output_net $inst]
+                if {$out ne "NULL" && [llength [$out getITerms]] == 1} {
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $out
+                    set removed 1
+                    break
+                }
+            }
+        }
+    }
+
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $driver] ${prefix}_feed]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $source
+        } elseif {[$iterm isOutputSignal]} {
+            set feed_net [odb::dbNet_create $block ${prefix}_feed_out]
+            $feed_net setSigType [$source getSigType]
+            $iterm connect $feed_net
+        }
+    }
+    lassign [flow_driver_location $source] x y
+    flow_move_cell $feed $x $y
+    foreach iterm [$branch getITerms] {
+        $iterm disconnect
+        $iterm connect $feed_net
+    }
+    odb::dbNet_destroy $branch
+    set made [list $feed]
+    # One level of groups: with a repeater halfway and a second level the
+    # branch took 1.6 ns from the reset's source to a register at 90 MHz.
+    lappend made {*}[flow_build_buffer_tree $feed_net 16 $cells $prefix "" 10000]
+    puts "reset branch: $moved reset pins on ${prefix}, [llength $made] cells"
+    return [list $made [lsort -unique [lmap inst $made { flow_output_net $inst }]]]
+}
