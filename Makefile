@@ -55,6 +55,10 @@ CORE_PERIOD ?= 11.111
 export CORE_PERIOD
 PERIOD_VALUE := --value "CORE_PERIOD=$(CORE_PERIOD)"
 
+# Own checks of one grade's sign-off take that grade's period, in their own
+# sessions only.
+GRADE_PERIOD ?= $(CORE_PERIOD)
+
 STAMP = $(PYTHON) scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 
@@ -223,9 +227,13 @@ EQ_DIR = $(realpath $(B))/equivalence
 equivalence: $(B)/3_place.odb
 	$(call run_equivalence,$(B)/3_place.v)
 
-# early sign-off of the placed layout: constraints in every mode and corner, taps
+# early sign-off of the placed layout at both grades: constraints in every
+# mode and corner, taps
 early: $(B)/3_place.odb
-	$(SIGNOFF) signoff/$(DESIGN).toml --early $(B)/3_place.def --out build/signoff/$(DESIGN).early
+	@status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --early $(B)/3_place.def --out $(LEVEL_OUT_$(level)).early \
+	  || status=1;) \
+	exit $$status
 
 # Clock latency at the registers on port paths, and the gap between the
 # two trees' mean arrivals, which every path between the clocks sees as skew.
@@ -240,29 +248,49 @@ check-port-clocks-fault:
 	  $(B)/reports/$(FINAL_STAGE)_clocks.tsv > $(FAULTS)/late_tree/clocks.tsv
 	$(call expect_failure,$(PYTHON) scripts/check_port_clocks.py $(FAULTS)/late_tree/clocks.tsv --max-gap $(TREE_GAP_NS),mean arrival of core_clk is)
 
-# The whole sign-off, then the project's own checks on the same layout.
+# The whole sign-off of both grades on the one layout, then the project's
+# own checks. Checks whose figures depend on the period run at each grade's
+# clock against that grade's sign-off; the rest run once. The two levels run
+# side by side, each with FLOW_THREADS threads on FLOW_CPUS.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 # Between layouts, signoff-quick runs the slack and electrical checks alone
 # into build/signoff/se_N.
 SIGNOFF_FLAGS ?=
-LEVEL_CHECKS := checks check-floorplan check-port-clocks check-handoff tree-figures check-interclock-hold \
-  four-state-sweep two-state-sweep four-state-netlist gate-reset-faults reset-power check-gate-timing check-scan \
-  check-abstract check-spares-routed check-revision
+LEVELS := albatross_90 albatross
+LEVEL_OUT_albatross_90 := build/signoff/albatross-90
+LEVEL_OUT_albatross := build/signoff/albatross
+LEVEL_CHECKS_albatross_90 := SIGNOFF_OUT=$(LEVEL_OUT_albatross_90) GRADE_PERIOD=11.111 RESET_POWER_MAX_MW=42 \
+  TREES=build/trees/albatross-90 TREE_ONLY=reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90 \
+  RESET_POWER=build/checks/reset_power/albatross-90
+LEVEL_CHECKS_albatross := SIGNOFF_OUT=$(LEVEL_OUT_albatross) GRADE_PERIOD=13.333 RESET_POWER_MAX_MW=35 \
+  TREES=build/trees/albatross INTERCLOCK=build/checks/interclock/albatross RESET_POWER=build/checks/reset_power/albatross
+GRADE_CHECKS := tree-figures check-interclock-hold reset-power check-gate-timing
+ONCE_CHECKS := checks check-floorplan check-port-clocks check-handoff four-state-sweep two-state-sweep four-state-netlist \
+  gate-reset-faults check-scan check-abstract check-spares-routed check-revision
 signoff: $(B)/final.gds $(B)/synth.v handoff
-	@status=0; \
-	$(SIGNOFF) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	for step in $(LEVEL_CHECKS); do \
+	@status=0; mkdir -p build/signoff; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(LEVEL_OUT_$(level)) \
+	  > $(LEVEL_OUT_$(level)).log 2>&1 & ) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(foreach level,$(LEVELS),cat $(LEVEL_OUT_$(level)).log;) \
+	for step in $(ONCE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(B)/final.v || status=1; done; \
+	$(foreach level,$(LEVELS),for step in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(LEVEL_CHECKS_$(level)) || status=1; done;) \
 	exit $$status
 
 # The release: the whole sign-off and the own checks, the hand-off views,
-# and sign-off with its release bars, under which nothing may stay open.
+# and sign-off of both levels with its release bars, under which nothing
+# may stay open.
 .PHONY: release
 release:
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(SIGNOFF) signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN).release || status=1; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --release --out $(LEVEL_OUT_$(level)).release \
+	  > $(LEVEL_OUT_$(level)).release.log 2>&1 & ) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(foreach level,$(LEVELS),cat $(LEVEL_OUT_$(level)).release.log;) \
 	exit $$status
 
 SIGNOFF_RUN ?= 1
@@ -284,8 +312,12 @@ picture: $(B)/3_place.odb
 # floorplan check. Each step runs even after another fails.
 CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline check-spares check-spares-fault \
   check-spares-exemptions
+# The bench runs at each grade's clock; coverage and mutants once.
 ci-bench:
-	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	@status=0; \
+	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci || status=1; \
+	$(SIGNOFF) signoff/albatross_90.toml --only lock,design,bench --out build/signoff/ci-90 || status=1; \
+	exit $$status
 
 ci:
 	@passed=0; failed=0; \

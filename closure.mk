@@ -195,7 +195,7 @@ RESET_POWER_RUN = $(PYTHON) scripts/reset_power.py $(1)/power.held.rpt $(1)/powe
 reset-power: $(B)/final.def
 	mkdir -p $(RESET_POWER)
 	rm -f $(RESET_POWER)/power.*.rpt
-	RESET_POWER_DEF=$(B)/final.def RESET_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+	CORE_PERIOD=$(GRADE_PERIOD) RESET_POWER_DEF=$(B)/final.def RESET_POWER_SPEF=$(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  RESET_POWER_OUT=$(RESET_POWER)/power \
 	  $(call run_openroad,flow/albatross/reset_power.tcl,$(RESET_POWER)/reset_power.log)
 	$(call RESET_POWER_RUN,$(RESET_POWER),$(RESET_POWER_MAX_MW))

@@ -9,7 +9,7 @@ TREE_POWER = $(SIGNOFF_OUT)/power/instances.tsv
 
 # one layout session for each corner and mode: corner, mode
 define tree_session
-	TREE_CORNER=$(1) TREE_MODE=$(2) TREE_LAYOUT=$(SIGNOFF_OUT)/layout/final.def \
+	CORE_PERIOD=$(GRADE_PERIOD) TREE_CORNER=$(1) TREE_MODE=$(2) TREE_LAYOUT=$(SIGNOFF_OUT)/layout/final.def \
 	  TREE_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef TREE_SDC=constraints/$(2).sdc TREE_OUT=$(TREES)/$(1).$(2) \
 	  $(call run_layout,flow/albatross/tree_figures.tcl,$(TREES)/logs/$(1).$(2).log)
 endef
@@ -24,8 +24,11 @@ tree-tables:
 	$(call tree_session,ss_100C_1v60,shift)
 	$(call tree_session,ff_n40C_1v95,func)
 
+# At a grade whose other figures are held at another grade's run,
+# TREE_ONLY names the figures held here.
+TREE_ONLY ?=
 tree-figures: tree-tables
-	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst
+	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst $(if $(TREE_ONLY),--only $(TREE_ONLY))
 
 # The figures once with the functional reset delay pushed to 99 ns, and
 # once with the reset's assertion slack pulled to -0.5 ns, each with no

@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--power", type=Path, required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--rst", type=Path, required=True, help="excerpt for a run record")
+    parser.add_argument("--only", nargs="+", metavar="FIGURE",
+                        help="hold only these figures, at a clock whose other figures are held at another grade's run")
     args = parser.parse_args()
 
     runs = {run: read_run(args.trees, run) for run in RUNS}
@@ -236,6 +238,14 @@ def main():
                       f"{len(held_pins)} held-off SRAM clock pins, {held_pins[-1]['pin']}",
                       "{:.3f}", "ns"))
 
+    names = [row[0] for row in held]
+    if args.only:
+        unknown_only = sorted(set(args.only) - set(names))
+        if unknown_only:
+            fail(f"--only names no figure: {' '.join(unknown_only)}")
+        shown = [row[:5] for row in held if row[0] not in args.only] + shown
+        held = [row for row in held if row[0] in args.only]
+
     rows = []
     failures = []
     for name, measured, place, style, unit, limit, test in held:
@@ -257,7 +267,7 @@ def main():
         rows.append((name, style.format(measured), unit, target, status, place))
     for name, measured, place, style, unit in shown:
         rows.append((name, style.format(measured), unit, "-", "-", place))
-    unknown = sorted(set(pending) - {row[0] for row in held})
+    unknown = sorted(set(pending) - set(names))
     for name in unknown:
         failures.append(f"the pending row clock_tree:{name} names no figure")
 
