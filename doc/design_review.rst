@@ -19,6 +19,12 @@ the macro's Liberty added R7-1 to R7-5, and a review of the release 2.0 plan
 by cases worked through it added P2-1 to P2-5. A second, independent review
 of that plan as written, of its RTL and of its clock scripts, with the first
 layouts built from it and small timer runs of its own, added P3-1 to P3-13.
+Readings of releases 2.0 and 2.1 and reviews of their plans added R8, P4
+and P5. A reading of release 2.1's README, picture, spare script, pending
+list and records added R9-1 to R9-4, and a review of the release 3.0 plan
+by cases worked through it added P6-1 to P6-4. A second, independent review
+of that plan as written, with the figures of the first 90 MHz trial layout
+(nothing was run for it), added P7-1 to P7-6.
 The table keeps each fault, the fix now in the specification, and the test
 or run that covers it.
 
@@ -446,3 +452,73 @@ or run that covers it.
      - The layers a metal-only fix may change were not stated.
      - The rehearsal keeps the base layers, pins and outline; its record names the layers that changed.
      - runs/metal_rehearsal.rst
+   * - R9-1
+     - medium
+     - The core tree's spread grew to 0.331 ns and the mean arrival missed 3.3 ns, while the attempts were made at a branch that no longer set the figure; at 90 MHz a 0.33 ns spread can break sign-off's clock check at a port register on an extreme branch.
+     - Attempts at the branches that set the figure on the 90 MHz layout, with the port registers' offset read first; recorded in runs/grade90.rst.
+     - ``make tree-figures`` and sign-off's ``clocks`` check at both grades
+   * - R9-2
+     - medium
+     - Global route overflow grew with each base (71, 137, 221 gcells), and a metal-only change has fewer free tracks than its base.
+     - The record names where the overflow sits and why, from the congestion map, and the new base does not exceed 221 gcells.
+     - runs/table.rst overflow column; runs/grade90.rst
+   * - R9-3
+     - medium
+     - The bound on spare flops away from any register was raised to fit release 2.1's placement.
+     - The bound is set once from the tree power that the plan kept for the spares (16 flops, 3,300 um) and the placement is held to it.
+     - ``make check-spares`` and ``make check-spares-routed``
+   * - R9-4
+     - low
+     - The metal-only rehearsal ran on a candidate layout, not the release layout.
+     - None for the base; a later metal-only change is a level of its own.
+     - a later metal-only change
+   * - P6-1
+     - high
+     - Through the balanced trunk, the core reset's assertion reaches ``m_res_tdata`` about 1 ns after the 90 MHz budget, and the timer shows it only with preset and clear arcs on.
+     - Registers that drive output ports take the reset from one level of buffers straight from its source; the assertion figure is measured at both grades.
+     - ``make tree-figures`` (``reset_assert_slack``) at both grades
+   * - P6-2
+     - high
+     - The plan subtracted the clock insertion from the port budgets, which sign-off counts from the mean arrival.
+     - Budgets restated from the mean arrival; port registers held within the offset on both sides.
+     - sign-off's port timing and ``clocks`` check at both grades
+   * - P6-3
+     - high
+     - The 75 MHz tree power target left room for about 40 more flops, and a carry-save product across a register costs about 31.
+     - About 35 flops net for RTL work, moves that keep the flop count first, tree power read at the first trial.
+     - ``make tree-figures`` (``tree_power`` at 75 MHz)
+   * - P6-4
+     - low
+     - Both bases read ``0x464D5201``, so a metal fix to each would read alike.
+     - No change to the ID; the integration notes say how a chip tells the bases apart.
+     - doc/integration.rst
+   * - P7-1
+     - high
+     - On the first 90 MHz trial the tree drew 10.208 mW at 75 MHz against the target of 9.823 mW, so neither the flop budget nor the spare bound could come from a margin.
+     - The cause was read (setup repair resizing the tree, leaf cell choice) and fixed where it could be; the spare bound comes from the margin that the release 2.1 plan kept, not from a layout.
+     - ``make tree-figures`` at 75 MHz on each layout; runs/grade90.rst
+   * - P7-2
+     - medium
+     - The spare sites are chosen again on the new placement, and the trial's 64 groups of cover plus 2 by density came to 66, over the check's 64.
+     - Groups by density stop at the ceiling of 64; the plan says the groups are derived again on this layout.
+     - ``make check-spares``
+   * - P7-3
+     - medium
+     - The plan aimed its spread attempts at release 2.1's branches; on the trial, other branches set the 0.582 ns.
+     - Attempts chosen from each candidate layout's branch table, recorded before and after.
+     - ``make tree-figures`` branch table
+   * - P7-4
+     - medium
+     - The plan quoted a 300 ps bound for sign-off's port register clock check; sign-off allows 3% of the period or 500 ps where macros are clocked, about 0.333 ns at 90 MHz, and the trial stood at 0.329 ns.
+     - The bound is quoted as sign-off states it, and the port registers' offset (``port_skew_ns``) is recorded at both grades.
+     - sign-off's ``clocks`` check at both grades
+   * - P7-5
+     - low
+     - The rule that a path below +2.222 ns at 75 MHz fails at 90 MHz holds for core_clk paths only; axil_clk paths lose 4.444 ns and the half-period SRAM reads 1.111 ns.
+     - The plan gives the loss for each path relation.
+     - sign-off's slack at both grades
+   * - P7-6
+     - low
+     - The plan left out the trial's reset assertion figure and did not argue the register data pins whose assertion slack is negative at 90 MHz.
+     - The figure is stated; those registers are themselves in reset or flushed by the sequencer's reset, as at 75 MHz.
+     - ``make tree-figures``; bench ``reset_min`` at each grade's clock

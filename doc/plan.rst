@@ -1083,10 +1083,11 @@ group, as the largest Manhattan distance from the cell's centre to any of
 the group's thirteen cells. It prints the worst distance and the cell it
 was measured from and fails above 250 um. It also prints each spare flop's
 distance to the nearest other register clock pin on its net (or to its
-leaf's driver, where a leaf serves spares alone) and fails if more than 20
-flops stand beyond 25 um or their distances sum to more than 5,000 um, a
-bound against gross misplacement (it was 16 and 3,500 um until the release
-placement put 17 flops there); the tree power figure judges their cost. The
+leaf's driver, where a leaf serves spares alone) and fails if more than 16
+flops stand beyond 25 um or their distances sum to more than 3,300 um. Release
+2.1 raised that bound to 20 flops and 5,000 um after its placement put 17
+flops there; release 3.0 sets it again from the tree power margin (see
+"Release 3.0"). The
 project's own checks that would trip on the spares (scan flops off the
 chains) exempt a spare only while its data, scan input, scan enable and
 reset are on its group's ties (review P5-5), and each was seen to fail on a
@@ -1176,8 +1177,9 @@ from the RTL against 90 MHz constraints, with ``core_clk`` at 11.111 ns and
 ``axil_clk`` at 22.222 ns, both still rising together from one divider. The
 layout is judged twice, as the level ``albatross-90`` at 90 MHz and as
 ``albatross`` at 75 MHz with that level's limits unchanged. The function,
-the cycle counts, the outline, pins, macro placement, spare groups and
-revision byte are those of release 2.1. A pair still takes 11,642 cycles,
+the cycle counts, the outline, pins, macro placement, the spare mix and the
+revision byte are those of release 2.1; the spare sites are chosen again on
+the new placement, by the same rules (review P7-2). A pair still takes 11,642 cycles,
 which is 129.4 us at 90 MHz, so the grade registers about 7,730 pairs/s
 against 6,440 at 75 MHz.
 
@@ -1189,9 +1191,11 @@ else. Release 2.1 stays buildable from its own commit.
 **Register paths.** A path between registers has the period less the
 0.4 ns of setup uncertainty, the capturing flop's setup time and the
 launching flop's clock-to-output, with 5% OCV on cells and wires. Release
-2.1 met 75 MHz with +1.026 ns at ss. The period shrinks by 2.222 ns, so any
-path with less than +2.222 ns of slack at 75 MHz fails at 90 MHz, and the
-worst must lose about 1.2 ns.
+2.1 met 75 MHz with +1.026 ns at ss. The core period shrinks by 2.222 ns,
+so any core_clk path, or path between the clocks, with less than +2.222 ns
+of slack at 75 MHz fails at 90 MHz, and the worst must lose about 1.2 ns.
+An axil_clk path loses 4.444 ns and a half-period SRAM read 1.111 ns
+(review P7-5).
 
 **Ports.** The port budgets stay in nanoseconds as the specification gives
 them, since the neighbours' delays do not shrink with this block's clock.
@@ -1209,7 +1213,8 @@ AXI4-Lite, west, on axil_clk      9.82 ns  22.222 - 0.4 - 12
 ================================= ======== ==================
 
 At the north ready output, the launching register may lag the mean by up to
-300 ps (sign-off's clock check holds it there), and with OCV on the
+3% of the period or 500 ps, as sign-off's clock check allows for a design
+with clocked macros, which is 0.333 ns at 90 MHz (review P7-4). With OCV on the
 unshared clock path about 4 ns remain for the clock-to-output, the port
 buffer and the wire. A tile input has its 4.71 ns from the port to the
 capturing register, and there the offset counts the other way, since a
@@ -1290,7 +1295,7 @@ Scan shift stays at 25 MHz in both grades.
 
 - The core tree's spread (review R9-1). Release 2.1 left it at 0.331 ns,
   which is 3% of the 90 MHz period, and a port register on either extreme
-  branch can break sign-off's 300 ps clock check. Attempts go at the
+  branch can break sign-off's clock check. Attempts go at the
   branches that now set the figure, the east tap's north half (early, at
   3.206 ns) and trunk branch 0_1_0 south (late, at 3.537 ns). The port
   registers' offsets from the mean are read before any attempt.
@@ -1298,8 +1303,8 @@ Scan shift stays at 25 MHz in both grades.
   221 gcells in release 2.1, and a metal-only change has fewer free tracks
   than its base. The new base must not exceed 221 gcells.
 - Spare flops away from any register (review R9-3). The spare check's
-  bound on them is set once from the tree power margin, see below, and
-  the placement is held to it.
+  bound on them is set once from the tree power margin (below), and the
+  placement is held to it.
 - Telling the bases apart (review P6-4). Both read the ID ``0x464D5201``,
   so the block's ID and revision byte alone cannot tell one base from the
   other. The 90 MHz grade goes into a chip as a new mask set with a new
@@ -1313,7 +1318,12 @@ with the scan flops, clock gates, OCV and uncertainty in. Synthesis gave
 -0.05 ns worst, with a TNS of -0.09 ns, well inside 5% of the period. The
 two failing register groups were ``im_high_q`` and ``re_high_q`` in the
 FFT's second twiddle multiplier (``u_fft/u_twiddle8``), behind 8.9 ns of
-logic. The same run, taken on through the clock tree, routing and the ECO,
+logic. Its reset assertion slack was +1.307 ns at 75 MHz and -0.915 ns at
+90 MHz, at ``m_res_tdata[58]``, and 330 register data pins read a negative
+assertion slack at 90 MHz (1 at 75 MHz). Those registers are in reset
+themselves or have their datapath flushed by the sequencer's reset, as the
+figures of release 1.1 argue, so only the ports, gate enables and SRAM
+selects are held (review P7-6). The same run, taken on through the clock tree, routing and the ECO,
 gave +0.74 ns after the tree's repair and +0.67 ns at ss in the flow's
 routed timing. On that evidence no RTL change is planned for setup, and
 the RTL work above applies only if sign-off at 90 MHz shows failing paths.
@@ -1349,6 +1359,11 @@ The clock, reset, spare, revision and hand-off targets of releases 2.0 and
 2.1 stay, measured once on the shared layout. The hand-off views serve both
 grades, with a standalone SDC for each grade's functional mode, and the
 timing read back from them at ss, tt and ff must lie within 20 ps at each
-port at both grades. The spare check's bound on spare flops away from any
-register is set from the tree power margin that the release layout leaves
-under 9.823 mW, and is entered here once that figure is read.
+port at both grades. The spare check's bound on spare flops away from any register (review R9-3)
+comes from the tree power that release 2.1's plan kept for the spares: the
+target of 9.823 mW less release 2.0's 9.619 mW, which is 0.204 mW. The 64
+spare flops' clock pins take about 0.037 mW of it (2.4 fF each at 1.8 V and
+75 MHz), and 0.167 mW is left for the leaf wire to the flops that stand away
+from any register. A micron of that wire is about 0.21 fF, or 50 nW at
+75 MHz, so the bound is 3,300 um in all, and 16 flops, since each of them may
+also take a leaf buffer of its own. It is not moved to fit a layout.

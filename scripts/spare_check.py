@@ -279,9 +279,11 @@ def main():
                         help="from every logic cell to its nearest complete group, um")
     parser.add_argument("--max-clock-distance", type=float, default=25.0,
                         help="from a spare flop's clock pin to the nearest register clock pin on its net, um")
-    parser.add_argument("--max-away", type=int, default=20,
+    # The bound comes from the tree power margin that the plan kept for the
+    # spares (doc/plan.rst, "Release 3.0"), and is not moved to fit a layout.
+    parser.add_argument("--max-away", type=int, default=16,
                         help="spare flops allowed beyond --max-clock-distance, where no register is near")
-    parser.add_argument("--max-away-wire", type=float, default=5000.0,
+    parser.add_argument("--max-away-wire", type=float, default=3300.0,
                         help="their summed distance to the nearest register clock pin, um")
     parser.add_argument("--groups", type=int, nargs=2, default=(44, 64), metavar=("LEAST", "MOST"))
     args = parser.parse_args()
