@@ -39,6 +39,8 @@ spares (6b) reset stages     albatross      GDS     +0.71     0.00      +0.135  
 spares (7) clock attempt 3   albatross      GDS     +0.71     0.00      +0.136    not recorded      --    4.81 mm2 core
 spares (candidate)           albatross      GDS     +1.03     0.00      +0.142    221 gcells over   --    4.81 mm2 core
 release_2_1 (33566a8)        albatross      GDS     +1.03     0.00      +0.142    221 gcells over   0     4.81 mm2 core, 48.1%
+grade90 (1) trial, 90 MHz    albatross-90   GDS     +0.78     0.00      +0.104    not recorded      --    4.81 mm2 core
+grade90 (3) reset branch     albatross-90   GDS     +0.71     0.00      +0.108    not recorded      --    4.81 mm2 core
 ============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py

@@ -9,6 +9,20 @@ correlator with peak search run fourteen passes per pair through ten
 256x32 SRAMs. The block is one flat level, `albatross`, on sky130hd at 75 MHz,
 in a 4:1 strip.
 
+Release 3.0, a 90 MHz grade of the same block judged at 90 and at 75 MHz on
+one layout, is under way and is not released or signed off. The sign-off
+level `albatross-90` (signoff/albatross_90.toml) stands beside `albatross`,
+both on one netlist and layout, the constraints take the core period from
+`CORE_PERIOD`, and the flow builds the layout at 11.111 ns. Trial layouts
+(runs/grade90.rst, quick sign-off of slack, electrical, power and clocks
+only) meet setup at 90 MHz (+0.71 ns at ss) with release 2.1's RTL
+unchanged, 117.2 mW (limit 120) at 90 MHz and 97.7 mW at 75 MHz, and the
+reset's assertion within the cycle at both grades, but miss the tree power
+target (9.885 mW at 75 MHz against 9.823), the clock spread targets and the
+slew limit on the new reset branch to the port registers; these stand in
+signoff/pending. The rest of this page, its picture and figures, are those
+of release 2.1, the latest release.
+
 This is release 2.1, a base ready for metal-only fixes. It is built from the
 RTL by release 2.0's flow, floorplan, pins, macro placement and clock and
 reset distribution, in the frozen outline, and adds what a change after
@@ -91,6 +105,18 @@ extraction by the project's own script, in the release run itself.
 
 ## Status
 
+Release 3.0, done so far: the second level and its locked limits, one
+constraint file for both grades, both levels in `make signoff`, `make
+release`, the early sign-off and CI, the own checks that depend on the
+period run at each grade, the hand-off's standalone SDC for each grade
+with read-back at both, the plan's section with two reviews (P6, P7) and the
+readings R9 in doc/design_review.rst, the reset branch to the port
+registers, setup repair kept off the clock tree, and the spare bound set
+from the tree power margin. Open: the whole sign-off of either level, the
+release run, the four pending rows, the global route overflow record
+(R9-2), the integration notes for the two grades (P6-4) and a layout
+picture of the new base.
+
 Closed in release 2.1:
 
 - Spare groups for metal-only changes (review rows R8-1, P4-1 to P4-3,
@@ -159,11 +185,11 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the unit tests, the flow through placement (which fails on an
+It runs the sign-off command's lock, design and bench checks at both grades
+and its coverage and mutants checks, the unit tests, the flow through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the equivalence proof of the placed netlist
-against the RTL, the early sign-off on the placed layout, the floorplan
+against the RTL, the early sign-off of both levels on the placed layout, the floorplan
 check, the fixed-outline check, and the spare check on the placed layout
 with its planted faults and the chain checks' spare exemptions.
 
@@ -187,8 +213,9 @@ Magic and Netgen (for sign-off), GNU make and Python 3.11.
 `make handoff` builds the views into build/albatross/handoff: the merged
 GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the netlist with and without supply pins, SPEF at the three
-corners from OpenROAD's extraction, and standalone SDC for the functional
-and shift modes. The LEF and the three Liberty files are committed under
+corners from OpenROAD's extraction, and standalone SDC for the shift mode and for
+the functional mode of each grade (`albatross.func_90mhz.sdc`,
+`albatross.func_75mhz.sdc`). The LEF and the three Liberty files are committed under
 views/, and sign-off checks that they equal the rebuilt ones.
 `make check-handoff` reads them into a small top and times its ports, checks
 the arcs of every port and the abstract's pins, proves the netlist with
