@@ -127,7 +127,7 @@ cts: $(B)/4_cts.odb
 
 # global route with repair, antennas, detailed route, decap and fill cells
 $(B)/route.stamp: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES)
+	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(FLOW_ROUTE_HOOK)
 $(B)/5_route.odb: $(B)/route.stamp
 	rm -f $@ $(@:.odb=.def)
 	$(call run_layout,flow/albatross/route.tcl,$(B)/logs/5_route.log)

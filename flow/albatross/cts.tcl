@@ -84,6 +84,19 @@ puts "cts: [llength $bare] clock nets without a tree given a buffer"
 estimate_parasitics -placement
 flow_balance_trees core_clk axil_clk ss_100C_1v60 0.05 sky130_fd_sc_hd__clkbuf_2 {estimate_parasitics -placement}
 
+# The reset branch to the port registers runs 1,700 um from the reset's
+# source to its group buffers, and their inputs saw 1.28 ns of slew at ss.
+# A repeater beside the group nearest the source drives the far groups,
+# within 600 um of it, and the nearest group, which clears s_tile_tready,
+# stays on the feed, since through the repeater its assertion missed by
+# 0.14 ns at 90 MHz. The repeater goes in once the trees stand, since put
+# in at placement it moved the registers under them.
+set feed_net [[ord::get_db_block] findNet core_reset_ports_feed_out]
+lassign [flow_nearest_load $feed_net] nearest_x nearest_y nearest
+set branch_net [flow_insert_repeater core_reset_ports_feed_out sky130_fd_sc_hd__buf_16 core_reset_ports_repeater \
+    $nearest_x $nearest_y [list $nearest]]
+assign_ndr -ndr reset_trunk -net [$branch_net getName]
+
 # Port budgets now follow the mean arrival of each tree.
 set ::clock_tree_built 1
 read_sdc [flow_env FLOW_SDC]

@@ -64,9 +64,11 @@ puts "eco: macro gates hooked again, [llength [lsort -unique $hooked_nets]] nets
 # The branches of the core trunk were balanced on placement estimates, and
 # on the extraction their mean arrivals spread by about 0.25 ns at ss. Their
 # delay cells and drivers take new sizes on the extraction, and their nets
-# are routed again with the other changed ones.
+# are routed again with the other changed ones. They meet at the registers'
+# mean arrival: brought to the latest branch, as before, the mean came out
+# 0.06 ns over its 3.3 ns at 90 MHz.
 flow_balance_branches [flow_trunk_branches core_clk_trunk] core_clk ss_100C_1v60 0.03 0.25 0 $clock_delay_cells \
-    $clock_driver_sizes {}
+    $clock_driver_sizes {} mean
 
 # The trees were balanced at the clock tree stage on placement estimates,
 # which read the long core tree slower than extraction does (0.5 ns at ss on

@@ -100,8 +100,19 @@ proc flow_balance_trees {first second corner tolerance cell estimate} {
         set late [expr {$gap > 0 ? $first : $second}]
         set removable [flow_delay_cells $late]
         if {[llength $removable]} {
-            set ::flow_balance_undo [list add $late [lindex $removable end]]
-            remove_buffers [list [lindex $removable end]]
+            set name [lindex $removable end]
+            # A delay cell worth more than twice the gap would leave the
+            # trees further apart once taken out, and an undo puts it back
+            # at another place with another delay, so it stays.
+            set inst [[ord::get_db_block] findInst $name]
+            set delay [expr {[flow_pin_arrival [flow_output_iterm $inst] $late $corner] - \
+                [flow_pin_arrival [$inst findITerm A] $late $corner]}]
+            if {$delay > 2 * abs($gap)} {
+                puts [format "cts: %s kept, its %.3f ns would overshoot" $name $delay]
+                break
+            }
+            set ::flow_balance_undo [list add $late $name [[[[ord::get_db_block] findInst $name] getMaster] getName]]
+            remove_buffers [list $name]
         } else {
             set root [flow_clock_root_net $early]
             set name ${early}_delay[llength [flow_delay_cells $early]]
@@ -120,12 +131,12 @@ proc flow_balance_trees {first second corner tolerance cell estimate} {
 }
 
 proc flow_undo_balance_step {} {
-    lassign $::flow_balance_undo action clock name
+    lassign $::flow_balance_undo action clock name master
     if {$action eq "remove"} {
         remove_buffers [list $name]
     } else {
         set root [flow_clock_root_net $clock]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [$root getName] -buffer_name $name -net_name ${name}_out \
+        insert_buffer -buffer_cell $master -net [$root getName] -buffer_name $name -net_name ${name}_out \
             -location [flow_load_location $root]
     }
     puts "cts: last step taken back ($action $name)"

@@ -139,6 +139,7 @@ proc flow_repair_static_tree {port {max_loads 32}} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         set loads [flow_net_loads $net]
         if {[llength $loads] > $max_loads} {
             flow_build_buffer_tree $net $max_loads {sky130_fd_sc_hd__buf_4} [string map {/ _ \\ _ [ _ ] _} [$net getName]]_group

@@ -38,6 +38,15 @@ proc flow_output_net {inst} {
     return NULL
 }
 
+proc flow_output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "flow: [$inst getName] has no output"
+}
+
 proc flow_sta_pins {loads} {
     return [lmap load $loads { sta::db_to_sta_pin [lindex $load 0] }]
 }
@@ -551,7 +560,7 @@ proc flow_max_slew {sinks} {
 # that goal without passing it by more than the tolerance, and without an
 # edge slower than max_slew at a register. A sample of each branch's sinks stands in for the
 # branch while sizes are tried.
-proc flow_balance_branches {nets clock corner tolerance max_slew headroom delay_cells sizes estimate} {
+proc flow_balance_branches {nets clock corner tolerance max_slew headroom delay_cells sizes estimate {aim latest}} {
     set branches {}
     foreach net $nets {
         set sinks [lmap iterm [flow_clock_sinks $net] { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
@@ -562,6 +571,17 @@ proc flow_balance_branches {nets clock corner tolerance max_slew headroom delay_
     }
     set means [lmap branch $branches { flow_mean_arrival [lindex $branch 1] $clock $corner }]
     set latest [expr {[tcl::mathfunc::max {*}$means] + $headroom}]
+    # With the aim "mean", the branches meet at the mean arrival over all
+    # their registers instead, so late branches are made faster as well.
+    if {$aim eq "mean"} {
+        set weighted 0.0
+        set count 0
+        foreach branch $branches mean $means {
+            set weighted [expr {$weighted + $mean * [llength [lindex $branch 1]]}]
+            incr count [llength [lindex $branch 1]]
+        }
+        set latest [expr {$weighted / $count + $headroom}]
+    }
     set added 0
     foreach branch $branches mean $means {
         lassign $branch net sinks sample
@@ -813,4 +833,55 @@ proc flow_reset_branch {source registers tree_nets driver cells prefix} {
     lappend made {*}[flow_build_buffer_tree $feed_net 16 $cells $prefix "" 10000]
     puts "reset branch: $moved reset pins on ${prefix}, [llength $made] cells"
     return [list $made [lsort -unique [lmap inst $made { flow_output_net $inst }]]]
+}
+
+# A repeater at the given point, in microns, that takes over the loads of a
+# net but those of the kept cells. The net and its loads are dont_touch from
+# placement, so they are released for the edit and held again after it.
+proc flow_insert_repeater {net_name cell name x y {kept {}}} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set loads [lmap load [flow_net_loads $net] {
+        expr {[[[lindex $load 0] getInst] getName] in $kept ? [continue] : $load}
+    }]
+    set load_names [lsort -unique [lmap load $loads { [[lindex $load 0] getInst] getName }]]
+    unset_dont_touch $load_names
+    unset_dont_touch [list $net_name]
+
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType [$net getSigType]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $out
+    }
+    foreach iterm [$repeater getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $out
+        }
+    }
+    flow_move_cell $repeater $x $y
+
+    set_dont_touch [concat $load_names [list $name]]
+    set_dont_touch [list $net_name ${name}_out]
+    puts [format "repeater %s at %.0f %.0f um for %d loads of %s" $name $x $y [llength $loads] $net_name]
+    return $out
+}
+
+# Where the load of a net nearest its driver stands, in microns, and its
+# cell's name.
+proc flow_nearest_load {net} {
+    lassign [flow_driver_location $net] driver_x driver_y
+    set best ""
+    foreach load [flow_net_loads $net] {
+        lassign $load iterm x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y [[$iterm getInst] getName]]
+        }
+    }
+    return [lrange $best 1 3]
 }
