@@ -24,6 +24,7 @@ endef
 UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing: one of its lists is empty| is empty, so)
 export FLOW_PLACE_HOOK := tools/hooks/place_reports.tcl
 export FLOW_CTS_HOOK := tools/hooks/cts_tree.tcl
+export FLOW_ROUTE_HOOK := tools/hooks/route_layers.tcl
 define run_layout
 	$(PIN) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -40 $(2); exit 1; }
