@@ -52,10 +52,12 @@ if {[info exists ::env(ECO_DIODES)] && $::env(ECO_DIODES) ne ""} {
 
 # The macro gates were hooked on placement estimates, which put some macro
 # clock pins 0.3 ns off their registers on the extraction, so they are
-# hooked again on it, within 300 um, before the branches are balanced. A
-# new feed buffer's wire has no extraction yet, so none is offered here.
+# hooked again on it, within 500 um as at the clock tree stage, before the
+# branches are balanced. Within 300 um one gate had two nets to choose
+# from, both 0.34 ns late. A new feed buffer's wire has no extraction yet,
+# so none is offered here.
 set hooked_removed [flow_hook_macro_gates [flow_macro_gates] [flow_trunk_branches core_clk_trunk] core_clk ss_100C_1v60 \
-    300 8 0.1 "" {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    500 8 0.1 "" {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
     sky130_fd_sc_hd__dlygate4sd1_1} {}]
 set hooked_nets $::flow_hooked_nets
