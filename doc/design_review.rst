@@ -455,12 +455,12 @@ or run that covers it.
    * - R9-1
      - medium
      - The core tree's spread grew to 0.331 ns and the mean arrival missed 3.3 ns, while the attempts were made at a branch that no longer set the figure; at 90 MHz a 0.33 ns spread can break sign-off's clock check at a port register on an extreme branch.
-     - Attempts at the branches that set the figure on the 90 MHz layout, with the port registers' offset read first; recorded in runs/grade90.rst.
+     - Attempts at the branches that set the figure on the 90 MHz layouts, with the port registers' offset read first; clock cells alone in the tree and the ECO's branches meeting at the mean arrival met the spread (0.156 ns), the spread with the SRAM pins (0.183 ns) and the mean (3.200 ns) on the release layout; recorded in runs/grade90.rst.
      - ``make tree-figures`` and sign-off's ``clocks`` check at both grades
    * - R9-2
      - medium
      - Global route overflow grew with each base (71, 137, 221 gcells), and a metal-only change has fewer free tracks than its base.
-     - The record names where the overflow sits and why, from the congestion map, and the new base does not exceed 221 gcells.
+     - The record names where the overflow sits and why, from the congestion map, and the new base does not exceed 221 gcells (124 on the release layout, in the resampler's east end between ``u_mem_pix1`` and ``u_mem_mag1``).
      - runs/table.rst overflow column; runs/grade90.rst
    * - R9-3
      - medium
@@ -475,7 +475,7 @@ or run that covers it.
    * - P6-1
      - high
      - Through the balanced trunk, the core reset's assertion reaches ``m_res_tdata`` about 1 ns after the 90 MHz budget, and the timer shows it only with preset and clear arcs on.
-     - Registers that drive output ports take the reset from one level of buffers straight from its source; the assertion figure is measured at both grades.
+     - Registers that drive output ports take the reset from a branch straight from its source, one level of buffers with a repeater ahead of the far groups, on met3 and met4; the assertion figure is measured at both grades (+0.025 ns at 90 MHz on the release layout).
      - ``make tree-figures`` (``reset_assert_slack``) at both grades
    * - P6-2
      - high

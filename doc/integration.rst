@@ -9,11 +9,12 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-The figures in these notes come from the release 2.0 run
-(runs/release_2_0.rst). Release 2.0 is a new base built from the RTL: each
-SRAM port is clocked only in the cycles in which it is accessed, the unit
-clock gates are open during a core reset, and hold between the two clocks
-is kept by the constraints (runs/power_recovery.rst). ``make handoff``
+The figures in these notes come from the release 3.0 run
+(runs/release_3_0.rst). Release 3.0 is a new base, laid out again from
+release 2.1's RTL against 90 MHz constraints and signed off at 90 MHz and at
+75 MHz. Each SRAM port is clocked only in the cycles in which it is
+accessed, the unit clock gates are open during a core reset, and hold
+between the two clocks is kept by the constraints. ``make handoff``
 builds its views into build/albatross/handoff:
 
 =============================== ==============================================
@@ -45,12 +46,17 @@ The one layout serves both speed grades. Their functional constraints
 differ only in the clock periods, and the abstract and the timing models,
 written at the 90 MHz grade, serve both.
 
-====== ============== ============== ============================
-Grade  core_clk (ns)  axil_clk (ns)  Functional constraints
-====== ============== ============== ============================
-90 MHz 11.111         22.222         ``albatross.func_90mhz.sdc``
-75 MHz 13.333         26.666         ``albatross.func_75mhz.sdc``
-====== ============== ============== ============================
+====== ============== ============== ============================ ================ ==============
+Grade  core_clk (ns)  axil_clk (ns)  Functional constraints       Sign-off level   Pairs a second
+====== ============== ============== ============================ ================ ==============
+90 MHz 11.111         22.222         ``albatross.func_90mhz.sdc`` ``albatross-90`` about 7,730
+75 MHz 13.333         26.666         ``albatross.func_75mhz.sdc`` ``albatross``    about 6,440
+====== ============== ============== ============================ ================ ==============
+
+A pair takes 11,642 cycles at either grade. The port budgets are the same
+numbers of nanoseconds at both grades, since the neighbours' delays do not
+scale with the block's clock, so the chip must meet the same input and
+output delays at 75 MHz as at 90 MHz.
 
 The parasitics come from OpenROAD's extraction of the routed layout, the
 extraction that sign-off runs, with the kit's maximum, typical and minimum
@@ -100,51 +106,55 @@ north-south at 55.2 um and the met1 rails, and the SRAMs' vccd1 and vssd1 are
 joined from the met5 straps above them. met5 carries nothing else, but it is
 not free for the chip's own routing over the block.
 
-On the sustained workload at tt the block draws 96.9 mW, of which 63.9 mW is
-the macros' share as their Liberty and the stated 6 mW a macro give it (an
-estimate; release 1.2 drew 121.5 mW, 88.9 mW of it in the macros). With
+On the sustained workload at tt the block draws 117.1 mW at 90 MHz, of
+which 76.6 mW is the macros' share, and 97.6 mW at 75 MHz, of which
+63.9 mW is the macros'. The macros' share comes from their Liberty and the
+stated 6 mW a macro at 75 MHz (7.2 mW at 90 MHz), so it is an estimate. With
 ideal supplies at the pin shapes, the worst static drop inside the block is
-0.54% on VGND (9.7 mV, at ``u_mem_ref1``) and 0.49% on VPWR (8.9 mV, at a
-clock trunk cell near it). The specification allows 3% in all, so the chip's
-grid up to the block's edge pins may drop at most 2.4% of 1.8 V (44 mV) on
-each net.
+0.64% on VGND (11.6 mV) and 0.58% on VPWR (10.5 mV) at 90 MHz, and 0.54%
+and 0.49% at 75 MHz, all at ``u_mem_ref1``. The specification allows 3% in
+all, so the chip's grid up to the block's edge pins may drop at most 2.3% of
+1.8 V (42 mV) on each net at 90 MHz.
 
 Clocks
 ------
 
-``core_clk`` (75 MHz) and ``axil_clk`` (37.5 MHz) must come from one divider
-and rise together, since every path between them is timed as synchronous and
-no synchronizer stands on them. Each has its own tree inside the block, and
-the two trees are balanced to each other after routing. core_clk runs on a
-trunk of inverters along the centre channel to sixteen tap halves and the
-four unit clock gates (doc/plan.rst, "Clock and reset distribution"). Each
-SRAM port's clock gate hangs on the local tree at its macro. Sign-off's mean
-arrival at the registers of release 2.0, with a buf_4 at each clock port as
+``core_clk`` and ``axil_clk`` run at 90 and 45 MHz in the 90 MHz grade and
+at 75 and 37.5 MHz in the 75 MHz grade. They must come from one divider
+and rise together, since every path between them is timed as synchronous
+and no synchronizer stands on them. Each has its own tree inside the block,
+and the two trees are balanced to each other after routing. core_clk runs
+on a trunk of inverters along the centre channel to sixteen tap halves and
+the four unit clock gates (doc/plan.rst, "Clock and reset distribution").
+Each SRAM port's clock gate hangs on the local tree at its macro. The trees
+do not depend on the grade, so the arrivals hold for both. Sign-off's mean
+arrival at the registers of release 3.0, with a buf_4 at each clock port as
 in the constraints, is:
 
 ============ ================= ================= ===================
 Corner       core_clk (ns)     axil_clk (ns)     axil_clk later (ns)
 ============ ================= ================= ===================
-ss_100C_1v60 3.087             3.190             +0.104
-ff_n40C_1v95 1.206             1.197             -0.009
+ss_100C_1v60 3.200             3.156             -0.045
+ff_n40C_1v95 1.254             1.180             -0.074
 ============ ================= ================= ===================
 
-The spread of arrivals at the core_clk registers is 0.303 ns at ss, over the
-0.25 ns that the plan targets, and the SRAM clock pins widen it to 0.489 ns
-(signoff/pending, runs/power_recovery.rst). Sign-off's clock checks pass,
-the registers on port paths among them.
+The spread of arrivals at the core_clk registers is 0.156 ns at ss, and
+0.183 ns with the fourteen gated SRAM clock pins, within the plan's 0.25
+and 0.30 ns. Sign-off's clock checks pass at both grades, the registers on
+port paths among them.
 
 The clock table of the hand-off gives the arrivals without a driver at the
-port, as the timing models see them (2.806 ns for core_clk at ss). The chip
+port, as the timing models see them (2.919 ns for core_clk at ss). The chip
 must hold the two clock ports edge-aligned. The constraints hold every path
 between the clocks to 0.15 ns of hold uncertainty, the specified 0.05 ns and
 0.1 ns more for the chip, in both directions and both modes. On the hand-off
-netlist and parasitics (``make clock-relation``) those paths keep +0.210 ns
-at ff from core_clk to axil_clk (``u_regs/rdata_q[20]``) and +0.195 ns from
-axil_clk to core_clk (``u_regs/u_core/command_seen_q[1]``) under that
-uncertainty. We ask the chip to keep axil_clk at its port within 0.1 ns of
-core_clk either way, which the 0.15 ns already covers, so it must not be
-added to the chip's own uncertainty a second time.
+netlist and parasitics (``make clock-relation``) those paths keep +0.215 ns
+at ff from core_clk to axil_clk (``u_regs/rdata_q[26]``) and +0.201 ns from
+axil_clk to core_clk (``u_seq/peak_min_q[0]``) under that uncertainty. Hold
+does not depend on the period, so these figures hold at both grades. We ask
+the chip to keep axil_clk at its port within 0.1 ns of core_clk either way,
+which the 0.15 ns already covers, so it must not be added to the chip's own
+uncertainty a second time.
 
 Resets
 ------
@@ -167,8 +177,8 @@ Port           Minimum length        Clears
 While the core logic is in reset, the clock gates of the FFT, CORDIC,
 resampler and correlator are held open, so their clock trees run, and every
 SRAM port's gate is closed, since no chip select is asserted. With every
-other input still, the block then draws 29.5 mW at tt, against 57.9 mW in
-release 1.2 (``make reset-power``). The clock trees and the registers'
+other input still, the block then draws 35.9 mW at tt at 90 MHz and 29.9 mW
+at 75 MHz, against 57.9 mW in release 1.2 at 75 MHz (``make reset-power``). The clock trees and the registers'
 clock pins make almost all of it, so a chip that parks the engine should
 still disable it rather than hold its reset.
 
@@ -205,6 +215,16 @@ the register block's read multiplexer. This base has bit 0 on HI and bits 7:1
 on LO, so ID reads 0x464D5201 and the revision is 0x01. Software should
 identify the block by bits 31:8 and read bits 7:0 as its revision.
 
+Release 3.0 is a new base, laid out again from the same RTL, and it reads
+the same ID, ``0x464D5201``, as release 2.1. The revision byte counts metal
+changes within one base only, so a metal fix to each base could read the
+same value. The block therefore cannot tell the bases apart, and the chip
+must. A chip built on release 3.0 is a new mask set and carries its own
+chip ID, and software must take the base from that chip ID and never from
+the block's ID register. The speed grade is not a property of the silicon
+either: both grades are the same layout, and the grade is the clock at
+which the chip runs the block.
+
 A metal-only change sets the next revision by moving the net of each bit that
 changes to the other output of the same cell. The move touches only metal
 and vias next to the cell, so the base layers stay as they are. Going from
@@ -218,8 +238,9 @@ routed netlist and checks each net's output and loads against ``REVISION``
 Spare cells
 -----------
 
-The layout holds 63 spare groups for metal-only changes, placed so that a
-complete group stands within 250 um (Manhattan) of every logic cell. Each
+The layout holds 64 spare groups for metal-only changes, placed so that a
+complete group stands within 250 um (Manhattan) of every logic cell (the
+worst cell is 230.2 um from one). Each
 group ``spare_<NN>`` holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``,
 one each of ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2`` and ``buf_4``, a
 scan flop ``sdfrtp_2`` and a ``conb_1``, named

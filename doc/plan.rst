@@ -1367,3 +1367,29 @@ spare flops' clock pins take about 0.037 mW of it (2.4 fF each at 1.8 V and
 from any register. A micron of that wire is about 0.21 fF, or 50 nW at
 75 MHz, so the bound is 3,300 um in all, and 16 flops, since each of them may
 also take a leaf buffer of its own. It is not moved to fit a layout.
+
+**As built.** No RTL change was needed, so the RTL, the flops (5,543) and
+every unit's latency are those of release 2.1, and the flop budget of the
+RTL work went unused. The layout is built from that RTL against 11.111 ns,
+and sign-off met setup at ss with +0.80 ns at 90 MHz and +3.02 ns at
+75 MHz. What changed is the flow (runs/grade90.rst):
+
+- Setup repair leaves the clock tree alone.
+- The core tree takes clock buffers and inverters alone. A leaf may be a
+  clkbuf_8 as well as a clkbuf_16 where the slew at its registers stays
+  within 0.25 ns at ss, which brought the tree power at 75 MHz from 10.07
+  to 9.81 mW.
+- In the ECO the trunk's branches meet at the registers' mean arrival
+  rather than at the latest branch, and the macro gates are hooked again
+  within 500 um. The trees' balance keeps a delay cell whose removal would
+  overshoot their gap.
+- The port registers take the core reset from a branch of their own: a
+  buf_16 beside the reset's source feeds the group nearest to it and a
+  repeater, which feeds the other nine groups. The reset trees' long nets
+  route on met3 and met4, since on met1 and met2 their far ends exceeded
+  the 0.75 ns slew limit.
+- Spare groups by density stop at the ceiling of 64.
+
+On the release layout every figure of the table above was met. The
+thinnest are the reset's assertion at 90 MHz (+0.025 ns at
+``m_res_tdata[10]``) and the tree power (9.805 mW against 9.823 mW).

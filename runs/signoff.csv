@@ -1,18 +1,32 @@
 name,figure,value
 albatross,bench_pair_cycles,11642
-albatross,cell_area_um2,362267
+albatross,cell_area_um2,367294
 albatross,core_area_um2,4.81455e+06
 albatross,die_area_um2,4.93293e+06
-albatross,excepted_endpoints,1232
+albatross,excepted_endpoints,1230
 albatross,exceptions,7
-albatross,hold_slack_ns,0.141777
+albatross,hold_slack_ns,0.123559
 albatross,max_delays_ns,12
 albatross,period_ns,13.333
-albatross,power_mw,97.3596
-albatross,setup_slack_ns,1.02556
-albatross,synth_cells,22869
-albatross,timed_endpoints,26256
-albatross,wire_length_um,1.7284e+06
+albatross,power_mw,97.6015
+albatross,setup_slack_ns,3.02253
+albatross,synth_cells,24278
+albatross,timed_endpoints,26255
+albatross,wire_length_um,1.68888e+06
+albatross-90,bench_pair_cycles,11642
+albatross-90,cell_area_um2,367294
+albatross-90,core_area_um2,4.81455e+06
+albatross-90,die_area_um2,4.93293e+06
+albatross-90,excepted_endpoints,1230
+albatross-90,exceptions,7
+albatross-90,hold_slack_ns,0.123559
+albatross-90,max_delays_ns,12
+albatross-90,period_ns,11.111
+albatross-90,power_mw,117.101
+albatross-90,setup_slack_ns,0.800534
+albatross-90,synth_cells,24278
+albatross-90,timed_endpoints,26255
+albatross-90,wire_length_um,1.68888e+06
 albatross-eco1,bench_pair_cycles,11642
 albatross-eco1,cell_area_um2,348465
 albatross-eco1,core_area_um2,4.81455e+06

@@ -41,6 +41,12 @@ spares (candidate)           albatross      GDS     +1.03     0.00      +0.142  
 release_2_1 (33566a8)        albatross      GDS     +1.03     0.00      +0.142    221 gcells over   0     4.81 mm2 core, 48.1%
 grade90 (1) trial, 90 MHz    albatross-90   GDS     +0.78     0.00      +0.104    not recorded      --    4.81 mm2 core
 grade90 (3) reset branch     albatross-90   GDS     +0.71     0.00      +0.108    not recorded      --    4.81 mm2 core
+grade90 (4) clock cells      albatross-90   GDS     +0.78     0.00      +0.076    not recorded      --    4.81 mm2 core
+grade90 (6) nearest repeater albatross-90   GDS     +0.86     0.00      +0.101    82 gcells over    --    4.81 mm2 core
+grade90 (8) mean aim         albatross-90   GDS     +0.69     0.00      +0.116    not recorded      --    4.81 mm2 core
+grade90 (10a) clkbuf_8 ends  albatross-90   GDS     +0.80     0.00      +0.123    not recorded      --    4.81 mm2 core
+grade90 (11) candidate       albatross-90   GDS     +0.80     0.00      +0.124    124 gcells over   --    4.81 mm2 core
+release_3_0 (b3ec9f5)        albatross-90   GDS     +0.80     0.00      +0.124    124 gcells over   0     4.81 mm2 core, 48.2%
 ============================ ============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
@@ -82,3 +88,10 @@ scratch metal-only change on its candidate layout; their timing comes from
 the slack, electrical, power and clocks checks alone, and DRC from a run of
 the routing, antenna and DRC checks where one was made. The candidate's
 overflow comes from its route stage's report.
+
+grade90.rst describes the runs of release 3.0, whose last one is the layout
+of the release run (release_3_0.rst). Their rows give the 90 MHz level's
+setup slack, the lower of the two grades'; the same layouts have about
+2.2 ns more at 75 MHz. Their timing comes from the slack, electrical, power
+and clocks checks alone, and their overflow from the route stage's report
+where ``make congestion-summary`` was run on it.
