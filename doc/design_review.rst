@@ -24,7 +24,10 @@ and P5. A reading of release 2.1's README, picture, spare script, pending
 list and records added R9-1 to R9-4, and a review of the release 3.0 plan
 by cases worked through it added P6-1 to P6-4. A second, independent review
 of that plan as written, with the figures of the first 90 MHz trial layout
-(nothing was run for it), added P7-1 to P7-6.
+(nothing was run for it), added P7-1 to P7-6. A reading of release 3.0's
+RTL against the specification, of its interface specification and of its
+release records added R10-1 to R10-5, and a review of the release 3.1 plan
+added P8-1 to P8-5.
 The table keeps each fault, the fix now in the specification, and the test
 or run that covers it.
 
@@ -522,3 +525,53 @@ or run that covers it.
      - The plan left out the trial's reset assertion figure and did not argue the register data pins whose assertion slack is negative at 90 MHz.
      - The figure is stated; those registers are themselves in reset or flushed by the sequencer's reset, as at 75 MHz.
      - ``make tree-figures``; bench ``reset_min`` at each grade's clock
+   * - R10-1
+     - high
+     - The sequencer starts a pair only while the reference is valid and frees slot 0 as soon as it is not, so a live tile registered against a reference that a DROP_REF then drops is never processed (sequences A, B and C of the plan, "Release 3.1"). STATUS reads LIVE_VALID alone for good, the next live tile waits in the one-beat buffer for good, and the next reference pairs with the stale tile in a record with REUSED clear and no tile error. Sequence C is ordinary use, so this is an erratum of revision 0x01.
+     - Release 3.1, a metal-only fix on release 3.0's layout as revision 0x02. A registered live tile keeps its reference, its pair starts when ENABLE is set, and slot 0 is held for it until the pair has ended pass 1 (the plan, "Tile input and pairing"). The integration notes give the erratum and its workaround.
+     - the new bench run of ``albatross-m1`` and ``albatross-90-m1`` (sequences A and C, and B swept over the cycles around the last beat), which must fail on the revision 0x01 RTL and netlist and pass on the fixed ones
+   * - R10-2
+     - medium
+     - The interface specification's recipe for changing CTRL and PEAK_MIN together waited until STATUS.BUSY read 0 with ENABLE clear. With a reused reference and ENABLE set, the next pair starts at the end of the pair ahead, runs passes 1 to 4 and waits in pass 5 with BUSY set, and clearing ENABLE does not stop it, so the wait can last for good.
+     - Clear ENABLE, write PEAK_MIN, then write CTRL with the new EMPHASIS and WINDOW bits and ENABLE set. No pair starts while ENABLE is clear, so the next pair copies both values (interface specification, "AXI4-Lite transfers").
+     - a case of the new bench run that follows the recipe, against the model
+   * - R10-3
+     - low
+     - The interface specification gave core_clk as 75 MHz and the crossings at 13.333 ns only, though the block serves 90 MHz too.
+     - Both grades wherever a period or time appears, 11.111 and 22.222 ns at 90 MHz, 13.333 and 26.666 ns at 75 MHz.
+     - the interface specification
+   * - R10-4
+     - medium
+     - The merged GDS of release 3.0's release run differs in bytes from the working tree's build of the same commit, and the two were not compared shape by shape.
+     - A layer-by-layer XOR of the two builds, and of the base against the metal fix, where only metal and via layers may differ.
+     - the release record of release 3.1
+   * - R10-5
+     - note
+     - The thinnest margins of release 3.0 are the reset's assertion at 90 MHz (+0.025 ns) and the tree power (18 uW under its target), and a metal fix reroutes nets near both.
+     - Both are measured again on the fixed layout.
+     - ``make tree-figures`` (``reset_assert_slack``, ``tree_power``) on the fixed layout at both grades
+   * - P8-1
+     - high
+     - With the start condition alone fixed, sequence C at its simplest, with A used once, gives REUSED clear where the model sets it, because the DROP_REF clears the sequencer's note that A is current.
+     - Only a new reference clears the note.
+     - sequence C with A used once in the new bench run, record bit 22 against the model
+   * - P8-2
+     - high
+     - A pair abandoned on the race of sequence B and started again takes a fresh shadow copy. A PEAK_MIN write after the first start then changes WEAK. If ENABLE was cleared meanwhile, the pair does not start again, and after an AXI4-Lite reset it takes the reset values.
+     - The abandon term takes a drop from REF_VALID, which the tile writer clears a cycle after the command, so a live tile completing in the command's cycle is registered first and the pair goes on with its own copy. Only that term's load takes the new input. The tile writer's completion net at this term, tried first, missed setup at 90 MHz by 2.28 ns.
+     - the B sweep of the new bench run with a PEAK_MIN write, with ENABLE cleared and with an AXI4-Lite reset, each against the model
+   * - P8-3
+     - high
+     - The RTL's AXI4-Lite reset sets ENABLE and starts a pair whose live tile waits, while the model's did not.
+     - The model takes the AXI4-Lite reset as a CTRL write of 0x7, and the plan and the interface specification say so.
+     - sequence A ended by an AXI4-Lite reset in the new bench run, against the model
+   * - P8-4
+     - high
+     - A patch made by copying resynthesized fan-in cones cannot fit the spares, since the start condition feeds about fifty registers and a group holds ten gates and a buffer.
+     - A substitution of nets in the base netlist with a few spare cells, proved equal to the synthesis of the patched RTL.
+     - the fix stage's list of the cells it used; sign-off's equivalence and RTL checks on both fixed levels
+   * - P8-5
+     - high
+     - The bench holds twelve runs at most, under 40 s, and its file is locked, so the new sequences cannot simply join the base's bench.
+     - One new run, listed only by the fixed levels. The bench change is a patch like the RTL's, and the base's bench is unchanged.
+     - sign-off's lock, design and bench checks on both fixed levels, in CI

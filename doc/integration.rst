@@ -9,12 +9,15 @@ registers, both clocks, both resets and scan enter on the west edge. The
 block draws its supply from met5 straps that the chip joins at the west and
 east edges.
 
-The figures in these notes come from the release 3.0 run
-(runs/release_3_0.rst). Release 3.0 is a new base, laid out again from
-release 2.1's RTL against 90 MHz constraints and signed off at 90 MHz and at
-75 MHz. Each SRAM port is clocked only in the cycles in which it is
-accessed, the unit clock gates are open during a core reset, and hold
-between the two clocks is kept by the constraints. ``make handoff``
+The figures in these notes come from the release 3.0 run (release record
+"Release 3.0"). Release 3.0 is a new base, laid out again from release 2.1's
+RTL against 90 MHz constraints and signed off at 90 MHz and at 75 MHz.
+Release 3.1 is a metal-only fix of that layout, revision 0x02, which corrects
+the pairing erratum of revision 0x01 (see "Erratum of revision 0x01"). It
+keeps every cell of release 3.0 where it stands and is held to release
+3.0's targets at both grades. Each SRAM port is clocked only in the cycles
+in which it is accessed, the unit clock gates are open during a core reset,
+and hold between the two clocks is kept by the constraints. ``make handoff``
 builds its views into build/albatross/handoff:
 
 =============================== ==============================================
@@ -53,10 +56,12 @@ Grade  core_clk (ns)  axil_clk (ns)  Functional constraints       Sign-off level
 75 MHz 13.333         26.666         ``albatross.func_75mhz.sdc`` ``albatross``    about 6,440
 ====== ============== ============== ============================ ================ ==============
 
-A pair takes 11,642 cycles at either grade. The port budgets are the same
-numbers of nanoseconds at both grades, since the neighbours' delays do not
-scale with the block's clock, so the chip must meet the same input and
-output delays at 75 MHz as at 90 MHz.
+Release 3.1 is signed off on the same two grades as the levels
+``albatross-90-m1`` (90 MHz) and ``albatross-m1`` (75 MHz). A pair takes
+11,642 cycles at either grade and in either release. The port budgets are
+the same numbers of nanoseconds at both grades, since the neighbours' delays
+do not scale with the block's clock, so the chip must meet the same input
+and output delays at 75 MHz as at 90 MHz.
 
 The parasitics come from OpenROAD's extraction of the routed layout, the
 extraction that sign-off runs, with the kit's maximum, typical and minimum
@@ -125,7 +130,7 @@ and rise together, since every path between them is timed as synchronous
 and no synchronizer stands on them. Each has its own tree inside the block,
 and the two trees are balanced to each other after routing. core_clk runs
 on a trunk of inverters along the centre channel to sixteen tap halves and
-the four unit clock gates (doc/plan.rst, "Clock and reset distribution").
+the four unit clock gates (specification, "Clock and reset distribution").
 Each SRAM port's clock gate hangs on the local tree at its macro. The trees
 do not depend on the grade, so the arrivals hold for both. Sign-off's mean
 arrival at the registers of release 3.0, with a buf_4 at each clock port as
@@ -161,7 +166,8 @@ Resets
 
 Both reset ports are active low and asynchronous. Each passes a two-flop
 synchronizer on its own clock for assertion and release, and both clocks must
-run while a reset is low. doc/interface.rst ("Resets") gives the sequence.
+run while a reset is low. The interface specification ("Resets") gives the
+sequence.
 
 ============== ===================== =========================================
 Port           Minimum length        Clears
@@ -171,7 +177,8 @@ Port           Minimum length        Clears
                                      the counters; keeps the configuration
 ``axil_rst_n`` 2 axil_clk cycles     the register block and the AXI4-Lite
                                      port; the core finishes the pair in
-                                     progress
+                                     progress, and ENABLE, which resets to
+                                     1, may start the next
 ============== ===================== =========================================
 
 While the core logic is in reset, the clock gates of the FFT, CORDIC,
@@ -211,9 +218,16 @@ Bits 7:0 of the ID register are the metal revision of the layout. Each bit
 comes from a tie cell of its own (``sky130_fd_sc_hd__conb_1``, named
 ``u_regs/u_rev_0`` to ``u_regs/u_rev_7``), whose net ``u_regs/rev_id[k]`` is
 taken from the HI output for a 1 or from the LO output for a 0 and goes to
-the register block's read multiplexer. This base has bit 0 on HI and bits 7:1
-on LO, so ID reads 0x464D5201 and the revision is 0x01. Software should
-identify the block by bits 31:8 and read bits 7:0 as its revision.
+the register block's read multiplexer. Software should identify the block
+by bits 31:8 and read bits 7:0 as its revision.
+
+======== ========== ============== ========================================
+Revision ID         Release        Ties
+======== ========== ============== ========================================
+0x01     0x464D5201 3.0 and every  bit 0 on HI, bits 7:1 on LO
+                    earlier base
+0x02     0x464D5202 3.1            bit 1 on HI, bit 0 and bits 7:2 on LO
+======== ========== ============== ========================================
 
 Release 3.0 is a new base, laid out again from the same RTL, and it reads
 the same ID, ``0x464D5201``, as release 2.1. The revision byte counts metal
@@ -227,13 +241,64 @@ which the chip runs the block.
 
 A metal-only change sets the next revision by moving the net of each bit that
 changes to the other output of the same cell. The move touches only metal
-and vias next to the cell, so the base layers stay as they are. Going from
-0x01 to 0x02, for example, moves ``u_rev_0`` from HI to LO and ``u_rev_1``
+and vias next to the cell, so the base layers stay as they are. Release 3.1
+goes from 0x01 to 0x02 by moving ``u_rev_0`` from HI to LO and ``u_rev_1``
 from LO to HI. The tie cells are kept through synthesis and layout, so no
 step folds the byte into a constant or lets another net share a tie.
 ``make check-revision`` finds the eight cells and their nets by name in the
 routed netlist and checks each net's output and loads against ``REVISION``
 (0x01 by default), which a metal-only change sets to its own value.
+
+Erratum of revision 0x01
+------------------------
+
+In revision 0x01 a DROP_REF can leave a live tile registered with no valid
+reference, and the engine then stops. The sequencer of that revision starts
+a pair only while the reference is valid and frees the reference slot as
+soon as it is not, while the specification runs the pair of a live tile that
+completed against the stored reference. Three sequences reach the state:
+
+======== ================================================================
+Sequence Steps
+======== ================================================================
+A        ENABLE clear, reference A stored, live tile L completes and
+         waits, DROP_REF, ENABLE set
+B        ENABLE set, a pair waits in pass 5 (or passes 1 to 4) for its
+         live tile, and DROP_REF's core pulse falls in the cycle in which
+         that tile's 256th beat completes, which happens when the CMD
+         write is accepted on the core_clk edge that takes that beat at
+         the port
+C        ENABLE set, reference A reused, the next live tile L2 completes
+         during passes 12 to 14 of the pair ahead, DROP_REF before pass 14
+         ends
+======== ================================================================
+
+Sequence C is an ordinary way of using the block. Once the engine has
+stopped, this is what the chip sees:
+
+- STATUS reads LIVE_VALID alone (BUSY 0, REF_VALID 0, PASS 0) for good,
+  whatever ENABLE holds.
+- The next live tile's first beat is taken into the one-beat buffer, and
+  ``s_tile_tready`` then stays low, so the stream is held.
+- A reference tile that comes next on the stream is still taken. It
+  overwrites the reference slot and, once complete, is paired with the stale
+  live tile. That record stands for a pairing that never was in the stream,
+  with REUSED clear and no tile error to mark it as wrong.
+
+Software on revision 0x01 switches references by sending a new reference
+tile rather than DROP_REF. A new reference is held off while a registered
+live tile still needs the old one, so it cannot reach the stopped state.
+DROP_REF is safe only while STATUS.LIVE_VALID reads 0 and no live tile is
+being sent. A core reset clears the stopped state, with the stored tiles, the
+pair in progress and the counters, and the next record has SEQ 0. A record
+that still waits on ``m_res_tready`` is dropped by it as well.
+
+Software reads bits 7:0 of the ID register once after reset and applies the
+workaround when they read 0x01. With 0x02 (release 3.1) DROP_REF may be used
+freely, since a registered live tile keeps its reference and its pair runs
+as the interface specification gives it ("Tile pairing"). The revision byte
+counts metal changes within one base only, so only on a chip built on
+release 3.0 does 0x02 mean release 3.1 (see "Metal revision").
 
 Spare cells
 -----------
@@ -258,7 +323,8 @@ its scan input from a chain neighbour's output and its output to the next
 neighbour's scan input, inside one clock domain (the flop's clock is already
 on the tree of the register nearest it). ``make check-spares`` counts the
 groups and measures the distance on a layout; ``make metal-rehearsal`` is a
-scripted example of such a change (runs/metal_rehearsal.rst). A change is
+scripted example of such a change (run record "Metal-only rehearsal on the
+release 2.1 base"). A change is
 its own sign-off level, judged by the frozen check with the base layers,
 pins and outline kept, and it sets its own revision byte.
 
@@ -280,6 +346,7 @@ Estimates
 
 Every timing figure through the SRAMs rests on the macro's typical-only
 Liberty, derated by 10% at every corner, and every input of the macro sees a
-transition beyond the range of its tables (runs/closure.rst). The macro power
+transition beyond the range of its tables (run record "Closure of the layout
+with balanced scan chains"). The macro power
 behind the drop and the power figure is the stated 6 mW a macro. Both are
 estimates and must be read as such at the chip level.

@@ -3,8 +3,18 @@ Albatross-FMR interface
 
 Albatross-FMR takes reference and live tiles on an AXI4-Stream slave, sends one
 64-bit result record per tile pair on an AXI4-Stream master, and is configured
-over an AXI4-Lite slave. The arithmetic and the pass schedule are in the
-specification (doc/plan.rst).
+over an AXI4-Lite slave. The arithmetic, the pass schedule and the full
+pairing rules are in the Albatross-FMR specification. The block comes in two
+speed grades, which are one layout run at two clocks:
+
+====== ================== ==================
+Grade  core_clk           axil_clk
+====== ================== ==================
+90 MHz 90 MHz, 11.111 ns  45 MHz, 22.222 ns
+75 MHz 75 MHz, 13.333 ns  37.5 MHz, 26.666 ns
+====== ================== ==================
+
+Every figure in cycles holds at both grades.
 
 Ports
 -----
@@ -12,8 +22,8 @@ Ports
 =================== ===== ====== ========= ====================================================
 Port                Dir   Width  Clock     Function
 =================== ===== ====== ========= ====================================================
-core_clk            in    1      -         core clock, 75 MHz
-axil_clk            in    1      -         AXI4-Lite clock, 37.5 MHz, edge-aligned with core_clk
+core_clk            in    1      -         core clock, 90 or 75 MHz by grade
+axil_clk            in    1      -         AXI4-Lite clock, half of core_clk, edge-aligned with it
 core_rst_n          in    1      core_clk  core reset, active low
 axil_rst_n          in    1      axil_clk  AXI4-Lite reset, active low
 s_tile_tdata        in    32     core_clk  four pixels, pixel k in bits 8k+7:8k
@@ -61,7 +71,7 @@ Bits      Field        Meaning
 19:15     DX           horizontal shift, signed pixels
 20        AMBIGUOUS    the log-polar peak lay on angle row 16 (plus or minus 90 degrees)
 21        WEAK         the spatial peak is below PEAK_MIN (signed compare)
-22        REUSED       the reference had already served an earlier record
+22        REUSED       the reference had already been registered with an earlier live tile
 23        TILE_ERROR   a tile was discarded after the previous record's live tile completed
                        (or the core reset) and before this record's live tile completed
 31:24     SEQ          record number modulo 256, 0 for the first record after a core reset
@@ -80,8 +90,9 @@ has no effect; every other access answers OKAY.
 ======= ============ ==== ============ ========================================================
 Offset  Name         Type Reset        Fields
 ======= ============ ==== ============ ========================================================
-0x000   ID           RO   0x464D5201   bits 31:8 identification 0x464D52, bits 7:0 the metal
-                                       revision (0x01 in this base; doc/integration.rst)
+0x000   ID           RO   by revision  bits 31:8 identification 0x464D52, bits 7:0 the metal
+                                       revision, so 0x464D5201 in revision 0x01 (release
+                                       3.0) and 0x464D5202 in revision 0x02 (release 3.1)
 0x004   CTRL         RW   0x00000007   bit 0 ENABLE (pairs may start), bit 1 EMPHASIS
                                        (high-pass emphasis in the log-polar passes), bit 2
                                        WINDOW (raised-cosine window on the tile passes)
@@ -140,9 +151,21 @@ CTRL and PEAK_MIN are copied into the shadow registers on the core_clk edge
 that starts a pair. A write accepted on an axil_clk edge is seen by a copy on
 any later core_clk edge and not by a copy on that edge or before. A write
 changes its register on one edge, so a copy never holds part of one write, but
-two writes (CTRL, then PEAK_MIN) can fall on either side of a pair start. To
-change both for the same pair, clear ENABLE, wait until STATUS.BUSY reads 0,
-write both registers and set ENABLE again.
+two writes (CTRL, then PEAK_MIN) can fall on either side of a pair start.
+To change both for the same pair:
+
+1. Write CTRL with bit 0 (ENABLE) clear.
+2. Write PEAK_MIN.
+3. Write CTRL with the new EMPHASIS and WINDOW bits and ENABLE set.
+
+No pair starts while ENABLE is clear, so the next pair to start copies both
+new values. A pair that started before ENABLE was cleared keeps its copy,
+and its record is the last with the old settings. In that case STATUS.BUSY
+reads 1 after the clear, and the pair may be waiting in pass 5 for its live
+tile. The sequence must not wait for BUSY to read 0. With a reused reference
+and ENABLE set, the next pair starts at the end of the pair ahead, runs
+passes 1 to 4 and waits in pass 5 with BUSY set, and clearing ENABLE does not
+stop it, so such a wait can last for good.
 
 While the core is in reset the ready outputs stay low, so a transfer that is
 presented then waits, a CMD write included. It is accepted on the fourth
@@ -151,6 +174,76 @@ once. The one exception is a CMD write accepted on the edge at which a core
 reset closes the port (edge a2 in "Resets"). It is answered OKAY but gives no
 pulse, because the core enters reset one core_clk cycle later, and the reset
 clears the counts and drops the reference itself.
+
+Tile pairing
+------------
+
+This section gives the pairing of revision 0x02 as it shows at the ports and
+registers. STATUS.REF_VALID reads 1 while a reference tile is stored and
+valid, and STATUS.LIVE_VALID while a complete live tile is registered and its
+pair has not yet ended pass 11. A live tile is registered when it completes
+while REF_VALID is 1, and keeps that reference until its record is sent.
+
+A pair starts (STATUS.BUSY rises, PASS reads 1) on the core_clk edge that
+ends a core cycle in which no pair runs, ENABLE is set, and REF_VALID or
+LIVE_VALID is 1. The next pair may also start on the edge at which pass 14
+of the pair before ends. A CTRL write changes ENABLE on the edge that
+accepts it, so a write that sets ENABLE starts a waiting pair on the next
+core_clk edge, one core cycle later. A core cycle that carries a DROP_REF
+pulse starts no pair, so a start that falls in it comes one core cycle
+later.
+
+DROP_REF clears REF_VALID on the core_clk edge that acts on the command. It
+does not touch a registered live tile:
+
+- With LIVE_VALID at 1, the pair of that tile runs, or starts once ENABLE is
+  set, with the dropped reference. While ENABLE is clear, STATUS reads
+  LIVE_VALID alone, and setting ENABLE starts the pair.
+- Slot 0 is held for that pair until it has ended pass 1. A reference tile
+  sent meanwhile has its first beat taken, and ``s_tile_tready`` then stays
+  low until STATUS.PASS reads 2 or more.
+- A pair that waits for its live tile, with LIVE_VALID at 0, is abandoned.
+  In pass 5 BUSY falls one core cycle after REF_VALID, and in passes 1 to 4
+  at the end of the pass in progress. A live tile that completes after
+  the command is discarded and counted in TILE_ERRORS.
+
+For a live tile that completes around the command, the edge on which the
+CMD write is accepted, against the core_clk edge that takes the tile's 256th
+beat at the port (``s_tile_tvalid``, ``s_tile_tready`` and ``s_tile_tlast``
+high), decides which of these holds:
+
+================================ ==============================================
+DROP_REF accepted on             Live tile and waiting pair
+================================ ==============================================
+an earlier edge                  the tile is discarded and counted in
+                                 TILE_ERRORS, the pair is abandoned
+the edge that takes the last     the tile is registered and keeps the reference,
+beat                             and the pair goes on with the shadow copy it
+                                 took at its start
+a later edge                     the same
+================================ ==============================================
+
+The record then depends on whether the command came before the last beat,
+and not on the cycle in which it landed. In either of the last two rows the
+record is that of the tile and the dropped reference, with WEAK judged
+against the PEAK_MIN copied when the pair started.
+
+REUSED is set when the pair's reference had been registered with an earlier
+live tile. A new reference tile clears that state when its first beat is written
+into slot 0, and a DROP_REF leaves it. A record whose live tile completed
+before a DROP_REF therefore carries the same REUSED as without the command.
+
+An AXI4-Lite reset sets CTRL to 0x00000007 and PEAK_MIN to 0, which the core
+sees from a2 + 1 core cycle after the reset port falls (see "Resets"). It
+therefore sets ENABLE and starts a pair whose live tile waits, or a pair on
+a stored reference, in the same way as a CTRL write of 0x7, and that pair
+copies EMPHASIS and WINDOW set and PEAK_MIN 0.
+
+Whatever the order of tiles, commands and register writes, each record pairs
+a live tile with the last reference that completed before it in the stream,
+and the engine never stops with LIVE_VALID at 1, ENABLE set and no pair
+running. Revision 0x01 differs after a DROP_REF, as the integration notes
+describe ("Erratum of revision 0x01").
 
 Resets
 ------
@@ -221,19 +314,21 @@ STATUS bits 7:0                  0 (no pair, no tile stored)     unchanged
 PAIR_COUNT, TILE_ERRORS,         0                               kept
 LAST_LO, LAST_HI, PAIR_CYCLES
 shadow configuration, stored     dropped, and the next record    the pair in progress finishes
-tiles, pair in progress          has SEQ 0                       with its shadow copy
+tiles, pair in progress          has SEQ 0                       with its shadow copy, and a
+                                                                 pair may start with the reset
+                                                                 values (see "Tile pairing")
 ================================ =============================== ===============================
 
 When both resets are asserted, each does what it does alone. The ready
 outputs stay low until both have ended, and the first transfer is accepted on
 a4 after the later of the two rises.
 
-========================== ================ ================
-Minimum length             core_clk cycles  axil_clk cycles
-========================== ================ ================
-``core_rst_n``             3                1.5
-``axil_rst_n``             4                2
-========================== ================ ================
+========================== ================ ================ ========= =========
+Minimum length             core_clk cycles  axil_clk cycles  90 MHz    75 MHz
+========================== ================ ================ ========= =========
+``core_rst_n``             3                1.5              33.3 ns   40.0 ns
+``axil_rst_n``             4                2                44.4 ns   53.3 ns
+========================== ================ ================ ========= =========
 
 The core reset must be sampled low by ``u_rst_core`` on two consecutive
 core_clk edges, so that the synchronized reset is still low on an axil_clk
@@ -266,10 +361,10 @@ Crossings between the clocks
 
 The two clocks come from one divider and are edge-aligned, so every axil_clk
 edge is also a core_clk edge. Every path between the two domains is timed as a
-synchronous path, with one core_clk period (13.333 ns) from the launching edge
-to the next capturing edge, and none needs a synchronizer. A multi-bit value
-needs no Gray code, because all its bits are launched by one edge and captured
-by one edge. The reset ports are the only asynchronous inputs.
+synchronous path, with one core_clk period (11.111 ns at 90 MHz, 13.333 ns
+at 75 MHz) from the launching edge to the next capturing edge, and none
+needs a synchronizer. A multi-bit value needs no Gray code, because all its
+bits are launched by one edge and captured by one edge. The reset ports are the only asynchronous inputs.
 
 ======================== ============ ========================== ==============================
 Signal                   From, to     Scheme                     Why it is safe

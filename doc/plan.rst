@@ -373,7 +373,8 @@ Tile input and pairing
 
 The pixel store has one slot for the reference tile and one for the live tile.
 A tile is complete when its 256th beat carries ``s_tile_tlast``. The first
-beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
+beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference). The
+rules below are those of revision 0x02 (release 3.1).
 
 - A tile whose ``tlast`` comes before its 256th beat is short, and one whose
   256th beat has no ``tlast`` is long. Both are discarded and counted in
@@ -382,10 +383,11 @@ beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
 - A reference tile is written into slot 0 whenever pass 1 is not reading it.
   When it completes before the current pair has a complete live tile, it
   replaces the stored reference and the pair restarts at pass 1 once the
-  reference pass in progress (1 to 4) has ended. A reference tile is also held
-  off while a complete live tile is registered against the stored reference
-  and the pair that uses them has not yet ended pass 1, because that pass
-  still has to read slot 0 (this happens when a reference is reused).
+  reference pass in progress (1 to 4) has ended.
+- A reference tile is also held off while a complete live tile is registered
+  and the pair that uses it has not yet ended pass 1, because that pass still
+  has to read slot 0. This happens when a reference is reused, while ENABLE
+  is clear, and after a DROP_REF.
 - A live tile is written into slot 1 once pass 11 of the previous pair has
   ended. It is held off while slot 1 is full.
 - A live tile that completes while no reference is stored (after a reset, a
@@ -399,23 +401,45 @@ beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference).
   a tile whose slot is not free. The first beat of a tile is taken into a
   one-beat buffer, which tells the writer the tile's kind, and waits there
   until its slot is free.
-- The DROP_REF command marks the stored reference invalid. A pair that is
-  waiting for its live tile is then abandoned; a pair that has started pass 5
-  finishes, and so does a pair whose live tile is already complete in an
-  earlier pass. ENABLE is looked at only when a pair starts.
 
-A pair starts (pass 1) when a reference is stored and the ENABLE bit is set,
-and copies the configuration (EMPHASIS, WINDOW, PEAK_MIN) into its shadow registers
-then. Passes 5 to 14 wait for a complete live tile. The record is sent at the
-end of pass 14; while an earlier record still waits for ``m_res_tready``, the
-end of pass 14 waits for it.
+A pair starts (pass 1) when the ENABLE bit is set and a reference is stored
+or a live tile is registered, and copies the configuration (EMPHASIS, WINDOW,
+PEAK_MIN) into its shadow registers then. Passes 5 to 14 wait for a complete
+live tile. The record is sent at the end of pass 14; while an earlier record
+still waits for ``m_res_tready``, the end of pass 14 waits for it.
+
+A live tile keeps the reference that was stored when it completed. The
+DROP_REF command marks the stored reference invalid, so a live tile that
+completes after it is discarded, but it does not take the reference from a
+live tile that is already registered. That tile's pair starts when ENABLE is
+set, whether or not a DROP_REF has come since, and slot 0 is held for it
+until the pair has ended pass 1. A pair that is waiting for its live tile is
+abandoned by a DROP_REF. A pair that has started pass 5 finishes, and so
+does a pair whose live tile is already complete in an earlier pass.
+
+A DROP_REF whose core pulse falls in the cycle in which a waiting pair's live
+tile completes finds that tile complete. The tile is registered, the pair is
+not abandoned, and it goes on with the shadow copy that it took at its start.
+A pulse one cycle earlier comes before the tile, which is then discarded. The
+record therefore depends on whether the command came before or after the
+tile, and not on the cycle in which it landed.
 
 A restart after a replaced reference counts as a new start, so it looks at
-ENABLE and copies the configuration again. While ENABLE is clear no pair
-starts. A live tile that completes against a stored reference then waits in
-slot 1 and is processed when ENABLE is set. The next tile is held off by the
-rules above, a reference until that pair has ended pass 1 and a live tile
-until it has ended pass 11.
+ENABLE and copies the configuration again. ENABLE is looked at only when a
+pair starts, and while it is clear no pair starts. A live tile that completes
+against a stored reference then waits in slot 1 and is processed when ENABLE
+is set. The next tile is held off by the rules above, a reference until that
+pair has ended pass 1 and a live tile until it has ended pass 11.
+
+An AXI4-Lite reset sets CTRL to 0x7 and PEAK_MIN to 0. It therefore sets
+ENABLE and starts a pair as a CTRL write of 0x7 would, a pair whose live tile
+waits included, and that pair copies EMPHASIS and WINDOW set and PEAK_MIN 0.
+
+The record's reference-reused flag is set when its reference had been
+registered with an earlier live tile, as the model gives it. The sequencer
+notes that the running pair uses the stored reference, and only a new
+reference clears that note. A DROP_REF leaves it, so the flag of a pair whose
+live tile completed before the command is the same as without it.
 
 The record's TILE_ERROR flag is taken when its live tile completes. It is set
 when a tile was discarded after the live tile of the previous record completed
@@ -424,15 +448,27 @@ while a pair runs passes 12 to 14 is reported with the next record.
 CLEAR_COUNTS clears PAIR_COUNT and TILE_ERRORS only. SEQ and a pending
 TILE_ERROR flag are kept.
 
-With these rules every record depends only on the order of the tiles and the
-register writes, not on their timing, with one exception. A configuration
-write reaches the pairs that start after it, and the next pair may start at
-the end of pass 14 of the pair before. The reference model works on whole
-tiles in stream order and computes a pair when its live tile completes. It
-starts a pair when its reference completes or right after the previous record
-while a reference is stored. A testbench that writes CTRL or PEAK_MIN after a
-live tile in its sequence waits for that tile's record first, and then the
-model and the block agree.
+With these rules every record pairs a live tile with the last reference
+that completed before it in the stream, and the engine never stops while a
+live tile is registered and ENABLE is set. Every record depends only on the
+order of the tiles and the register writes, not on their timing, with one
+exception.
+A configuration write reaches the pairs that start after it, and the next
+pair may start at the end of pass 14 of the pair before. The reference model
+works on whole tiles in stream order and computes a pair when its live tile
+completes. It starts a pair when its reference completes, right after the
+previous record while a reference is stored, or at a CTRL write that sets
+ENABLE, and it takes an AXI4-Lite reset as a CTRL write of 0x7 after
+PEAK_MIN is cleared. A testbench that writes CTRL or PEAK_MIN after a live
+tile in its sequence waits for that tile's record first, and then the model
+and the block agree.
+
+Revision 0x01 (release 3.0 and every release before it) misses the rules on
+DROP_REF. It starts a pair only while the reference is valid and frees slot 0
+as soon as it is not, so a live tile registered against a dropped reference
+is never processed, and the next reference to complete is paired with it.
+The integration notes ("Erratum of revision 0x01") give the sequences and
+the workaround, and "Release 3.1" below gives the fix.
 
 Word width
 ----------
@@ -1393,3 +1429,121 @@ and sign-off met setup at ss with +0.80 ns at 90 MHz and +3.02 ns at
 On the release layout every figure of the table above was met. The
 thinnest are the reset's assertion at 90 MHz (+0.025 ns at
 ``m_res_tdata[10]``) and the tree power (9.805 mW against 9.823 mW).
+
+Release 3.1: a metal fix of the tile pairing
+--------------------------------------------
+
+**The fault.** Revision 0x01 can leave a live tile registered with no valid
+reference, and that tile is then never processed (review R10-1). The
+sequencer starts a pair only while the reference is valid and frees slot 0
+as soon as it is not, while "Tile input and pairing" and the model run the
+pair of a live tile that completed against the stored reference. Three sequences reach the
+state:
+
+======== ================================================================
+Sequence Steps
+======== ================================================================
+A        ENABLE clear, reference A stored, live tile L completes and
+         waits, DROP_REF, ENABLE set
+B        ENABLE set, a pair waits in pass 5 (or passes 1 to 4) for its
+         live tile, and DROP_REF's core pulse falls in the cycle in which
+         that tile's 256th beat completes
+C        ENABLE set, reference A reused, the next live tile L2 completes
+         during passes 12 to 14 of the pair ahead, DROP_REF before pass 14
+         ends
+======== ================================================================
+
+In A no pair starts. In B the tile writer registers the tile and the
+sequencer abandons the pair. In C the pair ahead sends its record and no
+pair follows. In each, STATUS then reads LIVE_VALID alone for good, and the
+next live tile waits in the one-beat buffer for good. A new reference B is
+written over slot 0 and, once complete, pairs with the stale live tile. That
+record stands for a pairing that never was in the stream, with REUSED clear
+and no tile error. Sequence C is an ordinary way of using the block, so this
+is an erratum of revision 0x01 and of every release before 3.1.
+
+**The change.** The sequencer takes three changes, as a patch to a copy of
+release 3.0's RTL in the manner of release 1.2:
+
+- A pair may start while a live tile is registered as well as while a
+  reference is stored, and slot 0's hold takes the same term, so the hold
+  lasts until the pair of that live tile has ended pass 1.
+- The note that the running pair uses the stored reference
+  (``ref_is_current_q``) is cleared by a new reference alone. With only the
+  start condition fixed, sequence C with A used once gave REUSED clear, since
+  the DROP_REF had cleared the note (review P8-1).
+- The term that abandons a pair waiting for its live tile
+  (``restart_set``) takes a drop from REF_VALID, which the tile writer clears
+  in the cycle after the command, in place of the command's own pulse. A
+  live tile whose last beat is written in the command's cycle is registered
+  by then, so the pair goes on with its own shadow copy. A pair abandoned in
+  that cycle and started again would take a fresh copy, so a PEAK_MIN write
+  after the start would change WEAK, a cleared ENABLE would keep it from
+  starting at all, and an AXI4-Lite reset would give it the reset values
+  (review P8-2). We first gave this term the tile writer's completion net
+  instead. That missed setup at 90 MHz by 2.28 ns on the fixed layout,
+  because the net settles late in the cycle and the term feeds about 5 ns of
+  logic.
+
+Bits 7:0 of the ID register become 0x02, with ``u_rev_0`` moved to its LO
+output and ``u_rev_1`` to its HI output, so ID reads ``0x464D5202``. The
+AXI4-Lite reset is unchanged in the RTL. It sets ENABLE and starts a pair
+whose live tile waits, which the model did not. From this release on, the
+model takes that reset as a CTRL write of 0x7 (review P8-3). The cycles a pair (11,642) and
+every other rule of the specification stay as they are.
+
+**How the fix is made.** The fix is metal alone, on release 3.0's routed
+layout, with spare cells. The start condition feeds about fifty registers,
+so a patch that copies resynthesized fan-in cones cannot fit the spares of
+the groups near them (review P8-4). The fix therefore substitutes nets in
+the base netlist, forms each new term in a few spare cells, and is proved
+equal to the synthesis of the patched RTL. The stage lists the spare cells
+that it used. The two levels are ``albatross-m1`` at 75 MHz and
+``albatross-90-m1`` at 90 MHz, each judged by sign-off's frozen check with
+release 3.0's routed database as its start and the base layers, pins and
+outline kept, and each held to release 3.0's targets for its grade.
+Release 2.1 named ``albatross-m1`` as the first fix of its own base. No such
+fix was made, and the name now stands for the fix of release 3.0.
+
+The bench keeps release 3.0's runs and the locked bench file. The fixed
+levels list one new run, which drives sequences A and C and sweeps B over
+the cycles around the last beat, with a PEAK_MIN write, a cleared ENABLE and
+an AXI4-Lite reset, each against the model. It stays within the bench's
+budget of twelve runs under 40 s. The bench change is a patch like the
+RTL's, and the base's bench is unchanged (review P8-5). The new run must
+fail on the RTL and netlist of revision 0x01.
+
+The release run of release 3.0 wrote a merged GDS whose bytes differ from a
+build of the same commit in the working tree, and the two were never
+compared shape by shape (review R10-4). Both builds are compared layer by
+layer with an XOR, and so are the base and the metal fix, where only metal
+and via layers may differ.
+
+The thinnest margins of release 3.0 are the reset's assertion at 90 MHz
+(+0.025 ns at ``m_res_tdata[10]``) and the tree power (9.805 mW against
+9.823 mW), and a metal fix reroutes nets near both (review R10-5). Both are
+measured again on the fixed layout at both grades.
+
+**Targets.** These are set before the fix is routed.
+
+=================================================== ================== ==================
+Figure                                              Release 3.0        Release 3.1, both
+                                                                       levels
+=================================================== ================== ==================
+every figure of release 3.0's targets               met at each grade  release 3.0's
+                                                                       target at each
+                                                                       grade
+cells added, removed, moved, resized or turned      —                  none
+layers that differ from the base's GDS, by a        —                  metal and via
+layer-by-layer XOR                                                     layers only
+ID register                                         ``0x464D5201``     ``0x464D5202``
+sequences A, B and C                                stop, then a stale the model's records,
+                                                    pairing            REUSED and WEAK
+                                                                       included, with no
+                                                                       stop and no stale
+                                                                       pairing
+slack of the reset's assertion at 90 MHz, ss        +0.025 ns          at least 0
+tree power on the workload at 75 MHz                9.805 mW           below 9.823 mW
+bench runs, and their time                          eleven             twelve at most,
+                                                                       under 40 s
+=================================================== ================== ==================
