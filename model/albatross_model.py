@@ -531,7 +531,9 @@ class Engine:
     block sends it later, but no later operation can change it. Configuration
     is copied when a pair starts, which the model places at the completion of
     the reference, right after the previous record while a reference is
-    stored, or at the CTRL write that sets ENABLE.
+    stored, or at the CTRL write or AXI4-Lite reset that sets ENABLE. A live
+    tile keeps the reference that was stored when it completed, so a DROP_REF
+    while it waits for ENABLE does not cancel its pair.
     """
 
     def __init__(self, W=16):
@@ -560,8 +562,8 @@ class Engine:
         self._start()
 
     def axil_reset(self):
-        self.ctrl = 0x7
         self.peak_min = 0
+        self.write_ctrl(0x7)
 
     # registers
 

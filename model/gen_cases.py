@@ -155,6 +155,7 @@ def build_sets(W=16):
     sets.append(build_malformed())
     sets.append(build_options(W))
     sets.append(build_ties())
+    sets.append(build_pairing(W))
     return sets
 
 
@@ -233,6 +234,266 @@ def build_ties():
     return case
 
 
+# Pairing sequences
+
+PEAK_NEVER_WEAK = 0x8000
+PEAK_ALWAYS_WEAK = 0x7FFF
+
+STEP_CODES = {"case": 0x01, "tile": 0x02, "ctrl": 0x03, "peak_min": 0x04, "drop": 0x05,
+              "axil_reset": 0x06, "pass": 0x07, "records": 0x08, "status": 0x09, "idle": 0x0A,
+              "race": 0x0B, "delay": 0x0C, "end": 0x0D, "cover": 0x0E, "count": 0x0F,
+              "send": 0x10, "join": 0x11}
+
+# STATUS values: BUSY bit 0, REF_VALID bit 1, LIVE_VALID bit 2, PASS bits 7:4
+STATUS_ALL = 0x1FF
+STATUS_IDLE = 0x000
+STATUS_REF = 0x002
+STATUS_REF_LIVE = 0x006
+STATUS_LIVE = 0x004
+STATUS_WAITING = 0x053
+BUSY = 0x001
+
+ORDERS = ("DROP_REF first", "last beat first")
+
+
+class Sequence:
+    """Steps of one bench case, from a reset of both domains."""
+
+    def __init__(self, title):
+        self.title = title
+        self.steps = []
+
+    def add(self, *steps):
+        self.steps += steps
+        return self
+
+
+class PairingSet(CaseSet):
+    """Tiles for the pairing sequences, and the sequences with their records.
+
+    The stream holds the tiles in groups of a reference and two live tiles.
+    The bench sends them by number in the order a sequence gives.
+    """
+
+    def __init__(self, summary, seeds, W):
+        super().__init__("pairing", summary)
+        self.width = W
+        self.tiles = {}
+        for index, seed in enumerate(seeds):
+            texture = textured(seed, OPEN)
+            for name, tile, reference, note in (
+                    ("R", reference_tile(texture), True, f"R{index}, open texture {seed}"),
+                    ("L", live_tile(texture, dx=2, dy=-1), False, f"L{index}, R{index} shifted x +2 y -1"),
+                    ("M", live_tile(texture, rotation_deg=5.625, dx=-1), False,
+                     f"M{index}, R{index} rotated +5.625 deg, shift x -1")):
+                self.tiles[f"{name}{index}"] = (len(self.tiles), tile, reference)
+                self.stream.tile(tile, reference, note=note)
+            self.expected += [None, None]
+        self.sequences = []
+
+    def tile_operations(self, name):
+        _, tile, reference = self.tiles[name]
+        words = model.tile_beats(tile)
+        return [("beat", word, int(reference), int(index == 255)) for index, word in enumerate(words)]
+
+    def play(self, sequence, order, W):
+        """Model run of a sequence with the race resolved in the given order."""
+        engine = model.Engine(W)
+        counts = []
+        background = None
+        for step in sequence.steps:
+            kind = step[0]
+            if kind == "tile":
+                engine.run(self.tile_operations(step[1]))
+            elif kind == "send":
+                background = step[1]
+            elif kind == "join":
+                # the block takes a tile sent in the background where the sequence joins it
+                engine.run(self.tile_operations(background))
+                background = None
+            elif kind == "race":
+                counts.append(len(engine.records))
+                beats = self.tile_operations(step[1])
+                if order == 0:
+                    engine.run(beats[:-1] + [("cmd", 2)] + beats[-1:])
+                else:
+                    engine.run(beats + [("cmd", 2)])
+            elif kind in ("ctrl", "peak_min"):
+                engine.run([(kind, step[1])])
+            elif kind == "drop":
+                engine.run([("cmd", 2)])
+            elif kind == "axil_reset":
+                engine.run([("axil_reset",)])
+            elif kind == "records":
+                counts.append(len(engine.records))
+        return engine, counts
+
+    def encode(self, W):
+        """Script words and answer lines of every sequence."""
+        script = []
+        answers = []
+        self.answers = []
+        for sequence in self.sequences:
+            runs = [self.play(sequence, order, W) for order in (0, 1)]
+            (first, first_counts), (second, second_counts) = runs
+            kinds = [step[0] for step in sequence.steps]
+            race = "race" in kinds
+            if race:
+                prefix = first_counts[[kind for kind in kinds if kind in ("race", "records")].index("race")]
+                if first.records[:prefix] != second.records[:prefix]:
+                    raise SystemExit(f"{sequence.title}: the orders differ before the race")
+            else:
+                prefix = len(first.records)
+                if first.records != second.records:
+                    raise SystemExit(f"{sequence.title}: two answers without a race")
+            self.answers.append((sequence, first.records, second.records))
+            script.append((STEP_CODES["case"], len(answers) | prefix << 16 | int(race) << 24))
+            answers += [len(first.records)] + first.records + [len(second.records)] + second.records
+            count_index = 0
+            race_seen = False
+            for step in sequence.steps:
+                kind = step[0]
+                code = STEP_CODES[kind]
+                if kind == "race":
+                    race_seen = True
+                    count_index += 1
+                if kind in ("tile", "race", "send"):
+                    number = self.tiles[step[1]][0]
+                    argument = number if kind != "race" else number | (step[2] & 0xFF) << 16 | step[3] << 24
+                elif kind in ("ctrl", "peak_min", "delay", "cover"):
+                    argument = step[1]
+                elif kind == "count":
+                    argument = step[1] | step[1] << 8
+                elif kind == "pass":
+                    argument = step[1] | step[2] << 8
+                elif kind == "status":
+                    argument = step[1] | step[2] << 16
+                elif kind == "records":
+                    argument = first_counts[count_index] | second_counts[count_index] << 8
+                    count_index += 1
+                    if not race_seen and argument & 0xFF != argument >> 8:
+                        raise SystemExit(f"{sequence.title}: the orders differ before the race")
+                else:
+                    argument = 0
+                script.append((code, argument))
+            script.append((STEP_CODES["end"], first.pair_count | first.tile_errors << 8
+                           | second.pair_count << 16 | second.tile_errors << 24))
+        return script, answers
+
+
+def with_ctrl_and_peak(case, reference, live, ctrl, peak_min, W):
+    """Record fields of one pair under the given configuration, for the sensitivity checks."""
+    engine = model.Engine(W)
+    engine.run([("ctrl", ctrl | 1), ("peak_min", peak_min)] + case.tile_operations(reference)
+               + case.tile_operations(live))
+    return engine.records[0] & ~(0xFF << 24)
+
+
+def build_pairing(W):
+    case = PairingSet("Tiles for the pairing sequences: six open textures, each as a "
+                      "reference (R) and two live tiles (L shifted, M rotated and shifted). "
+                      "The stream order pairs each reference with its L and reuses it for M.",
+                      range(101, 107), W)
+    sequences = case.sequences
+
+    # a live tile waits for ENABLE, its reference is dropped, then ENABLE is set
+    sequences.append(Sequence("A: DROP_REF while a live tile waits for ENABLE, then a CTRL "
+                              "write sets ENABLE").add(
+        ("ctrl", 0x6), ("peak_min", PEAK_ALWAYS_WEAK), ("tile", "R0"), ("tile", "L0"),
+        ("status", STATUS_REF_LIVE, STATUS_ALL), ("drop",), ("status", STATUS_LIVE, STATUS_ALL),
+        ("send", "R1"), ("delay", 2000), ("status", STATUS_LIVE, STATUS_ALL),
+        ("peak_min", PEAK_NEVER_WEAK), ("ctrl", 0x7), ("status", BUSY, BUSY), ("join",),
+        ("records",), ("tile", "L1"), ("records",), ("drop",), ("idle",),
+        ("status", STATUS_IDLE, STATUS_ALL)))
+    sequences.append(Sequence("A: DROP_REF while a live tile waits for ENABLE, then an "
+                              "AXI4-Lite reset sets ENABLE").add(
+        ("ctrl", 0x2), ("peak_min", PEAK_ALWAYS_WEAK), ("tile", "R2"), ("tile", "L2"),
+        ("status", STATUS_REF_LIVE, STATUS_ALL), ("drop",), ("status", STATUS_LIVE, STATUS_ALL),
+        ("axil_reset",), ("status", BUSY, BUSY), ("records",), ("idle",),
+        ("status", STATUS_IDLE, STATUS_ALL), ("tile", "M2"), ("tile", "R3"), ("tile", "L3"),
+        ("records",), ("drop",), ("idle",), ("status", STATUS_IDLE, STATUS_ALL)))
+    sequences.append(Sequence("A: ENABLE cleared while the reference's first pair runs, its "
+                              "second live tile waits, DROP_REF, then ENABLE set").add(
+        ("peak_min", PEAK_NEVER_WEAK), ("tile", "R4"), ("pass", 1, 4), ("ctrl", 0x6),
+        ("tile", "L4"), ("records",), ("idle",), ("status", STATUS_REF, STATUS_ALL),
+        ("tile", "M4"), ("status", STATUS_REF_LIVE, STATUS_ALL), ("drop",),
+        ("status", STATUS_LIVE, STATUS_ALL), ("peak_min", PEAK_ALWAYS_WEAK), ("ctrl", 0x7),
+        ("status", BUSY, BUSY), ("records",), ("idle",), ("status", STATUS_IDLE, STATUS_ALL)))
+
+    # the next live tile completes in passes 12 to 14 and the reference is dropped
+    sequences.append(Sequence("C: the reference used once, the next live tile completes in "
+                              "pass 12, DROP_REF before pass 14 ends").add(
+        ("tile", "R5"), ("tile", "L5"), ("pass", 12, 12), ("tile", "M5"), ("drop",),
+        ("count", 0), ("send", "R0"), ("delay", 400), ("status", 0x005, 0x007), ("join",),
+        ("records",), ("tile", "L0"), ("records",), ("drop",), ("idle",),
+        ("status", STATUS_IDLE, STATUS_ALL)))
+    sequences.append(Sequence("C: the reference reused, the next live tile completes in "
+                              "pass 12, DROP_REF before pass 14 ends").add(
+        ("peak_min", PEAK_ALWAYS_WEAK), ("tile", "R1"), ("tile", "L1"), ("records",),
+        ("tile", "M1"), ("pass", 12, 12), ("tile", "L1"), ("drop",), ("count", 1),
+        ("status", 0x005, 0x007), ("records",), ("idle",), ("status", STATUS_IDLE, STATUS_ALL),
+        ("tile", "R2"), ("tile", "L2"), ("records",), ("drop",),
+        ("idle",), ("status", STATUS_IDLE, STATUS_ALL)))
+
+    # DROP_REF around the cycle in which the waiting pair's live tile completes
+    def race(group, offset, reference, live, follow, waiting):
+        title = (f"B{group}: DROP_REF {offset:+d} cycles from the last beat of the live "
+                 f"tile, {waiting}")
+        sequence = Sequence(title)
+        if group == 3:
+            sequence.add(("ctrl", 0x3), ("peak_min", PEAK_ALWAYS_WEAK))
+        else:
+            sequence.add(("peak_min", PEAK_NEVER_WEAK))
+        sequence.add(("tile", reference))
+        if group == 1:
+            sequence.add(("pass", 1, 1), ("peak_min", PEAK_ALWAYS_WEAK))
+        else:
+            sequence.add(("pass", 5, 5), ("status", STATUS_WAITING, 0x0FF))
+        if group == 0:
+            sequence.add(("peak_min", PEAK_ALWAYS_WEAK))
+        elif group == 2:
+            sequence.add(("ctrl", 0x6))
+        elif group == 3:
+            sequence.add(("axil_reset",))
+        sequence.add(("race", live, offset, group), ("tile", "R" + follow), ("tile", "L" + follow))
+        if group == 2:
+            sequence.add(("idle",), ("status", STATUS_REF_LIVE, STATUS_ALL),
+                         ("peak_min", PEAK_ALWAYS_WEAK), ("ctrl", 0x7), ("status", BUSY, BUSY))
+        sequence.add(("records",), ("drop",), ("idle",), ("status", STATUS_IDLE, STATUS_ALL))
+        return sequence
+
+    groups = (
+        (0, range(-3, 4), "the pair waiting in pass 5, PEAK_MIN written after its start"),
+        (1, range(-2, 3), "the pair in pass 1, PEAK_MIN written after its start"),
+        (2, range(-1, 2), "the pair waiting in pass 5, ENABLE cleared after its start"),
+        (3, range(-1, 2), "the pair waiting in pass 5, an AXI4-Lite reset after its start"),
+    )
+    for group, offsets, waiting in groups:
+        for point, offset in enumerate(offsets):
+            first = (group + point) % 6
+            follow = str((first + 1) % 6)
+            sequences.append(race(group, offset, f"R{first}", f"L{first}", follow, waiting))
+        sequences[-1].add(("cover", group))
+
+    # CTRL and PEAK_MIN changed together while a reused reference's pair waits in pass 5
+    sequences.append(Sequence("Recipe: ENABLE cleared, PEAK_MIN written, CTRL written with "
+                              "ENABLE set, while a pair waits in pass 5").add(
+        ("peak_min", PEAK_ALWAYS_WEAK), ("tile", "R3"), ("tile", "L3"), ("records",),
+        ("pass", 5, 5), ("status", STATUS_WAITING, 0x0FF), ("ctrl", 0x6), ("delay", 3000),
+        ("status", STATUS_WAITING, 0x0FF), ("peak_min", PEAK_NEVER_WEAK), ("ctrl", 0x1),
+        ("tile", "M3"), ("tile", "L3"), ("records",), ("drop",),
+        ("idle",), ("status", STATUS_IDLE, STATUS_ALL)))
+
+    # Each configuration change must show in the records it reaches.
+    old = with_ctrl_and_peak(case, "R3", "M3", 0x7, PEAK_ALWAYS_WEAK, W)
+    new = with_ctrl_and_peak(case, "R3", "M3", 0x1, PEAK_NEVER_WEAK, W)
+    reset = with_ctrl_and_peak(case, "R2", "L2", 0x7, 0, W)
+    cleared = with_ctrl_and_peak(case, "R2", "L2", 0x2, PEAK_ALWAYS_WEAK, W)
+    if old == new or reset == cleared:
+        raise SystemExit("pairing: a configuration change leaves a record unchanged")
+    return case
+
+
 # Output
 
 def write_set(case, records, directory):
@@ -248,6 +509,16 @@ def write_set(case, records, directory):
             handle.write(f"{record:016x}\n")
     with open(os.path.join(directory, "config.hex"), "w") as handle:
         handle.write(f"{case.ctrl:08x}\n{case.peak_min:08x}\n")
+    if isinstance(case, PairingSet):
+        script, answers = case.encode(case.width)
+        with open(os.path.join(directory, "script.hex"), "w") as handle:
+            handle.write(f"{len(script):x}\n")
+            for code, argument in script:
+                handle.write(f"{code << 32 | argument:010x}\n")
+        with open(os.path.join(directory, "answers.hex"), "w") as handle:
+            handle.write(f"{len(answers):x}\n")
+            for line in answers:
+                handle.write(f"{line:016x}\n")
 
 
 def record_row(record):
@@ -302,10 +573,45 @@ def write_readme(sets, results, W, path):
             lines.append(f"   {record:016x}  {record_row(record)}")
             lines.append(f"   {'':16s}  [{describe_truth(expect)}]")
         lines.append("")
+        if isinstance(case, PairingSet):
+            lines += pairing_readme(case)
     lines += [f"All sets together: about {total_cycles:,} cycles.", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     return total_cycles
+
+
+def pairing_readme(case):
+    lines = [
+        "The pairing set has two more files for the bench's pairing run.",
+        "script.hex holds the word count, then one step a line as 10 hex digits",
+        "(bits 39:32 the step, bits 31:0 its argument), and answers.hex the",
+        "records of each sequence, first for DROP_REF acting before the race's",
+        "last beat and then after it, each list led by its length. Every sequence",
+        "starts from a reset of both domains, so CTRL is 0x7 and PEAK_MIN 0.",
+        "A race sends the live tile with a DROP_REF accepted the given number of",
+        "core cycles after the edge that accepts its last beat. A tile sent in",
+        "the background is held by the block and enters the model where the",
+        "sequence joins it. PEAK_MIN 0x8000 never sets WEAK and 0x7FFF always does.",
+        "",
+    ]
+    for sequence, first, second in case.answers:
+        lines += [f"{sequence.title}:", ""]
+        steps = []
+        for step in sequence.steps:
+            if step[0] in ("ctrl", "peak_min", "status"):
+                steps.append(f"{step[0]} 0x{step[1]:x}")
+            elif step[0] == "race":
+                steps.append(f"race {step[1]} {step[2]:+d}")
+            else:
+                steps.append(" ".join(str(part) for part in step))
+        lines += [f"   {', '.join(steps)}.", ""]
+        answers = [(ORDERS[0], first), (ORDERS[1], second)] if first != second else [("", first)]
+        for order, records in answers:
+            lines += [f"   Records{', ' + order if order else ''}:", "", "   ::", ""]
+            lines += [f"      {record:016x}  {record_row(record)}" for record in records] or ["      none"]
+            lines.append("")
+    return lines
 
 
 def headroom(sets):

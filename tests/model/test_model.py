@@ -334,6 +334,162 @@ def test_engine_commands():
     assert engine.pair_count == 0 and engine.tile_errors == 0 and engine.seq == 2
 
 
+# Pairing after DROP_REF
+
+PAIR_FIELDS_MASK = ~((1 << 22) | (1 << 23) | (0xFF << 24)) & ((1 << 64) - 1)
+
+
+def pairing_tiles(seed):
+    texture = Texture(seed, window=(10, 15), shortest=3, longest=8)
+    return reference_tile(texture), live_tile(texture, dx=2, dy=-1), live_tile(texture, dx=-1, dy=3)
+
+
+def tile_operations(tile, kind):
+    return [("beat", word, kind, int(index == 255))
+            for index, word in enumerate(model.tile_beats(tile))]
+
+
+def pair_only(reference, live, ctrl, peak_min):
+    """The record fields that the pair itself decides: all but REUSED, TILE_ERROR and SEQ."""
+    result = model.run_pair(reference, live, (ctrl >> 1) & 1, peak_min, window=(ctrl >> 2) & 1)
+    return model.pack_record({**result, "lp_peak": result["lp_peak"] & 0xFFFF,
+                              "sp_peak": result["sp_peak"] & 0xFFFF})
+
+
+def flags(record):
+    fields = model.unpack_record(record)
+    return fields["reused"], fields["tile_error"], fields["seq"]
+
+
+def test_drop_while_live_waits_for_enable():
+    reference, live, other = pairing_tiles(201)
+    engine = model.Engine()
+    records = engine.run([("ctrl", 0x6), ("peak_min", 0x7FFF)] + tile_operations(reference, 1)
+                         + tile_operations(live, 0) + [("cmd", 2)])
+    assert records == [] and engine.pending_live is not None and engine.reference is None
+    records = engine.run([("peak_min", 0x8000), ("ctrl", 0x7)])
+    assert len(records) == 1 and engine.pending_live is None
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x7, 0x8000)
+    assert flags(records[0]) == (0, 0, 0)
+    records = engine.run(tile_operations(other, 0))
+    assert records == [] and engine.tile_errors == 1
+    records = engine.run(tile_operations(other, 1) + tile_operations(live, 0))
+    assert len(records) == 1 and flags(records[0]) == (0, 1, 1)
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(other, live, 0x7, 0x8000)
+
+
+def test_axil_reset_starts_waiting_pair():
+    reference, live, _ = pairing_tiles(202)
+    engine = model.Engine()
+    engine.run([("ctrl", 0x2), ("peak_min", 0x7FFF)] + tile_operations(reference, 1)
+               + tile_operations(live, 0) + [("cmd", 2)])
+    records = engine.run([("axil_reset",)])
+    assert engine.ctrl == 0x7 and engine.peak_min == 0
+    assert len(records) == 1 and flags(records[0]) == (0, 0, 0)
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x7, 0)
+    assert records[0] & PAIR_FIELDS_MASK != pair_only(reference, live, 0x2, 0x7FFF)
+
+    # with nothing waiting, the reset only restores the registers
+    engine = model.Engine()
+    assert engine.run([("ctrl", 0x2), ("peak_min", 5), ("axil_reset",)]) == []
+    assert engine.ctrl == 0x7 and engine.peak_min == 0 and engine.shadow is None
+
+
+def test_axil_reset_keeps_shadow_of_started_pair():
+    reference, live, _ = pairing_tiles(203)
+    engine = model.Engine()
+    records = engine.run([("ctrl", 0x3), ("peak_min", 0x7FFF)] + tile_operations(reference, 1)
+                         + [("axil_reset",)] + tile_operations(live, 0))
+    assert len(records) == 1
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x3, 0x7FFF)
+    assert model.unpack_record(records[0])["weak"] == 1
+
+
+def test_drop_with_next_live_stored():
+    reference, live, other = pairing_tiles(204)
+    engine = model.Engine()
+    records = engine.run(tile_operations(reference, 1) + tile_operations(live, 0)
+                         + tile_operations(other, 0) + [("cmd", 2)])
+    assert [flags(record) for record in records] == [(0, 0, 0), (1, 0, 1)]
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x7, 0)
+    assert records[1] & PAIR_FIELDS_MASK == pair_only(reference, other, 0x7, 0)
+    assert engine.run(tile_operations(live, 0)) == [] and engine.tile_errors == 1
+
+    # the same with the reference already reused by the pair ahead
+    engine = model.Engine()
+    records = engine.run(tile_operations(reference, 1) + tile_operations(live, 0)
+                         + tile_operations(other, 0) + tile_operations(live, 0) + [("cmd", 2)])
+    assert [flags(record) for record in records] == [(0, 0, 0), (1, 0, 1), (1, 0, 2)]
+
+
+def test_drop_in_last_beat_cycle_orders():
+    reference, live, other = pairing_tiles(205)
+    start = [("peak_min", 0x8000)] + tile_operations(reference, 1) + [("peak_min", 0x7FFF)]
+    beats = tile_operations(live, 0)
+
+    # DROP_REF acts first: the pair is abandoned and the live tile discarded
+    engine = model.Engine()
+    records = engine.run(start + beats[:-1] + [("cmd", 2)] + beats[-1:])
+    assert records == [] and engine.tile_errors == 1 and engine.shadow is None
+    records = engine.run(tile_operations(other, 1) + tile_operations(live, 0))
+    assert len(records) == 1 and flags(records[0]) == (0, 1, 0)
+    assert model.unpack_record(records[0])["weak"] == 1
+
+    # the last beat first: the pair keeps its shadow copy of PEAK_MIN
+    engine = model.Engine()
+    records = engine.run(start + beats + [("cmd", 2)])
+    assert len(records) == 1 and flags(records[0]) == (0, 0, 0) and engine.tile_errors == 0
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x7, 0x8000)
+    assert model.unpack_record(records[0])["weak"] == 0
+
+    # ENABLE cleared after the pair started does not stop it
+    engine = model.Engine()
+    records = engine.run(tile_operations(reference, 1) + [("ctrl", 0x6)] + beats + [("cmd", 2)])
+    assert len(records) == 1
+    records = engine.run(tile_operations(other, 1) + tile_operations(live, 0))
+    assert records == [] and engine.pending_live is not None
+    records = engine.run([("ctrl", 0x7)])
+    assert len(records) == 1 and records[0] & PAIR_FIELDS_MASK == pair_only(other, live, 0x7, 0)
+
+
+def test_configuration_recipe_with_waiting_pair():
+    reference, live, other = pairing_tiles(206)
+    engine = model.Engine()
+    records = engine.run([("peak_min", 0x7FFF)] + tile_operations(reference, 1)
+                         + tile_operations(live, 0))
+    assert len(records) == 1 and engine.shadow is not None
+    records = engine.run([("ctrl", 0x6), ("peak_min", 0x8000), ("ctrl", 0x1)]
+                         + tile_operations(other, 0) + tile_operations(live, 0))
+    assert [flags(record) for record in records] == [(1, 0, 1), (1, 0, 2)]
+    assert records[0] & PAIR_FIELDS_MASK == pair_only(reference, other, 0x7, 0x7FFF)
+    assert records[1] & PAIR_FIELDS_MASK == pair_only(reference, live, 0x1, 0x8000)
+    assert [pair["peak_min"] for pair in engine.pairs] == [0x7FFF, 0x7FFF, 0x8000]
+
+
+def test_pairing_set_sequences():
+    case = next(case for case in gen_cases.build_sets() if case.name == "pairing")
+    script, answers = case.encode(16)
+    sweeps = {}
+    for sequence, first, second in case.answers:
+        for step in sequence.steps:
+            if step[0] == "race":
+                sweeps.setdefault(step[3], []).append((step[2], len(first), len(second)))
+        if "race" not in [step[0] for step in sequence.steps]:
+            assert first == second, sequence.title
+    for group, points in sweeps.items():
+        offsets = [offset for offset, _, _ in points]
+        assert -1 in offsets and 0 in offsets, group
+        # the kept pair gives one more record than the abandoned one
+        assert all(kept == dropped + 1 for _, dropped, kept in points), group
+    folder = os.path.join(REPO, "tests", "cases", "pairing")
+    with open(os.path.join(folder, "script.hex")) as handle:
+        lines = handle.read().split()
+    assert [int(line, 16) for line in lines[1:]] == [code << 32 | argument for code, argument in script]
+    with open(os.path.join(folder, "answers.hex")) as handle:
+        lines = handle.read().split()
+    assert [int(line, 16) for line in lines[1:]] == answers
+
+
 def test_committed_cases_match():
     cases_dir = os.path.join(REPO, "tests", "cases")
     for case in gen_cases.build_sets():
