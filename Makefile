@@ -66,6 +66,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 include closure.mk
 include handoff.mk
 include trees.mk
+include metal.mk
 
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:
@@ -248,10 +249,11 @@ check-port-clocks-fault:
 	  $(B)/reports/$(FINAL_STAGE)_clocks.tsv > $(FAULTS)/late_tree/clocks.tsv
 	$(call expect_failure,$(PYTHON) scripts/check_port_clocks.py $(FAULTS)/late_tree/clocks.tsv --max-gap $(TREE_GAP_NS),mean arrival of core_clk is)
 
-# The whole sign-off of both grades on the one layout, then the project's
-# own checks. Checks whose figures depend on the period run at each grade's
-# clock against that grade's sign-off; the rest run once. The two levels run
-# side by side, each with FLOW_THREADS threads on FLOW_CPUS.
+# The whole sign-off of both grades on the base layout and on the fixed one,
+# then the project's own checks. Checks whose figures depend on the period
+# run at each grade's clock against that grade's sign-off; the rest run once
+# on each layout. The four levels run side by side, each with FLOW_THREADS
+# threads.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 # Between layouts, signoff-quick runs the slack and electrical checks alone
 # into build/signoff/se_N.
@@ -267,30 +269,36 @@ LEVEL_CHECKS_albatross := SIGNOFF_OUT=$(LEVEL_OUT_albatross) GRADE_PERIOD=13.333
 GRADE_CHECKS := tree-figures check-interclock-hold reset-power check-gate-timing
 ONCE_CHECKS := checks check-floorplan check-port-clocks check-handoff four-state-sweep two-state-sweep four-state-netlist \
   gate-reset-faults check-scan check-abstract check-spares-routed check-revision
-signoff: $(B)/final.gds $(B)/synth.v handoff
+
+# levels side by side, failures kept in the recipe's status: levels, flags, folder suffix
+define signoff_levels
+$(foreach level,$(1),$(SIGNOFF) signoff/$(level).toml $(2) --out $(LEVEL_OUT_$(level))$(3) \
+  > $(LEVEL_OUT_$(level))$(3).log 2>&1 & ) \
+for job in $$(jobs -p); do wait $$job || status=1; done; \
+$(foreach level,$(1),cat $(LEVEL_OUT_$(level))$(3).log;)
+endef
+
+signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/synth.v handoff-m1
 	@status=0; mkdir -p build/signoff; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml $(SIGNOFF_FLAGS) --out $(LEVEL_OUT_$(level)) \
-	  > $(LEVEL_OUT_$(level)).log 2>&1 & ) \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	$(foreach level,$(LEVELS),cat $(LEVEL_OUT_$(level)).log;) \
+	$(call signoff_levels,$(LEVELS) $(M1_LEVELS),$(SIGNOFF_FLAGS)) \
 	for step in $(ONCE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(B)/final.v || status=1; done; \
-	$(foreach level,$(LEVELS),for step in $(GRADE_CHECKS); do \
+	for step in $(M1_ONCE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(M1_ONCE_VARIABLES) || status=1; done; \
+	$(foreach level,$(LEVELS) $(M1_LEVELS),for step in $(GRADE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step $(LEVEL_CHECKS_$(level)) || status=1; done;) \
 	exit $$status
 
-# The release: the whole sign-off and the own checks, the hand-off views,
-# and sign-off of both levels with its release bars, under which nothing
-# may stay open.
+# The release: the whole sign-off and the own checks, the hand-off views of
+# both layouts, and sign-off of all four levels with its release bars, under
+# which nothing may stay open.
 .PHONY: release
 release:
 	@status=0; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --release --out $(LEVEL_OUT_$(level)).release \
-	  > $(LEVEL_OUT_$(level)).release.log 2>&1 & ) \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	$(foreach level,$(LEVELS),cat $(LEVEL_OUT_$(level)).release.log;) \
+	$(MAKE) --no-print-directory handoff-m1 || status=1; \
+	$(call signoff_levels,$(LEVELS) $(M1_LEVELS),--release,.release) \
 	exit $$status
 
 SIGNOFF_RUN ?= 1
@@ -310,13 +318,22 @@ picture: $(B)/3_place.odb
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
 # floorplan check. Each step runs even after another fails.
-CI_STEPS := ci-bench unit place equivalence early check-floorplan check-outline check-spares check-spares-fault \
+CI_STEPS := ci-bench ci-bench-m1 model-tests unit place equivalence early check-floorplan check-outline check-spares check-spares-fault \
   check-spares-exemptions
 # The bench runs at each grade's clock; coverage and mutants once.
 ci-bench:
 	@status=0; \
 	$(SIGNOFF) signoff/albatross.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci || status=1; \
 	$(SIGNOFF) signoff/albatross_90.toml --only lock,design,bench --out build/signoff/ci-90 || status=1; \
+	exit $$status
+
+# The fixed levels' design and bench read only the patched sources, not the
+# fixed layout, which a clean clone does not have.
+.PHONY: ci-bench-m1
+ci-bench-m1: m1-sources
+	@status=0; \
+	$(SIGNOFF) signoff/albatross_m1.toml --only lock,design,bench --out build/signoff/ci-m1 || status=1; \
+	$(SIGNOFF) signoff/albatross_90_m1.toml --only lock,design,bench --out build/signoff/ci-90-m1 || status=1; \
 	exit $$status
 
 ci:

@@ -117,6 +117,12 @@ check-scan:
 UNIT_BUILD := $(CHECKS)/unit
 UNIT_AT_WIDTH := fft cordic corr resamp top
 UNIT_PLAIN := sram scan_out_gate tile_in gate_reset macro_clocks revision
+# self-test of the reference model, its answers to the pairing sequences
+# included
+.PHONY: model-tests
+model-tests:
+	$(PYTHON) tests/model/test_model.py
+
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_BUILD); failed=""; \
@@ -229,9 +235,10 @@ SPARE_CHECK := $(PYTHON) scripts/spare_check.py
 .PHONY: check-spares check-spares-fault check-spares-exemptions
 check-spares:
 	$(SPARE_CHECK) $(SPARE_DEF)
+SPARE_ROUTED_DEF ?= $(B)/final.def
 .PHONY: check-spares-routed
 check-spares-routed:
-	$(SPARE_CHECK) $(B)/final.def
+	$(SPARE_CHECK) $(SPARE_ROUTED_DEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The check once on the placed layout, which must pass, and then on bad
 # copies of it: the groups of one stretch of the logic region taken out, a

@@ -209,8 +209,9 @@ $(READBACK_GRADES): $(HANDOFF_FILES) $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_C
 	  --flat $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/func.$(corner).tsv) --table $(READBACK)/slack.txt
 
 # timing arcs of every signal port in each model, against each grade's constraints
+HANDOFF_LEVEL ?= signoff/$(DESIGN).toml
 handoff_arcs = $(PYTHON) scripts/check_handoff_arcs.py --sdc $(HANDOFF)/albatross.func_$(1)mhz.sdc --netlist $(HANDOFF)/albatross.v \
-  --signoff signoff/$(DESIGN).toml --held 'scan_out*' --reset core_rst_n=core_clk --reset axil_rst_n=axil_clk
+  --signoff $(HANDOFF_LEVEL) --held 'scan_out*' --reset core_rst_n=core_clk --reset axil_rst_n=axil_clk
 HANDOFF_ARCS = $(call handoff_arcs,$(HANDOFF_GRADE))
 check-handoff-arcs: $(HANDOFF_FILES)
 	$(foreach grade,$(HANDOFF_GRADES),$(call handoff_arcs,$(grade)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODEL_$(corner)))$(newline))

@@ -5,7 +5,9 @@ Logic cells are the kit's standard cells less the spares and the physical
 cells (taps, decaps, fill and antenna diodes); the SRAM macros are not cells.
 A cell's distance to a group is the largest Manhattan distance from its
 centre to the centre of a cell of the group, and it counts only complete
-groups. The exit status is 1 if a check fails or the inputs can't be read.
+groups. Spares that a metal fix has put to use (--used) count as logic
+cells, and their groups as incomplete. The exit status is 1 if a check
+fails or the inputs can't be read.
 """
 
 import argparse
@@ -286,6 +288,7 @@ def main():
     parser.add_argument("--max-away-wire", type=float, default=3300.0,
                         help="their summed distance to the nearest register clock pin, um")
     parser.add_argument("--groups", type=int, nargs=2, default=(44, 64), metavar=("LEAST", "MOST"))
+    parser.add_argument("--used", type=Path, help="file with the spare cells in use, a name a line")
     args = parser.parse_args()
 
     checker = Checker()
@@ -296,6 +299,15 @@ def main():
         layout = Layout(args.def_file)
         kinds = {name: cells.kind(master) for name, (master, _) in layout.components.items()}
         print(f"layout {args.def_file}: {len(layout.components)} components, {len(layout.nets)} nets")
+
+        # spares in use
+        used = set()
+        if args.used is not None:
+            used = {line.strip() for line in args.used.read_text().splitlines() if line.strip()}
+            unknown = sorted(name for name in used if name not in layout.components or not name.startswith(PREFIX))
+            if unknown or not used:
+                raise CheckError(f"{args.used}: " + (f"no spare cell {unknown[0]}" if unknown else "lists no cell"))
+            print(f"spare cells in use: {len(used)}: {', '.join(sorted(used))}")
 
         # count and mix
         groups = read_groups(layout, checker)
@@ -309,6 +321,14 @@ def main():
         print(f"spare area: {area:.1f} um2")
         wrong_mix = {number: mix_problems(group) for number, group in sorted(groups.items())}
         wrong_mix = {number: problems for number, problems in wrong_mix.items() if problems}
+        in_use = {number for number, group in groups.items() for indexed in group.values() for _, name in indexed
+                  if name in used}
+        if used:
+            left = Counter(kind for group in groups.values() for kind, members in group.items()
+                           for _, name in members if name not in used)
+            print(f"spare cells unused: {sum(left.values())}, " + ", ".join(f"{kind} {left[kind]}" for kind in sorted(left)))
+            print(f"groups in use: {', '.join(sorted(in_use))}; complete groups: "
+                  f"{len([number for number in groups if number not in wrong_mix and number not in in_use])}")
         checker.check(f"every group holds {sum(MIX.values())} cells: "
                       + ", ".join(f"{count} {kind}" for kind, count in MIX.items()),
                       not wrong_mix and bool(groups),
@@ -334,13 +354,13 @@ def main():
         print("group  cells  box (um)")
         for number, (x0, y0, x1, y1) in boxes.items():
             count = sum(len(indexed) for indexed in groups[number].values())
-            mark = "" if number not in wrong_mix else "  incomplete"
+            mark = "  incomplete" if number in wrong_mix else "  in use" if number in in_use else ""
             print(f"{number:>5}  {count:5d}  ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}){mark}")
 
         # ties and outputs
         problems = []
         for number, group in sorted(groups.items()):
-            members = [(name, kind) for kind, indexed in group.items() for _, name in indexed]
+            members = [(name, kind) for kind, indexed in group.items() for _, name in indexed if name not in used]
             problems += [f"group {number}: {problem}" for problem in tie_problems(number, members, layout, cells)]
         checker.check("inputs on the group's own tie nets (flop RESET_B high; D, SCD and SCE low), outputs open",
                       not problems and bool(groups),
@@ -380,12 +400,13 @@ def main():
                       figure + ("; " + "; ".join(problems[:6]) if problems else ""))
 
         # cover
-        logic = [name for name, kind in kinds.items() if kind == "cell" and not name.startswith(PREFIX)]
+        logic = [name for name, kind in kinds.items()
+                 if kind == "cell" and (not name.startswith(PREFIX) or name in used)]
         if not logic:
             raise CheckError("no logic cells")
         points = np.array([[(b[0] + b[2]) / 2, (b[1] + b[3]) / 2]
                            for b in (cells.box(*layout.components[name]) for name in logic)])
-        complete = [number for number in sorted(groups) if number not in wrong_mix]
+        complete = [number for number in sorted(groups) if number not in wrong_mix and number not in in_use]
         if complete:
             distance = np.stack([np.max(np.abs(points[:, None, 0] - centres[number][None, :, 0])
                                         + np.abs(points[:, None, 1] - centres[number][None, :, 1]), axis=1)
@@ -397,6 +418,11 @@ def main():
                       f"{points[cell, 0]:.1f}, {points[cell, 1]:.1f}) to group {group}; "
                       f"{int(np.sum(nearest > args.max_distance))} of {len(logic)} logic cells beyond")
             covered = nearest[cell] <= args.max_distance
+            for index in np.argsort(-nearest):
+                if nearest[index] <= args.max_distance:
+                    break
+                print(f"  beyond {args.max_distance:g} um: {logic[index]} ({layout.components[logic[index]][0]}) "
+                      f"{nearest[index]:.1f} um from group {complete[int(np.argmin(distance[:, index]))]}")
         else:
             figure = f"no complete group for {len(logic)} logic cells"
             covered = False

@@ -134,6 +134,9 @@ set group ${spare_prefix}03
 set either_n [fix_spare $group nor2_2 0 {A B} Y]
 set either [fix_spare $group inv_2 0 {A} Y]
 set abandon [fix_spare $group nand2_2 0 {A B} Y]
+set handle [open $out/reports/spares_used.txt w]
+puts $handle [join [lmap inst [list $either_n $either $abandon] { $inst getName }] "\n"]
+close $handle
 
 # The revision ties as the base has them: each drives its bit of rev_id
 # from exactly one output, HI for a 1.
