@@ -252,8 +252,8 @@ check-port-clocks-fault:
 # The whole sign-off of both grades on the base layout and on the fixed one,
 # then the project's own checks. Checks whose figures depend on the period
 # run at each grade's clock against that grade's sign-off; the rest run once
-# on each layout. The four levels run side by side, each with FLOW_THREADS
-# threads.
+# on each layout. The two levels of a layout run side by side, each with
+# FLOW_THREADS threads, the base's first: four at once ran out of memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 # Between layouts, signoff-quick runs the slack and electrical checks alone
 # into build/signoff/se_N.
@@ -280,7 +280,8 @@ endef
 
 signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/synth.v handoff-m1
 	@status=0; mkdir -p build/signoff; \
-	$(call signoff_levels,$(LEVELS) $(M1_LEVELS),$(SIGNOFF_FLAGS)) \
+	$(call signoff_levels,$(LEVELS),$(SIGNOFF_FLAGS)) \
+	$(call signoff_levels,$(M1_LEVELS),$(SIGNOFF_FLAGS)) \
 	for step in $(ONCE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(B)/final.v || status=1; done; \
 	for step in $(M1_ONCE_CHECKS); do \
@@ -289,17 +290,15 @@ signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/sy
 	  $(MAKE) --no-print-directory $$step $(LEVEL_CHECKS_$(level)) || status=1; done;) \
 	exit $$status
 
-# The release: the whole sign-off and the own checks, the hand-off views of
-# both layouts, and sign-off of all four levels with its release bars, under
-# which nothing may stay open.
+# The release: the whole sign-off of all four levels with the release bars,
+# under which nothing may stay open and the main figures must lie within 2%
+# of runs/signoff.csv, then the project's own checks, with the hand-off views
+# of both layouts built first. A release cannot renew that record, so a
+# change of figures is recorded beforehand by a run of make signoff with
+# SIGNOFF_FLAGS=--record.
 .PHONY: release
 release:
-	@status=0; mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-m1 || status=1; \
-	$(call signoff_levels,$(LEVELS) $(M1_LEVELS),--release,.release) \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 SIGNOFF_RUN ?= 1
 signoff-quick: $(B)/final.gds

@@ -27,6 +27,20 @@ albatross-90,setup_slack_ns,0.800534
 albatross-90,synth_cells,24278
 albatross-90,timed_endpoints,26255
 albatross-90,wire_length_um,1.68888e+06
+albatross-90-m1,bench_pair_cycles,11642
+albatross-90-m1,cell_area_um2,367294
+albatross-90-m1,core_area_um2,4.81455e+06
+albatross-90-m1,die_area_um2,4.93293e+06
+albatross-90-m1,excepted_endpoints,1230
+albatross-90-m1,exceptions,7
+albatross-90-m1,hold_slack_ns,0.123402
+albatross-90-m1,max_delays_ns,12
+albatross-90-m1,period_ns,11.111
+albatross-90-m1,power_mw,117.102
+albatross-90-m1,setup_slack_ns,0.800534
+albatross-90-m1,synth_cells,24112
+albatross-90-m1,timed_endpoints,26255
+albatross-90-m1,wire_length_um,1.68963e+06
 albatross-eco1,bench_pair_cycles,11642
 albatross-eco1,cell_area_um2,348465
 albatross-eco1,core_area_um2,4.81455e+06
@@ -41,3 +55,17 @@ albatross-eco1,setup_slack_ns,0.495763
 albatross-eco1,synth_cells,22911
 albatross-eco1,timed_endpoints,26191
 albatross-eco1,wire_length_um,1.6337e+06
+albatross-m1,bench_pair_cycles,11642
+albatross-m1,cell_area_um2,367294
+albatross-m1,core_area_um2,4.81455e+06
+albatross-m1,die_area_um2,4.93293e+06
+albatross-m1,excepted_endpoints,1230
+albatross-m1,exceptions,7
+albatross-m1,hold_slack_ns,0.123402
+albatross-m1,max_delays_ns,12
+albatross-m1,period_ns,13.333
+albatross-m1,power_mw,97.6024
+albatross-m1,setup_slack_ns,3.02253
+albatross-m1,synth_cells,24112
+albatross-m1,timed_endpoints,26255
+albatross-m1,wire_length_um,1.68963e+06
