@@ -486,6 +486,7 @@ if {$mode eq "func"} {
     set other {}
     set data_pins 0
     set negative 0
+    set late {}
     set kinds {}
     foreach end [find_timing_paths -from $from -path_delay max -group_path_count $pin_count -endpoint_path_count 1] {
         set pin [get_property $end endpoint]
@@ -498,7 +499,12 @@ if {$mode eq "func"} {
             set kind [dict get $assert_ends $name]
         } elseif {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_sequential]} {
             incr data_pins
-            incr negative [expr {$slack < 0}]
+            if {$slack < 0} {
+                incr negative
+                set register [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+                set cleared [expr {[dict exists $reset_pins $register/RESET_B] || [dict exists $reset_pins $register/SET_B]}]
+                lappend late [list $slack $name [expr {$cleared ? "in reset" : "no reset"}]]
+            }
             if {$other eq "" || $slack < [lindex $other 0]} {
                 set other [list $slack $name]
             }
@@ -540,5 +546,17 @@ if {$mode eq "func"} {
     puts $handle [join [list reset_assert_negative $negative "of $data_pins register data pins"] "\t"]
 }
 close $handle
+# Each register data pin that the asserted reset reaches late, latest first,
+# and whether the core reset clears that register itself, so that a change
+# of layout shows which registers it adds.
+if {$mode eq "func"} {
+    set handle [open $out.late.tsv w]
+    puts $handle "# register data pins reached late by the reset's assertion; layout $layout, $corner"
+    puts $handle [join {slack_ns pin register} "\t"]
+    foreach entry [lsort -real -index 0 $late] {
+        puts $handle [join [list [format %.4f [lindex $entry 0]] {*}[lrange $entry 1 end]] "\t"]
+    }
+    close $handle
+}
 puts "tree_figures: $corner $mode, [llength $tree_sinks] sinks, [llength $tree_cells] tree cells,\
     [llength $held_gates] macro gates held off, [llength $branches] trunk branches, [dict size $reset_pins] reset pins from $reset_source"
