@@ -529,7 +529,7 @@ or run that covers it.
      - high
      - The sequencer starts a pair only while the reference is valid and frees slot 0 as soon as it is not, so a live tile registered against a reference that a DROP_REF then drops is never processed (sequences A, B and C of the plan, "Release 3.1"). STATUS reads LIVE_VALID alone for good, the next live tile waits in the one-beat buffer for good, and the next reference pairs with the stale tile in a record with REUSED clear and no tile error. Sequence C is ordinary use, so this is an erratum of revision 0x01.
      - Release 3.1, a metal-only fix on release 3.0's layout as revision 0x02. A registered live tile keeps its reference, its pair starts when ENABLE is set, and slot 0 is held for it until the pair has ended pass 1 (the plan, "Tile input and pairing"). The integration notes give the erratum and its workaround.
-     - the new bench run of ``albatross-m1`` and ``albatross-90-m1`` (sequences A and C, and B swept over the cycles around the last beat), which must fail on the revision 0x01 RTL and netlist and pass on the fixed ones
+     - the bench run ``test=pairing`` of ``albatross-m1`` and ``albatross-90-m1`` (sequences A and C, and B swept over the cycles around the last beat): nine of its 24 sequences fail on the revision 0x01 RTL and on release 3.0's netlist, and all pass on the fixed RTL and netlist (runs/metal_fix.rst)
    * - R10-2
      - medium
      - The interface specification's recipe for changing CTRL and PEAK_MIN together waited until STATUS.BUSY read 0 with ENABLE clear. With a reused reference and ENABLE set, the next pair starts at the end of the pair ahead, runs passes 1 to 4 and waits in pass 5 with BUSY set, and clearing ENABLE does not stop it, so the wait can last for good.
@@ -544,12 +544,12 @@ or run that covers it.
      - medium
      - The merged GDS of release 3.0's release run differs in bytes from the working tree's build of the same commit, and the two were not compared shape by shape.
      - A layer-by-layer XOR of the two builds, and of the base against the metal fix, where only metal and via layers may differ.
-     - the release record of release 3.1
+     - runs/release_3_1.rst: no layer differs between the two builds of either layout; the fix differs from the base in metal and via layers alone
    * - R10-5
      - note
      - The thinnest margins of release 3.0 are the reset's assertion at 90 MHz (+0.025 ns) and the tree power (18 uW under its target), and a metal fix reroutes nets near both.
      - Both are measured again on the fixed layout.
-     - ``make tree-figures`` (``reset_assert_slack``, ``tree_power``) on the fixed layout at both grades
+     - ``make tree-figures`` (``reset_assert_slack``, ``tree_power``) on the fixed layout at both grades, in the release run of release 3.1: +0.059 ns at 90 MHz and +2.281 ns at 75 MHz, tree power 9.806 mW against 9.823 (runs/release_3_1.rst)
    * - P8-1
      - high
      - With the start condition alone fixed, sequence C at its simplest, with A used once, gives REUSED clear where the model sets it, because the DROP_REF clears the sequencer's note that A is current.
