@@ -231,3 +231,8 @@ run's own checks used two of the fifteen cores: ci-bench 296 s,
 ci-bench-m1 150 s, model-tests 32 s, unit 148 s, place 81 s, equivalence 9
 s, early 168 s, and the floorplan, outline and spare checks under a minute
 together.
+
+On commit fce7d1d, which adds these records and the tree figure script's
+list of late pins, ``.ci/run`` on a clean clone with an empty home folder
+and an otherwise idle machine passed in 14 minutes 44 seconds (12 passed, 0
+failed).
