@@ -345,3 +345,4 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+include repeat.mk
