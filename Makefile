@@ -59,6 +59,10 @@ PERIOD_VALUE := --value "CORE_PERIOD=$(CORE_PERIOD)"
 # sessions only.
 GRADE_PERIOD ?= $(CORE_PERIOD)
 
+# The stage scripts of the layout. A derivative with another outline has
+# its own (compact.mk); the base's stay in flow/albatross.
+STAGES ?= flow/albatross
+
 STAMP = $(PYTHON) scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/albatross/setup.tcl
 
@@ -67,6 +71,7 @@ include closure.mk
 include handoff.mk
 include trees.mk
 include metal.mk
+include compact.mk
 
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:
@@ -95,43 +100,43 @@ synth: $(B)/synth.v
 
 # floorplan: outline, macros, pins, taps, scan swap
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) flow/albatross/floorplan.tcl flow/albatross/pins.tcl flow/albatross/outline.tcl $(FLOW_SDC) $(PERIOD_VALUE)
+	@$(STAMP) $@ $(B)/synth.v $(FLOW_LIB) $(STAGES)/floorplan.tcl flow/albatross/pins.tcl $(STAGES)/outline.tcl $(FLOW_SDC) $(PERIOD_VALUE)
 $(B)/1_floorplan.odb: $(B)/floorplan.stamp
 	mkdir -p $(B)/logs $(B)/reports
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/floorplan.tcl,$(B)/logs/1_floorplan.log)
+	$(call run_layout,$(STAGES)/floorplan.tcl,$(B)/logs/1_floorplan.log)
 floorplan: $(B)/1_floorplan.odb
 
 # power grid
 $(B)/pdn.stamp: $(B)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $(B)/1_floorplan.odb $(FLOW_LIB) flow/albatross/pdn.tcl
+	@$(STAMP) $@ $(B)/1_floorplan.odb $(FLOW_LIB) $(STAGES)/pdn.tcl
 $(B)/2_pdn.odb: $(B)/pdn.stamp
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/pdn.tcl,$(B)/logs/2_pdn.log)
+	$(call run_layout,$(STAGES)/pdn.tcl,$(B)/logs/2_pdn.log)
 pdn: $(B)/2_pdn.odb
 
 # placement: scan stitch, SRAM pin drivers, timing-driven placement
 $(B)/place.stamp: $(B)/2_pdn.odb FORCE
-	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) flow/albatross/place.tcl scripts/spare_sites.py $(FLOW_SDC) $(PERIOD_VALUE) $(FLOW_PLACE_HOOK)
+	@$(STAMP) $@ $(B)/2_pdn.odb $(FLOW_LIB) $(STAGES)/place.tcl scripts/spare_sites.py $(FLOW_SDC) $(PERIOD_VALUE) $(FLOW_PLACE_HOOK)
 $(B)/3_place.odb: $(B)/place.stamp
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/place.tcl,$(B)/logs/3_place.log)
+	$(call run_layout,$(STAGES)/place.tcl,$(B)/logs/3_place.log)
 place: $(B)/3_place.odb
 
 # clock trees, then setup and hold repair at the slow and fast corners
 $(B)/cts.stamp: $(B)/3_place.odb FORCE
-	@$(STAMP) $@ $(B)/3_place.odb $(FLOW_LIB) flow/albatross/cts.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(LIB_ff_n40C_1v95) $(FLOW_CTS_HOOK)
+	@$(STAMP) $@ $(B)/3_place.odb $(FLOW_LIB) $(STAGES)/cts.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(LIB_ff_n40C_1v95) $(FLOW_CTS_HOOK)
 $(B)/4_cts.odb: $(B)/cts.stamp
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/cts.tcl,$(B)/logs/4_cts.log)
+	$(call run_layout,$(STAGES)/cts.tcl,$(B)/logs/4_cts.log)
 cts: $(B)/4_cts.odb
 
 # global route with repair, antennas, detailed route, decap and fill cells
 $(B)/route.stamp: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) flow/albatross/route.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(FLOW_ROUTE_HOOK)
+	@$(STAMP) $@ $(B)/4_cts.odb $(FLOW_LIB) $(STAGES)/route.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(FLOW_ROUTE_HOOK)
 $(B)/5_route.odb: $(B)/route.stamp
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/route.tcl,$(B)/logs/5_route.log)
+	$(call run_layout,$(STAGES)/route.tcl,$(B)/logs/5_route.log)
 route: $(B)/5_route.odb
 
 # The router's own antenna check reads the met4 area of long nets low
@@ -172,11 +177,11 @@ $(ECO_SPEF)/%.spef: $(B)/route_parasitics.stamp
 .SECONDARY: $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
 
 $(B)/eco.stamp: $(B)/5_route.odb $(ECO_DIODES) $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef) FORCE
-	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) flow/albatross/eco.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(ECO_DIODES) \
+	@$(STAMP) $@ $(B)/5_route.odb $(FLOW_LIB) $(STAGES)/eco.tcl $(FLOW_SDC) $(PERIOD_VALUE) $(RC_RULES) $(ECO_DIODES) \
 	  $(foreach corner,$(ECO_CORNERS),$(ECO_SPEF)/$(corner).spef)
 $(B)/6_eco.odb: $(B)/eco.stamp
 	rm -f $@ $(@:.odb=.def)
-	$(call run_layout,flow/albatross/eco.tcl,$(B)/logs/6_eco.log)
+	$(call run_layout,$(STAGES)/eco.tcl,$(B)/logs/6_eco.log)
 eco: $(B)/6_eco.odb
 
 # final database, DEF and netlist for sign-off and hand-off
@@ -202,9 +207,10 @@ clean-stages:
 	rm -f $(B)/*.stamp
 
 # floorplan and scan targets on the placed layout
+FLOORPLAN_BOUNDS ?=
 check-floorplan: $(B)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(B)/3_place.def --synth $(B)/synth.v --lib $(LIB_SLOW) \
-	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+	  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) $(FLOORPLAN_BOUNDS)
 
 # The outline is fixed: a floorplan of a netlist of another size, with
 # buffers added to the synthesized one, must get the same die and core.
@@ -217,11 +223,11 @@ check-outline: $(B)/1_floorplan.odb
 	$(MAKE) --no-print-directory outline-floorplan SYNTH_NETLIST=$(OUTLINE_CHECK)/synth.v FLOW_BUILD=$(OUTLINE_CHECK)
 	$(PYTHON) scripts/cell_count.py $(OUTLINE_CHECK)/synth.v --lib $(LIB_SLOW) --macro-lef $(MACRO_LEF) > $(OUTLINE_CHECK)/count.txt
 	head -2 $(OUTLINE_CHECK)/count.txt
-	$(PYTHON) scripts/check_outline.py $(B)/1_floorplan.def $(OUTLINE_CHECK)/1_floorplan.def --outline flow/albatross/outline.tcl
+	$(PYTHON) scripts/check_outline.py $(B)/1_floorplan.def $(OUTLINE_CHECK)/1_floorplan.def --outline $(STAGES)/outline.tcl
 
 .PHONY: outline-floorplan check-outline
 outline-floorplan:
-	$(call run_layout,flow/albatross/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
+	$(call run_layout,$(STAGES)/floorplan.tcl,$(FLOW_BUILD)/floorplan.log)
 
 # equivalence of the placed, scan-stitched netlist with the RTL
 EQ_DIR = $(realpath $(B))/equivalence
@@ -272,14 +278,18 @@ ONCE_CHECKS := checks check-floorplan check-port-clocks check-handoff four-state
 
 # levels side by side, failures kept in the recipe's status: levels, flags, folder suffix
 define signoff_levels
-$(foreach level,$(1),$(SIGNOFF) signoff/$(level).toml $(2) --out $(LEVEL_OUT_$(level))$(3) \
-  > $(LEVEL_OUT_$(level))$(3).log 2>&1 & ) \
-for job in $$(jobs -p); do wait $$job || status=1; done; \
+pids=""; $(foreach level,$(1),$(SIGNOFF) signoff/$(level).toml $(2) --out $(LEVEL_OUT_$(level))$(3) \
+  > $(LEVEL_OUT_$(level))$(3).log 2>&1 & pids="$$pids $$!"; ) \
+for job in $$pids; do wait $$job || status=1; done; \
 $(foreach level,$(1),cat $(LEVEL_OUT_$(level))$(3).log;)
 endef
 
-signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/synth.v handoff-m1
+# The derivative's levels go first; its own checks then run beside the
+# other four levels' sign-offs, and their log is shown at the end.
+signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/synth.v handoff-m1 compact-layout
 	@status=0; mkdir -p build/signoff; \
+	$(call signoff_levels,$(C_LEVELS),$(SIGNOFF_FLAGS)) \
+	$(MAKE) --no-print-directory compact-checks > build/signoff/compact-checks.log 2>&1 & compact=$$!; \
 	$(call signoff_levels,$(LEVELS),$(SIGNOFF_FLAGS)) \
 	$(call signoff_levels,$(M1_LEVELS),$(SIGNOFF_FLAGS)) \
 	for step in $(ONCE_CHECKS); do \
@@ -288,17 +298,27 @@ signoff: $(B)/final.gds $(B)/synth.v handoff m1-sources $(M1)/final.gds $(M1)/sy
 	  $(MAKE) --no-print-directory $$step $(M1_ONCE_VARIABLES) || status=1; done; \
 	$(foreach level,$(LEVELS) $(M1_LEVELS),for step in $(GRADE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step $(LEVEL_CHECKS_$(level)) || status=1; done;) \
+	wait $$compact || status=1; \
+	cat build/signoff/compact-checks.log; \
 	exit $$status
 
-# The release: the whole sign-off of all four levels with the release bars,
-# under which nothing may stay open and the main figures must lie within 2%
-# of runs/signoff.csv, then the project's own checks, with the hand-off views
-# of both layouts built first. A release cannot renew that record, so a
-# change of figures is recorded beforehand by a run of make signoff with
+# The release: release 3.0's base and release 3.1's fix rebuilt in the
+# build folder at seven threads and compared with release 3.1's, beside the
+# derivative's layout, then the whole sign-off of all six levels with the
+# release bars, under which nothing may stay open and the main figures must
+# lie within 2% of runs/signoff.csv, and the project's own checks. A
+# release cannot renew that record, so a change of figures is recorded
+# beforehand by a run of make signoff or make compact-signoff with
 # SIGNOFF_FLAGS=--record.
 .PHONY: release
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory compact-layout > build/signoff/compact-layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory check-base-repeat REPEAT=build || status=1; \
+	wait $$layout || status=1; \
+	tail -n 5 build/signoff/compact-layout.log; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	exit $$status
 
 SIGNOFF_RUN ?= 1
 signoff-quick: $(B)/final.gds
@@ -311,8 +331,9 @@ picture-routed: $(B)/final.def
 	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $< $(PICTURE_ROUTED) --width 1200 $(PICTURE_FLAGS)
 
 # picture of the placed layout for the documents
+PICTURE_PLACED ?= doc/figures/placed.png
 picture: $(B)/3_place.odb
-	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $(B)/3_place.def doc/figures/placed.png
+	PYTHONPATH=scripts $${PYTHON_EXE:-python3} scripts/picture.py $(B)/3_place.def $(PICTURE_PLACED)
 
 # The project's test: sign-off's design and bench checks, the flow through
 # placement with its own checks, equivalence, early sign-off and the
@@ -335,14 +356,29 @@ ci-bench-m1: m1-sources
 	$(SIGNOFF) signoff/albatross_90_m1.toml --only lock,design,bench --out build/signoff/ci-90-m1 || status=1; \
 	exit $$status
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The derivative's lock and design, its flow through placement with the
+# equivalence proof, early sign-off of both its levels, and its floorplan
+# and spare checks run in a second lane beside the first, on the
+# derivative's own cores, so that the test stays within 20 minutes.
+CI_C_STEPS := ci-bench-c compact-place compact-equivalence compact-early compact-check-floorplan compact-check-spares
+CI_LANE_base := $(CI_STEPS)
+CI_LANE_compact := $(CI_C_STEPS)
+.PHONY: ci-lane
+ci-lane:
+	@for step in $(CI_LANE_$(CI_LANE)); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
-	  else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "ci: $$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done
+
+ci: m1-sources
+	@mkdir -p build/ci; pids=""; \
+	for lane in base compact; do \
+	  $(MAKE) --no-print-directory ci-lane CI_LANE=$$lane > build/ci/$$lane.log 2>&1 & pids="$$pids $$!"; done; \
+	for job in $$pids; do wait $$job; done; \
+	cat build/ci/base.log build/ci/compact.log; \
+	grep -h '^ci: ' build/ci/base.log build/ci/compact.log; \
+	passed=$$(cat build/ci/*.log | grep -c '^ci: PASS '); failed=$$(cat build/ci/*.log | grep -c '^ci: FAIL '); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS) $(CI_C_STEPS))
 include repeat.mk

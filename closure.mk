@@ -254,11 +254,15 @@ CONGESTION_LEF ?= $(MACRO_LEF)
 CONGESTION_LAYERS ?= met1-met4
 CONGESTION_RUN = $(CLOSURE_PIN) $(PYTHON) scripts/congestion_summary.py $(1) --def $(CONGESTION_DEF) \
   --lef $(CONGESTION_LEF) --tech-lef $(TECH_LEF) --layers $(CONGESTION_LAYERS)
+# A layout with a bound on its overflow names it here; the summary then
+# fails above it, and once on the real report against a bound of zero.
+CONGESTION_MAX ?=
 .PHONY: congestion-summary
 congestion-summary:
 	mkdir -p $(CLOSURE_FAULTS)
-	$(call CONGESTION_RUN,$(CONGESTION_REPORT)) > $(CLOSURE)/congestion_summary.txt
-	cat $(CLOSURE)/congestion_summary.txt
+	$(call CONGESTION_RUN,$(CONGESTION_REPORT)) $(if $(CONGESTION_MAX),--max-gcells $(CONGESTION_MAX)) \
+	  > $(CLOSURE)/congestion_summary.txt; status=$$?; cat $(CLOSURE)/congestion_summary.txt; exit $$status
+	$(if $(CONGESTION_MAX),$(call expect_failure,$(call CONGESTION_RUN,$(CONGESTION_REPORT)) --max-gcells 0,FAIL [0-9]* gcells over capacity))
 	head -n -1 $(CONGESTION_REPORT) > $(CLOSURE_FAULTS)/congestion_cut.rpt
 	sed '0,/ usage:[0-9]/s/ usage:\([0-9]*\)/ usage:\1x/' $(CONGESTION_REPORT) > $(CLOSURE_FAULTS)/congestion_garbled.rpt
 	: > $(CLOSURE_FAULTS)/congestion_empty.rpt

@@ -147,14 +147,15 @@ check-handoff: check-handoff-readback check-handoff-arcs check-handoff-pins chec
 # abstract against release 1.2's committed one, and once against a copy of
 # the new abstract with one pin moved by 10 um.
 ABSTRACT_REFERENCE := tests/cases/release_1_2/albatross.lef
-ABSTRACT_FAULT := build/checks/abstract_fault
+ABSTRACT_FAULT := $(CHECKS)/abstract_fault
 .PHONY: check-abstract check-abstract-fault
+ABSTRACT_FLAGS ?=
 check-abstract: $(B)/handoff/albatross.lef
-	$(PYTHON) scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE)
+	$(PYTHON) scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE) $(ABSTRACT_FLAGS)
 check-abstract-fault: $(B)/handoff/albatross.lef
 	mkdir -p $(ABSTRACT_FAULT)
 	awk '$$1 == "PIN" && $$2 == "axil_clk" { pin = 1 } pin && $$1 == "RECT" { $$3 += 10; $$5 += 10; pin = 0 } 1' $< > $(ABSTRACT_FAULT)/albatross.lef
-	$(call expect_failure,$(PYTHON) scripts/check_abstract.py $(ABSTRACT_FAULT)/albatross.lef --reference $(ABSTRACT_REFERENCE),pin axil_clk moved)
+	$(call expect_failure,$(PYTHON) scripts/check_abstract.py $(ABSTRACT_FAULT)/albatross.lef --reference $(ABSTRACT_REFERENCE) $(ABSTRACT_FLAGS),pin axil_clk moved)
 
 # Read-back: a top places the abstract and times the block's ports from the
 # model of every corner that ships, with the specification's budgets. The

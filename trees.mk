@@ -27,8 +27,10 @@ tree-tables:
 # At a grade whose other figures are held at another grade's run,
 # TREE_ONLY names the figures held here.
 TREE_ONLY ?=
+TREE_PENDING_KEY ?= clock_tree
 tree-figures: tree-tables
-	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst $(if $(TREE_ONLY),--only $(TREE_ONLY))
+	$(PYTHON) scripts/tree_figures.py $(TREES) --power $(TREE_POWER) --rst $(TREES)/tree_figures.rst $(if $(TREE_ONLY),--only $(TREE_ONLY)) \
+	  --pending-key $(TREE_PENDING_KEY)
 
 # The figures once with the functional reset delay pushed to 99 ns, and
 # once with the reset's assertion slack pulled to -0.5 ns, each with no

@@ -77,12 +77,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("abstract", type=Path, help="the new abstract")
     parser.add_argument("--reference", type=Path, required=True, help="the reference abstract")
+    # A derivative with another outline keeps the reference's signal pins:
+    # it names its own outline, and its supply pins, which follow its edges,
+    # are left out of the comparison.
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline that the new abstract must have, um, in place of the reference's")
+    parser.add_argument("--signal-pins", action="store_true", help="compare the signal pins alone")
     args = parser.parse_args()
 
     size, pins = read_abstract(args.abstract)
     reference_size, reference_pins = read_abstract(args.reference)
-    if size != reference_size:
-        fail(f"outline {size[0]} x {size[1]} um, the reference has {reference_size[0]} x {reference_size[1]} um")
+    expected_size = tuple(args.outline) if args.outline else reference_size
+    if size != expected_size:
+        fail(f"outline {size[0]} x {size[1]} um, expected {expected_size[0]} x {expected_size[1]} um")
+    if args.signal_pins:
+        supplies = {"POWER", "GROUND"}
+        pins = {name: pin for name, pin in pins.items() if pin["use"] not in supplies}
+        reference_pins = {name: pin for name, pin in reference_pins.items() if pin["use"] not in supplies}
     missing = sorted(set(reference_pins) - set(pins))
     extra = sorted(set(pins) - set(reference_pins))
     if missing or extra:
@@ -98,7 +109,8 @@ def main():
     if order != edge_order(reference_size, reference_pins):
         fail("the order of pins along an edge differs from the reference")
     counts = ", ".join(f"{len(names)} {edge}" for edge, names in order.items())
-    print(f"PASS abstract: outline {size[0]} x {size[1]} um and {len(pins)} pins ({counts}) "
+    kind = "signal pins" if args.signal_pins else "pins"
+    print(f"PASS abstract: outline {size[0]} x {size[1]} um and {len(pins)} {kind} ({counts}) "
           f"as in {args.reference}")
 
 

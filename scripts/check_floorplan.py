@@ -234,11 +234,12 @@ def check_utilization(checker, layout, lef, args):
     placed_pct = 100 * placed / core_area
     synth, _ = summary(args.synth, args.lib, args.macro_lef)
     start_pct = 100 * (synth["cell_area"] + synth["macro_area"] + taps) / core_area
+    start_min, start_max = args.start_utilization
     checker.check("starting utilization (synthesized cells, taps, macros over core)",
-                  START_UTILIZATION[0] <= start_pct <= START_UTILIZATION[1],
-                  f"{start_pct:.2f}% (target {START_UTILIZATION[0]} to {START_UTILIZATION[1]}%)")
-    checker.check("placed utilization as sign-off counts it", placed_pct <= PLACED_UTILIZATION_MAX,
-                  f"{placed_pct:.2f}% (at most {PLACED_UTILIZATION_MAX}%)")
+                  start_min <= start_pct <= start_max,
+                  f"{start_pct:.2f}% (target {start_min:g} to {start_max:g}%)")
+    checker.check("placed utilization as sign-off counts it", placed_pct <= args.placed_max,
+                  f"{placed_pct:.2f}% (at most {args.placed_max:g}%)")
 
 
 def core_box(layout):
@@ -580,6 +581,12 @@ def main():
     parser.add_argument("--limits", default="signoff/albatross.limits.toml")
     parser.add_argument("--setup", default="flow/albatross/setup.tcl")
     parser.add_argument("--pdn", default="flow/albatross/pdn.tcl")
+    # The base's bounds by default; the compact derivative has its own, on
+    # its smaller core (doc/plan.rst, "Release 4.0").
+    parser.add_argument("--start-utilization", nargs=2, type=float, metavar=("MIN", "MAX"),
+                        default=START_UTILIZATION, help="bounds of the starting utilization, %%")
+    parser.add_argument("--placed-max", type=float, default=PLACED_UTILIZATION_MAX,
+                        help="ceiling of the placed utilization, %%")
     args = parser.parse_args()
 
     checker = Checker()

@@ -291,6 +291,7 @@ def main():
     parser.add_argument("--tech-lef", type=Path, help="technology LEF, to name the layers of each direction")
     parser.add_argument("--layers", default="met1-met4", help="signal routing layers of the global route")
     parser.add_argument("--allow-empty", action="store_true", help="take an empty report for no overflow")
+    parser.add_argument("--max-gcells", type=int, help="fail when more gcells than this are over capacity")
     args = parser.parse_args()
 
     try:
@@ -304,6 +305,12 @@ def main():
     except (InputError, OSError) as error:
         sys.exit(f"congestion_summary: {error}")
     print("\n".join(lines))
+    if args.max_gcells is not None:
+        gcells = count(entries)[0]
+        verdict = "PASS" if gcells <= args.max_gcells else "FAIL"
+        print(f"{verdict} {gcells} gcells over capacity (at most {args.max_gcells})")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@
 
 Each figure is read on sign-off's extraction and power table of the layout.
 A target that stays missed needs a row clock_tree:FIGURE in signoff/pending,
-and a row whose figure is met must go.
+and a row whose figure is met must go. A layout with another key, such as
+the compact derivative's, keeps rows of its own.
 """
 
 import argparse
@@ -142,14 +143,14 @@ def spare_share(path, cells, sinks, prefix="spare_"):
     return share, sum(by_driver.values()), sum(1 for d, n in by_driver.items() if n >= sink_count[d])
 
 
-def read_pending(path):
+def read_pending(path, key):
     rows = {}
     if not path.is_file():
         fail(f"{path} is missing")
     for line in path.read_text().splitlines():
         words = line.split(None, 1)
-        if words and words[0].startswith("clock_tree:"):
-            rows[words[0].removeprefix("clock_tree:")] = words[1] if len(words) > 1 else ""
+        if words and words[0].startswith(f"{key}:"):
+            rows[words[0].removeprefix(f"{key}:")] = words[1] if len(words) > 1 else ""
     return rows
 
 
@@ -163,6 +164,7 @@ def main():
     parser.add_argument("trees", type=Path, help="folder of the layout sessions' tables")
     parser.add_argument("--power", type=Path, required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending-key", default="clock_tree", help="key of this layout's rows in the pending list")
     parser.add_argument("--rst", type=Path, required=True, help="excerpt for a run record")
     parser.add_argument("--only", nargs="+", metavar="FIGURE",
                         help="hold only these figures, at a clock whose other figures are held at another grade's run")
@@ -172,7 +174,7 @@ def main():
     figures, sinks, cells, branches = runs[FUNC]
     shift_figures = runs[SHIFT][0]
     fast_sinks = runs[FAST][1]
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.pending_key)
 
     core = arrivals(sinks, "core_clk")
     core_mean = statistics.mean(core)
@@ -256,7 +258,7 @@ def main():
         target = f"{test.replace('|x|', '|value| ')} {limit:g}"
         if met and name in pending:
             status = "FAIL"
-            failures.append(f"{name} is met, and the pending row clock_tree:{name} must go")
+            failures.append(f"{name} is met, and the pending row {args.pending_key}:{name} must go")
         elif met:
             status = "met"
         elif name in pending:
@@ -269,7 +271,7 @@ def main():
         rows.append((name, style.format(measured), unit, "-", "-", place))
     unknown = sorted(set(pending) - set(names))
     for name in unknown:
-        failures.append(f"the pending row clock_tree:{name} names no figure")
+        failures.append(f"the pending row {args.pending_key}:{name} names no figure")
 
     types = {}
     for cell in cells:
