@@ -15,10 +15,13 @@ RTL against 90 MHz constraints and signed off at 90 MHz and at 75 MHz.
 Release 3.1 is a metal-only fix of that layout, revision 0x02, which corrects
 the pairing erratum of revision 0x01 (see "Erratum of revision 0x01"). It
 keeps every cell of release 3.0 where it stands and is held to release
-3.0's targets at both grades. Each SRAM port is clocked only in the cycles
-in which it is accessed, the unit clock gates are open during a core reset,
-and hold between the two clocks is kept by the constraints. ``make handoff``
-builds its views into build/albatross/handoff:
+3.0's targets at both grades. Release 4.0 lays the logic of release 3.1 out
+again on a shorter strip, as "Compact derivative (release 4.0)" describes,
+and the rest of these notes are about the strip of releases 3.0 and 3.1.
+Each SRAM port is clocked only in the cycles in which it is accessed, the
+unit clock gates are open during a core reset, and hold between the two
+clocks is kept by the constraints. ``make handoff`` builds its views into
+build/albatross/handoff:
 
 =============================== ==============================================
 File                            Contents
@@ -211,43 +214,48 @@ constraint times that path. The tester must change ``core_rst_n`` there only
 while both clocks are stopped low, where the gates' latches are open and the
 gated clocks low.
 
-Metal revision
+Logic revision
 --------------
 
-Bits 7:0 of the ID register are the metal revision of the layout. Each bit
-comes from a tie cell of its own (``sky130_fd_sc_hd__conb_1``, named
+Bits 31:8 of the ID register identify the block (0x464D52), and bits 7:0
+name its logic revision. Revisions are numbered across bases. One number
+stands for one logic, whichever base carries it and whether that logic was
+made in metal or from RTL. The next change of logic on any base takes the
+next unused number.
+
+======== ========== =========================== ========================================
+Revision ID         Releases                    Ties
+======== ========== =========================== ========================================
+0x01     0x464D5201 3.0 and every earlier one   bit 0 on HI, bits 7:1 on LO
+0x02     0x464D5202 3.1 (in metal on release    bit 1 on HI, bit 0 and bits 7:2 on LO
+                    3.0's base) and 4.0 (from
+                    RTL)
+======== ========== =========================== ========================================
+
+Software applies the workaround of "Erratum of revision 0x01" exactly when
+bits 7:0 read 0x01, and takes the base (which layout, which outline) from the
+chip ID. The block's ID cannot name the base, since releases 2.1 and 3.0 both
+read ``0x464D5201`` and releases 3.1 and 4.0 both read ``0x464D5202``. A
+chip built on release 3.0 or on release 4.0 is a new mask set and carries its
+own chip ID. The speed grade is not a property of the silicon either. Both
+grades are the same layout, and the grade is the clock at which the chip
+runs the block.
+
+Each bit comes from a tie cell of its own (``sky130_fd_sc_hd__conb_1``, named
 ``u_regs/u_rev_0`` to ``u_regs/u_rev_7``), whose net ``u_regs/rev_id[k]`` is
 taken from the HI output for a 1 or from the LO output for a 0 and goes to
-the register block's read multiplexer. Software should identify the block
-by bits 31:8 and read bits 7:0 as its revision.
-
-======== ========== ============== ========================================
-Revision ID         Release        Ties
-======== ========== ============== ========================================
-0x01     0x464D5201 3.0 and every  bit 0 on HI, bits 7:1 on LO
-                    earlier base
-0x02     0x464D5202 3.1            bit 1 on HI, bit 0 and bits 7:2 on LO
-======== ========== ============== ========================================
-
-Release 3.0 is a new base, laid out again from the same RTL, and it reads
-the same ID, ``0x464D5201``, as release 2.1. The revision byte counts metal
-changes within one base only, so a metal fix to each base could read the
-same value. The block therefore cannot tell the bases apart, and the chip
-must. A chip built on release 3.0 is a new mask set and carries its own
-chip ID, and software must take the base from that chip ID and never from
-the block's ID register. The speed grade is not a property of the silicon
-either: both grades are the same layout, and the grade is the clock at
-which the chip runs the block.
-
-A metal-only change sets the next revision by moving the net of each bit that
-changes to the other output of the same cell. The move touches only metal
-and vias next to the cell, so the base layers stay as they are. Release 3.1
-goes from 0x01 to 0x02 by moving ``u_rev_0`` from HI to LO and ``u_rev_1``
-from LO to HI. The tie cells are kept through synthesis and layout, so no
-step folds the byte into a constant or lets another net share a tie.
-``make check-revision`` finds the eight cells and their nets by name in the
-routed netlist and checks each net's output and loads against ``REVISION``
-(0x01 by default), which a metal-only change sets to its own value.
+the register block's read multiplexer. A metal-only change of the logic sets
+its revision by moving the net of each bit that changes to the other output
+of the same cell. The move touches only metal and vias next to the cell, so
+the base layers stay as they are. Release 3.1 goes from 0x01 to 0x02 by
+moving ``u_rev_0`` from HI to LO and ``u_rev_1`` from LO to HI. In a base
+laid out from RTL the RTL's revision value sets the ties. Release 4.0 is
+built from the revision 0x02 RTL and has them at 0x02 from synthesis on. The
+tie cells are kept through synthesis and layout, so no step folds the byte
+into a constant or lets another net share a tie. ``make check-revision``
+finds the eight cells and their nets by name in the routed netlist and
+checks each net's output and loads against ``REVISION`` (0x01 by default),
+which a layout of another revision sets to its own value.
 
 Erratum of revision 0x01
 ------------------------
@@ -293,12 +301,12 @@ being sent. A core reset clears the stopped state, with the stored tiles, the
 pair in progress and the counters, and the next record has SEQ 0. A record
 that still waits on ``m_res_tready`` is dropped by it as well.
 
-Software reads bits 7:0 of the ID register once after reset and applies the
-workaround when they read 0x01. With 0x02 (release 3.1) DROP_REF may be used
-freely, since a registered live tile keeps its reference and its pair runs
-as the interface specification gives it ("Tile pairing"). The revision byte
-counts metal changes within one base only, so only on a chip built on
-release 3.0 does 0x02 mean release 3.1 (see "Metal revision").
+Software reads bits 7:0 of the ID register once after reset to decide on
+the workaround (see "Logic revision"). With revision 0x02 (release 3.1 or
+release 4.0) DROP_REF may be used freely, since a registered live tile keeps
+its reference and its pair runs as the interface specification gives it
+("Tile pairing"). Because a revision stands for the same logic on every
+base, this test does not depend on the base.
 
 Spare cells
 -----------
@@ -326,7 +334,8 @@ groups and measures the distance on a layout; ``make metal-rehearsal`` is a
 scripted example of such a change (run record "Metal-only rehearsal on the
 release 2.1 base"). A change is
 its own sign-off level, judged by the frozen check with the base layers,
-pins and outline kept, and it sets its own revision byte.
+pins and outline kept, and a change of the logic takes the next unused
+revision (see "Logic revision").
 
 Keep-outs
 ---------
@@ -340,6 +349,36 @@ south. The six single-port macros stand flush with the north or south core
 edge, 10.88 um from the die edge, and the four dual-port macros 48.3 um
 further in. The neighbours' cells may abut the die edge, but their routing
 must keep clear of the block's pin shapes on the north and south edges.
+
+Compact derivative (release 4.0)
+--------------------------------
+
+Release 4.0 is the same block on a shorter strip. Its ports, registers,
+cycle counts and SRAM macros are those of releases 3.0 and 3.1. One layout
+is built against the 90 MHz constraints and signed off at both grades, as
+the levels ``albatross-90-c`` (90 MHz) and ``albatross-c`` (75 MHz). Its
+hand-off views are kept in views/c.
+
+The die is 3,538.32 x 1,115.20 um, and the core box runs from (10.12, 10.88)
+to (3,528.20, 1,104.32) um, with the margins of "Keep-outs". The west edge
+and every signal pin are where release 1.2 put them, on the same edge and
+layer and with the same shape, and the table of "Pins" holds as it is. The
+grid keeps the layers and pitches of "Supply". Its met5 straps run the die's
+length, and the chip joins them at the west edge (x = 0) and at the east
+edge (x = 3,538.32 um).
+
+Against the release 3.1 strip, release 4.0 differs as follows:
+
+- The die is 885.04 um shorter, and the east edge with the supply's pin
+  shapes on it stands that much further west.
+- It is a new base laid out from RTL, and a chip takes it as a new mask set
+  with a chip ID of its own.
+- Its logic is identical to release 3.1's. It is revision 0x02, and its ID
+  register reads ``0x464D5202`` (see "Logic revision").
+- Its timing views and clock arrivals are its own. The chip must take the
+  derivative's timing models, parasitics, constraints and clock arrival
+  table from its own hand-off views, because the measured figures elsewhere
+  in these notes belong to release 3.0's layout.
 
 Estimates
 ---------

@@ -90,9 +90,10 @@ has no effect; every other access answers OKAY.
 ======= ============ ==== ============ ========================================================
 Offset  Name         Type Reset        Fields
 ======= ============ ==== ============ ========================================================
-0x000   ID           RO   by revision  bits 31:8 identification 0x464D52, bits 7:0 the metal
-                                       revision, so 0x464D5201 in revision 0x01 (release
-                                       3.0) and 0x464D5202 in revision 0x02 (release 3.1)
+0x000   ID           RO   by revision  bits 31:8 identification 0x464D52, bits 7:0 the logic
+                                       revision, so 0x464D5201 in revision 0x01 (release 3.0
+                                       and earlier) and 0x464D5202 in revision 0x02 (releases
+                                       3.1 and 4.0)
 0x004   CTRL         RW   0x00000007   bit 0 ENABLE (pairs may start), bit 1 EMPHASIS
                                        (high-pass emphasis in the log-polar passes), bit 2
                                        WINDOW (raised-cosine window on the tile passes)

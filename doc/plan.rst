@@ -374,7 +374,7 @@ Tile input and pairing
 The pixel store has one slot for the reference tile and one for the live tile.
 A tile is complete when its 256th beat carries ``s_tile_tlast``. The first
 beat's ``s_tile_tuser[0]`` says which tile it is (1 for a reference). The
-rules below are those of revision 0x02 (release 3.1).
+rules below are those of revision 0x02 (releases 3.1 and 4.0).
 
 - A tile whose ``tlast`` comes before its 256th beat is short, and one whose
   256th beat has no ``tlast`` is long. Both are discarded and counted in
@@ -1132,18 +1132,19 @@ read the spares as unobservable on the first layout with them (the
 ``structure``, ``equiv`` and ``rtl`` checks passed), and its LVS compares
 the layout with the netlist that holds them.
 
-**Metal revision.** Bits 7:0 of the ID register come from eight conb_1
+**Logic revision.** Bits 7:0 of the ID register come from eight conb_1
 cells instantiated in the register block's RTL, one for each bit, each bit
 on the HI or the LO output of its own cell, so a metal-only change sets any
 bit by moving that net to the other output of the same cell. The read
 multiplexer keeps the eight bits as live inputs, since synthesis cannot
 see through a kit cell. The value stays ``0x464D5201``, so the interface,
-every bench's expectation and the locked testbench stay unchanged; bits 7:0
-are the metal revision, ``0x01`` in this base and the next value in each
-metal-only change, whose bench then expects it. The cells are ``dont_touch``
-in the layout from the start of placement, ahead of tie repair, which
-otherwise gives each load a tie of its own; they sit beside the read
-multiplexer with the kit's conb_1 placement padding. The check traces each
+every bench's expectation and the locked testbench stay unchanged. Bits 7:0
+name the logic revision, numbered across bases as "Release 4.0" below
+gives it. This base has revision 0x01, and a later change of its logic
+takes the next unused number, which that change's bench then expects. The
+cells are ``dont_touch`` in the layout from the start of placement, ahead of
+tie repair, which otherwise gives each load a tie of its own; they sit beside
+the read multiplexer with the kit's conb_1 placement padding. The check traces each
 tie net through the multiplexer to the D pin of its bit of the read data
 register, so a folded constant fails it even where the cells survive
 (review P5-4). A test moves one tie to its other output in a copy
@@ -1547,3 +1548,68 @@ tree power on the workload at 75 MHz                9.805 mW           below 9.8
 bench runs, and their time                          eleven             twelve at most,
                                                                        under 40 s
 =================================================== ================== ==================
+
+Release 4.0: a compact derivative
+---------------------------------
+
+Release 4.0 is a new base of the same block on a shorter strip, for a chip
+that takes it as a new mask set. The function, the ports and the ten
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros stay. It is laid out from the
+revision 0x02 RTL, which is release 3.0's RTL with the patch of release 3.1
+applied. Release 3.0's RTL and bench stay as they are, because release 3.1's
+metal fix needs that base. One layout is built against the 90 MHz
+constraints and signed off at both grades, as the levels ``albatross-90-c``
+(90 MHz) and ``albatross-c`` (75 MHz), in the same way as release 3.0. Its
+hand-off views go to views/c.
+
+=============================== ========================= =========================
+Figure                          Base (releases 3.0, 3.1)  Release 4.0
+=============================== ========================= =========================
+die, um                         4,423.36 x 1,115.20       3,538.32 x 1,115.20
+die area, um2                   4,932,931                 3,945,934
+core box, um                    10.12 10.88 4,413.24      10.12 10.88 3,528.20
+                                1,104.32                  1,104.32
+sites of 0.46 um in a row       9,572                     7,648
+core area, um2                  4,814,547                 3,846,809
+starting utilization            45 to 47%                 56 to 58%
+placed utilization              at most 60%               at most 63%
+=============================== ========================= =========================
+
+The die may take at most 3,946,000 um2, which is 80% of the base's. The
+height, the 402 rows and the margins between die and core stay as in the
+base, and 7,648 sites of 0.46 um are the longest core that fits. The west
+edge and every signal pin keep the edge, layer, shape and position that
+release 1.2 gave them, which is possible because every signal pin lies west
+of x = 1,890 um. The east edge and the power pins on it move 885.04 um west.
+The floorplan keeps the base's order from west to east: the register band
+next to the west pins, the dual-port cluster, the reference phase column,
+the macro-free region for the CORDIC, correlator, sequencer, result output
+and FFT, and the transpose buffer. Only the macro-free region shrinks. The
+3,518.08 um of core less the register band (199.64 um), five macro columns
+of 479.78 um and 180.32 um of gaps leave it 739.2 um, against about 1,620 um
+in the base. The transpose buffer's two columns move west with the east
+edge.
+
+Counted as in "Sizes and margins", the start is (about 264,090 um2 of
+synthesized cells + 1,907,126 um2 of macros + about 31,000 um2 of taps) over
+the core area, or 57.3%. The floorplan check therefore holds the
+derivative's start and placed utilization to the bounds in the table, and
+the base keeps its own. The power grid keeps its pitches and layers
+(met1 rails, met4 straps north-south at 55.2 um, met5 straps east-west at
+54.4 um, and met5 for the grid alone). The chip still feeds the met5 straps
+at the west and east edges, which are now closer together.
+
+From this release on, bits 7:0 of the ID register name the logic revision,
+numbered across bases, and bits 31:8 stay 0x464D52. Revision 0x01 is the
+logic of release 3.0 and of every release before it. Revision 0x02 is the
+pairing fix, whether it is made in metal on release 3.0's base (release 3.1)
+or from RTL (release 4.0). The next change of logic on any base takes the
+next unused number, so one number never stands for two logics. The eight tie
+cells of "Release 2.1" stay, and a metal-only change still sets the value by
+moving their nets. In a base laid out from RTL the RTL's revision value sets
+the ties. The revision 0x02 RTL sets them to 0x02 from synthesis on, and the
+derivative's ID reads ``0x464D5202``. The revision check compares the
+eight cells' nets in the routed netlist with 0x02. Software applies the
+erratum's workaround exactly when bits 7:0 read 0x01 and takes the base
+(which layout and which outline) from the chip ID, as the integration notes
+require ("Logic revision").
