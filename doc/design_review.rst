@@ -27,7 +27,8 @@ of that plan as written, with the figures of the first 90 MHz trial layout
 (nothing was run for it), added P7-1 to P7-6. A reading of release 3.0's
 RTL against the specification, of its interface specification and of its
 release records added R10-1 to R10-5, and a review of the release 3.1 plan
-added P8-1 to P8-5.
+added P8-1 to P8-5. A reading of release 3.1's records added R11-1 to
+R11-5, and a review of the release 4.0 plan added P9-1 to P9-5.
 The table keeps each fault, the fix now in the specification, and the test
 or run that covers it.
 
@@ -575,3 +576,53 @@ or run that covers it.
      - The bench holds twelve runs at most, under 40 s, and its file is locked, so the new sequences cannot simply join the base's bench.
      - One new run, listed only by the fixed levels. The bench change is a patch like the RTL's, and the base's bench is unchanged.
      - sign-off's lock, design and bench checks on both fixed levels, in CI
+   * - R11-1
+     - high
+     - The metal fix stage names every pin it moves as the base has it and stops on any other base, so release 3.1 rebuilds only while the base at the head rebuilds exactly. A change to a shared flow script could stop the stage, or move a cell that the fix does not touch and sign off a release 3.0 that is not the one signed off.
+     - The SHA-256 of release 3.1's base DEF, fixed DEF and fixed netlist are committed in full, and ``make check-base-repeat`` rebuilds both at seven threads and compares them, before a change to the flow, its scripts, the constraints, tools/ or the Makefile lands and in each release run.
+     - ``make check-base-repeat`` (runs/release_3_1.sha256), its fault run on a copy of the stage scripts with another placement density, and the release 4.0 record
+   * - R11-2
+     - medium
+     - Release 3.1's figures in runs/signoff.csv for the fixed levels came from a separate ``--record`` pass on the working tree's build, which the release record had to explain.
+     - The release record names, for each level, the run whose figures runs/signoff.csv holds; the derivative's rows are recorded by a whole sign-off with ``--record`` on the working tree's build of the layout that the release rebuilds.
+     - the release 4.0 record
+   * - R11-3
+     - low
+     - The pairing run sweeps the race of sequence B in pass 1 alone of passes 1 to 4, and the interface document's cycle-exact claims have no assertion of their own.
+     - No change: the patched bench is locked as release 3.1 signed it off.
+     - open, listed in the README
+   * - R11-4
+     - note
+     - The reset's assertion reaches 412 register data pins late at 90 MHz on the fixed layout, each in a register that the reset clears itself.
+     - The tree figures list the late pins on every layout.
+     - ``make tree-figures`` on the derivative: 0 late register data pins at 75 MHz, and those at 90 MHz listed in the release 4.0 record
+   * - R11-5
+     - note
+     - The tree power at 75 MHz stands 17 uW under its target on the fixed layout.
+     - The derivative's shorter trunk is measured against the same target.
+     - ``make tree-figures`` on the derivative at 75 MHz (runs/compact.rst)
+   * - P9-1
+     - high
+     - A die of 3,946,000 um2 gives a start of 57.2% and a placed utilization near 60%, against the floorplan check's 45 to 47% and 60% for the base.
+     - The specification derives the derivative's bounds, 56 to 58% at the start and at most 63% placed, and the base keeps its own.
+     - ``make compact-check-floorplan`` on the derivative's placed layout, in CI
+   * - P9-2
+     - high
+     - Nothing caught a change to a shared script that moves the base; CI builds at eight threads and stops at placement.
+     - The derivative's stage scripts and settings are files of its own (flow/albatross_c, compact.mk), and ``make check-base-repeat`` compares the rebuilt base and fix with release 3.1's.
+     - ``make check-base-repeat``, before the flow changes landed and in the release run
+   * - P9-3
+     - medium
+     - The shorter strip does not shorten the reset's assertion path to the result outputs, and a layout from RTL starts from release 3.0's +0.025 ns at 90 MHz.
+     - The first trial reads the figure with its late pins; the result output keeps its place under its pins by a placement region, with the CORDIC and correlator east of it.
+     - ``make tree-figures`` at 90 MHz on the derivative: -0.048 ns on the first trial, positive with the region (runs/compact.rst)
+   * - P9-4
+     - medium
+     - A new base reading 0x02 contradicted the integration notes, which counted metal changes within one base, and a later fix to each base could have read 0x03 for two logics.
+     - Bits 7:0 name the logic revision, numbered across bases; the specification and the integration notes say so, and software takes the base from the chip ID. The bench patch of revision 0x02 is locked.
+     - ``make check-revision`` with 0x02 on the derivative; sign-off's lock check
+   * - P9-5
+     - medium
+     - CI would take about 23 minutes with the derivative's lock, design, placement, equivalence, early sign-off and checks.
+     - The derivative's steps run in a second lane on cores of their own, and its levels' bench is that of the fixed levels, which read the same RTL copy and which CI already runs.
+     - the CI record of release 4.0
