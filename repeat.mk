@@ -14,13 +14,19 @@
 REPEAT ?= build/repeat
 REPEAT_THREADS ?= 7
 REPEAT_HASHES := runs/release_3_1.sha256
-REPEAT_BUILD = B=$(1)/albatross M1=$(1)/albatross_m1 FLOW_THREADS=$(2)
+# The ECO's parasitics and diodes are named with the folder, since the top
+# make has exported the build folder's own.
+REPEAT_BUILD = B=$(1)/albatross M1=$(1)/albatross_m1 FLOW_THREADS=$(2) ECO_SPEF=$(1)/albatross/route_parasitics \
+  ECO_DIODES=$(1)/albatross/eco_diodes.txt
+REPEAT_CHECK = grep -v '^\#' $(REPEAT_HASHES) | grep -F '$(1)' | (cd $(REPEAT) && sha256sum --check --strict -)
 
+# The base first, then the fix on it.
 .PHONY: check-base-repeat check-base-repeat-fault
 check-base-repeat:
-	$(MAKE) --no-print-directory $(call REPEAT_BUILD,$(REPEAT),$(REPEAT_THREADS)) \
-	  $(REPEAT)/albatross/final.def $(REPEAT)/albatross_m1/final.def
-	grep -v '^#' $(REPEAT_HASHES) | (cd $(REPEAT) && sha256sum --check --strict -)
+	$(MAKE) --no-print-directory $(call REPEAT_BUILD,$(REPEAT),$(REPEAT_THREADS)) $(REPEAT)/albatross/final.def
+	$(call REPEAT_CHECK,albatross/)
+	$(MAKE) --no-print-directory $(call REPEAT_BUILD,$(REPEAT),$(REPEAT_THREADS)) $(REPEAT)/albatross_m1/final.def
+	$(call REPEAT_CHECK,albatross_m1/)
 	@echo "base repeat: PASS, release 3.0's base and release 3.1's fix rebuilt at $(REPEAT_THREADS) threads equal release 3.1's"
 
 # The same rebuild once with a changed input, a copy of the base's stage
@@ -32,4 +38,4 @@ check-base-repeat-fault:
 	cp -r flow/albatross $(REPEAT_FAULT)/stages
 	sed -i 's/^set placement_density 0.60$$/set placement_density 0.61/' $(REPEAT_FAULT)/stages/place.tcl
 	grep -q '^set placement_density 0.61$$' $(REPEAT_FAULT)/stages/place.tcl
-	$(call expect_failure,$(MAKE) --no-print-directory check-base-repeat REPEAT=$(REPEAT_FAULT)/build STAGES=$(REPEAT_FAULT)/stages,FAILED\|Error)
+	$(call expect_failure,$(MAKE) --no-print-directory check-base-repeat REPEAT=$(REPEAT_FAULT)/build STAGES=$(REPEAT_FAULT)/stages,albatross/final.def: FAILED)
