@@ -50,6 +50,11 @@ release_3_0 (b3ec9f5)        albatross-90    GDS     +0.80     0.00      +0.124 
 metal_fix (1) completion net scratch m1      GDS     -2.28     --        +0.09     --                --    4.81 mm2 core
 metal_fix (4) REF_VALID      albatross-90-m1 GDS     +0.80     0.00      +0.123    --                --    4.81 mm2 core
 release_3_1 (410f8c4)        albatross-90-m1 GDS     +0.80     0.00      +0.123    --                0     4.81 mm2 core, 48.2%
+compact (1) first trial       albatross-90-c  GDS     +0.90     0.00      +0.099    340 gcells over   --    3.85 mm2 core, 59.3%
+compact (2) channels, region albatross-90-c  GDS     +0.84     0.00      +0.095    223 gcells over   --    3.85 mm2 core
+compact (3) pix1/mag1 cap    albatross-90-c  GDS     +0.89     0.00      +0.125    217 gcells over   --    3.85 mm2 core
+compact (13) cap in GP only  albatross-90-c  GDS     +0.82     0.00      +0.109    48 gcells over    --    3.85 mm2 core
+compact (14) diodes alone    albatross-90-c  GDS     +0.83     0.00      +0.107    48 gcells over    0     3.85 mm2 core, 59.9%
 ============================ =============== ======= ========= ========= ========= ================= ===== ============================
 
 The overflow of a routed row is read by scripts/congestion_summary.py
@@ -106,3 +111,8 @@ extraction; run 4's is sign-off's slack check. The fix keeps release 3.0's
 global routes but for the 14 nets it routes again, so no overflow was
 read.
 
+The compact rows are trials of the compact derivative (compact.rst), whose
+trial 14 is the layout of release 4.0. Their timing is the 90 MHz level's,
+from the slack, electrical and power checks alone, but for trial 14, whose
+row is the whole sign-off with ``--record``; their overflow comes from the
+route stage's report.
