@@ -207,6 +207,7 @@ two-state-sweep:
 	rm -rf $(TWO_STATE)/runs && mkdir -p $(TWO_STATE)/runs
 	$(MAKE) --no-print-directory -f tb/bench.mk BENCH_DIR=$(TWO_STATE) \
 	  DESIGN_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SWEEP_DESIGN))" \
+	  BENCH_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SWEEP_DESIGN))" \
 	  $(TWO_STATE)/obj/V$(BENCH_TOP) > $(TWO_STATE)/build.log 2>&1 || { grep -m 20 %Error $(TWO_STATE)/build.log; exit 1; }
 	$(PYTHON) -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 	  run = next(r for r in design["bench"]["plusargs"] if r.startswith("+test=reset_min")); \
