@@ -133,3 +133,13 @@ Not run
 
 No crosstalk analysis. The SRAM timing and power rest on the typical-only
 Liberty. The release run was not repeated after commit b011d67.
+
+Continuous integration
+----------------------
+
+The project's test (.ci/run, which runs ``make ci``) on a clean clone of
+commit bb29716 with an empty home folder, on an otherwise idle machine,
+gave 18 passed, 0 failed in 796 s (13 min 16 s): the twelve steps of the
+first lane and, beside them, the derivative's six (lock and design 5 s,
+placement 52 s, equivalence 8 s, early sign-off 84 s, floorplan 5 s,
+spares 3 s).
