@@ -268,7 +268,7 @@ LEVELS := albatross_90 albatross
 LEVEL_OUT_albatross_90 := build/signoff/albatross-90
 LEVEL_OUT_albatross := build/signoff/albatross
 LEVEL_CHECKS_albatross_90 := SIGNOFF_OUT=$(LEVEL_OUT_albatross_90) GRADE_PERIOD=11.111 RESET_POWER_MAX_MW=42 \
-  TREES=build/trees/albatross-90 TREE_ONLY=reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90 \
+  TREES=build/trees/albatross-90 TREE_ONLY=reset_assert_slack,axil_reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90 \
   RESET_POWER=build/checks/reset_power/albatross-90
 LEVEL_CHECKS_albatross := SIGNOFF_OUT=$(LEVEL_OUT_albatross) GRADE_PERIOD=13.333 RESET_POWER_MAX_MW=35 \
   TREES=build/trees/albatross INTERCLOCK=build/checks/interclock/albatross RESET_POWER=build/checks/reset_power/albatross

@@ -67,7 +67,7 @@ C_ONCE_CHECKS := check-floorplan check-port-clocks congestion-summary check-hand
 C_ONCE_VARIABLES := SWEEP_DESIGN=$(M1)/design.json SCAN_NETLIST=$(C)/final.v REVISION_NETLIST=$(C)/final.v REVISION=0x02 \
   ABSTRACT_FLAGS="--outline 3538.32 1115.2 --signal-pins" CONGESTION_MAX=221
 LEVEL_CHECKS_albatross_90_c := SIGNOFF_OUT=$(C_SIGNOFF_90) GRADE_PERIOD=11.111 RESET_POWER_MAX_MW=42 \
-  TREES=build/trees/albatross-90-c TREE_ONLY=reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90-c \
+  TREES=build/trees/albatross-90-c TREE_ONLY=reset_assert_slack,axil_reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90-c \
   RESET_POWER=build/checks/reset_power/albatross-90-c RESET_POWER_FROM=$(C) TREE_PENDING_KEY=compact_tree
 LEVEL_CHECKS_albatross_c := SIGNOFF_OUT=$(C_SIGNOFF_75) GRADE_PERIOD=13.333 RESET_POWER_MAX_MW=35 \
   TREES=build/trees/albatross-c INTERCLOCK=build/checks/interclock/albatross-c \

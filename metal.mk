@@ -93,7 +93,7 @@ M1_LEVELS := albatross_90_m1 albatross_m1
 LEVEL_OUT_albatross_90_m1 := build/signoff/albatross-90-m1
 LEVEL_OUT_albatross_m1 := build/signoff/albatross-m1
 LEVEL_CHECKS_albatross_90_m1 := SIGNOFF_OUT=$(LEVEL_OUT_albatross_90_m1) GRADE_PERIOD=11.111 RESET_POWER_MAX_MW=42 \
-  TREES=build/trees/albatross-90-m1 TREE_ONLY=reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90-m1 \
+  TREES=build/trees/albatross-90-m1 TREE_ONLY=reset_assert_slack,axil_reset_assert_slack INTERCLOCK=build/checks/interclock/albatross-90-m1 \
   RESET_POWER=build/checks/reset_power/albatross-90-m1 RESET_POWER_FROM=$(M1)
 LEVEL_CHECKS_albatross_m1 := SIGNOFF_OUT=$(LEVEL_OUT_albatross_m1) GRADE_PERIOD=13.333 RESET_POWER_MAX_MW=35 \
   TREES=build/trees/albatross-m1 INTERCLOCK=build/checks/interclock/albatross-m1 \

@@ -22,7 +22,8 @@ RUNS = [FUNC, SHIFT, FAST]
 FIGURE_NAMES = ["sinks", "tree_cells", "gate_depth", "core_sink_depth", "axil_sink_depth", "reset_source",
                 "reset_pins", "reset_depth", "reset_delay_ns", "recovery_slack_ns"]
 # the functional sessions only, with the reset source a register
-ASSERT_NAMES = ["reset_assert_slack_ns", "reset_assert_other_ns", "reset_assert_negative"]
+ASSERT_NAMES = ["reset_assert_slack_ns", "reset_assert_other_ns", "reset_assert_negative", "axil_reset_source",
+                "axil_reset_assert_slack_ns", "axil_reset_assert_ends"]
 SINK_COLUMNS = ["clock", "kind", "pin", "depth", "driver", "branch", "rise_early_ns", "rise_late_ns"]
 BRANCH_COLUMNS = ["branch", "cell", "root_early_ns", "root_late_ns"]
 CELL_COLUMNS = ["clock", "instance", "cell", "role", "depth", "driver", "sinks"]
@@ -212,6 +213,9 @@ def main():
         ("reset_depth", *value(figures, "reset_depth", int), "{:d}", "cells", 16, "<="),
         ("reset_delay", *value(figures, "reset_delay_ns"), "{:.3f}", "ns", 5.0, "<="),
         ("reset_assert_slack", *value(figures, "reset_assert_slack_ns"), "{:.3f}", "ns", 0.0, ">="),
+        # The AXI4-Lite reset's assertion at every core_clk endpoint that it
+        # reaches, which keeps running, within one core period
+        ("axil_reset_assert_slack", *value(figures, "axil_reset_assert_slack_ns"), "{:.3f}", "ns", 0.0, ">="),
         ("tree_power", sum(power.values()), f"{len(cells)} cells, gates in", "{:.3f}", "mW",
          RELEASE_1_0_TREE_POWER_MW, "<"),
     ]
@@ -225,6 +229,7 @@ def main():
         # is in reset itself, or its datapath is flushed by the sequencer's reset.
         ("reset_assert_other", *value(figures, "reset_assert_other_ns"), "{:.3f}", "ns"),
         ("reset_assert_negative", *value(figures, "reset_assert_negative", int), "{:d}", "pins"),
+        ("axil_reset_assert_ends", *value(figures, "axil_reset_assert_ends", int), "{:d}", "pins"),
         ("power_buffers", power["buffer"] + power["inverter"], f"{counts['buffer'] + counts['inverter']} buffers, inverters",
          "{:.3f}", "mW"),
         ("power_gates", power["gate"], f"{counts['gate']} clock gates", "{:.3f}", "mW"),

@@ -527,6 +527,71 @@ if {$mode eq "func"} {
     }
 }
 
+# The AXI4-Lite reset's assertion into the core logic. The reset leaves
+# the output flop of u_rst_axil on an axil_clk edge and, through the set
+# and reset arcs of the registers that it clears (the configuration and
+# command registers among them), reaches core_clk logic that is not reset
+# and keeps running. Each core_clk endpoint that it reaches must take the
+# change on the next core_clk edge, one core period later, which the timer
+# checks since the two clocks are synchronous. Reset pins are left to
+# sign-off's recovery check.
+if {$mode eq "func"} {
+    set found [lmap inst [$block getInsts] {
+        expr {[string match {u_rst_axil/sync_q\[1\]*} [plain $inst]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        error "tree_figures: [llength $found] instances match u_rst_axil/sync_q\[1\]*"
+    }
+    set axil_flop [lindex $found 0]
+    set axil_source [plain $axil_flop]
+    set axil_from [sta::db_to_sta_pin [$axil_flop findITerm CLK]]
+    set async_names [dict create]
+    foreach pin $async_pins {
+        dict set async_names [get_full_name $pin] 1
+    }
+    set axil_held {}
+    set axil_kinds [dict create]
+    set axil_other_clocks 0
+    set axil_reached {}
+    foreach end [find_timing_paths -from $axil_from -path_delay max -group_path_count $pin_count -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        if {[dict exists $async_names $name]} continue
+        set clock [get_property $end endpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} {
+            error "tree_figures: the AXI4-Lite reset's path to $name has no capture clock"
+        }
+        if {[get_name $clock] ne "core_clk"} {
+            incr axil_other_clocks
+            continue
+        }
+        set slack [get_property $end slack]
+        if {[get_property $pin is_port]} {
+            set kind port
+        } elseif {[dict exists $assert_ends $name]} {
+            set kind [dict get $assert_ends $name]
+        } elseif {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_sequential]} {
+            set kind register
+        } else {
+            error "tree_figures: the AXI4-Lite reset's assertion ends at $name, which is no port, clock gate, SRAM select or register"
+        }
+        dict incr axil_kinds $kind
+        lappend axil_reached [list $slack $name $kind]
+        if {$axil_held eq "" || $slack < [lindex $axil_held 0]} {
+            set axil_held [list $slack $name]
+        }
+    }
+    if {![dict exists $axil_kinds register]} {
+        error "tree_figures: with preset and clear arcs on, no path from $axil_source ends at a core_clk register"
+    }
+    if {!$axil_other_clocks} {
+        error "tree_figures: with preset and clear arcs on, no path from $axil_source ends at an axil_clk endpoint"
+    }
+    set axil_ends [join [lmap kind {register gate sram port} {
+        expr {[dict exists $axil_kinds $kind] ? "[dict get $axil_kinds $kind] $kind" : [continue]}
+    }] ", "]
+}
+
 set handle [open $out.figures.tsv w]
 puts $handle "# layout $layout, parasitics $spef, constraints $sdc, $corner"
 puts $handle [join {figure value place} "\t"]
@@ -544,6 +609,9 @@ if {$mode eq "func"} {
     puts $handle [join [list reset_assert_slack_ns [format %.4f [lindex $held 0]] [lindex $held 1]] "\t"]
     puts $handle [join [list reset_assert_other_ns [format %.4f [lindex $other 0]] [lindex $other 1]] "\t"]
     puts $handle [join [list reset_assert_negative $negative "of $data_pins register data pins"] "\t"]
+    puts $handle [join [list axil_reset_source $axil_source -] "\t"]
+    puts $handle [join [list axil_reset_assert_slack_ns [format %.4f [lindex $axil_held 0]] [lindex $axil_held 1]] "\t"]
+    puts $handle [join [list axil_reset_assert_ends [tcl::mathop::+ {*}[dict values $axil_kinds]] "core_clk: $axil_ends"] "\t"]
 }
 close $handle
 # Each register data pin that the asserted reset reaches late, latest first,
@@ -554,6 +622,15 @@ if {$mode eq "func"} {
     puts $handle "# register data pins reached late by the reset's assertion; layout $layout, $corner"
     puts $handle [join {slack_ns pin register} "\t"]
     foreach entry [lsort -real -index 0 $late] {
+        puts $handle [join [list [format %.4f [lindex $entry 0]] {*}[lrange $entry 1 end]] "\t"]
+    }
+    close $handle
+    # Each core_clk endpoint that the AXI4-Lite reset's assertion reaches,
+    # latest first
+    set handle [open $out.axil_ends.tsv w]
+    puts $handle "# core_clk endpoints reached by the AXI4-Lite reset's assertion from $axil_source; layout $layout, $corner"
+    puts $handle [join {slack_ns pin kind} "\t"]
+    foreach entry [lsort -real -index 0 $axil_reached] {
         puts $handle [join [list [format %.4f [lindex $entry 0]] {*}[lrange $entry 1 end]] "\t"]
     }
     close $handle
