@@ -593,8 +593,8 @@ or run that covers it.
      - open, listed in the README
    * - R11-4
      - note
-     - The reset's assertion reaches 412 register data pins late at 90 MHz on the fixed layout, each in a register that the reset clears itself.
-     - The tree figures list the late pins on every layout.
+     - The core reset's assertion reaches register data pins late at 90 MHz: 412 on the fixed layout (168 in registers that the reset clears, 244 in registers with no reset) and 136 on the derivative (65 and 71).
+     - No change: a register in reset discards what it captures, and a datapath register with no reset is flushed by the sequencer's reset, which clears the valid flags ahead of it. The tree figures list every late pin with its kind (``in reset`` or ``no reset``) in ``ss_100C_1v60.func.late.tsv`` of each level's folder under build/trees.
      - ``make tree-figures`` on the derivative: 0 late register data pins at 75 MHz, and those at 90 MHz listed in the release 4.0 record
    * - R11-5
      - note

@@ -65,10 +65,14 @@ One record is sent per completed pair, at the end of pass 14.
 ========= ============ ==============================================================
 Bits      Field        Meaning
 ========= ============ ==============================================================
-4:0       ROT          rotation bin d_r, signed, 5.625 degrees a bin
-9:5       SCALE        scale bin d_s, signed, a factor of 2^(1/8) a bin
-14:10     DY           vertical shift, signed pixels
-19:15     DX           horizontal shift, signed pixels
+4:0       ROT          rotation bin d_r, signed, 5.625 degrees a bin: minus the live
+                       tile's rotation against the reference, from the x axis toward
+                       the y axis
+9:5       SCALE        scale bin d_s, signed, a factor of 2^(1/8) a bin: 8 log2 of the
+                       live tile's scale against the reference, so a live tile
+                       magnified by 2^(2/8) gives +2 and is corrected by 2^(-SCALE/8)
+14:10     DY           vertical shift, signed pixels: minus the live tile's shift
+19:15     DX           horizontal shift, signed pixels: minus the live tile's shift
 20        AMBIGUOUS    the log-polar peak lay on angle row 16 (plus or minus 90 degrees)
 21        WEAK         the spatial peak is below PEAK_MIN (signed compare)
 22        REUSED       the reference had already been registered with an earlier live tile
@@ -102,14 +106,32 @@ Offset  Name         Type Reset        Fields
 0x010   STATUS       RO   -            bit 0 BUSY (a pair has started and not ended), bit 1
                                        REF_VALID, bit 2 LIVE_VALID, bit 3 RESULT_WAITING,
                                        bits 7:4 PASS (0 idle, else 1..14), bit 8 CORE_RESET
-0x014   PAIR_COUNT   RO   0            records sent since the core reset or CLEAR_COUNTS
+0x014   PAIR_COUNT   RO   0            records taken at the result port (``m_res_tvalid`` and
+                                       ``m_res_tready`` high) since the core reset or
+                                       CLEAR_COUNTS
 0x018   TILE_ERRORS  RO   0            bits 15:0, tiles discarded since the core reset or
                                        CLEAR_COUNTS, saturating
-0x01C   LAST_LO      RO   0            bits 31:0 of the last record sent
-0x020   LAST_HI      RO   0            bits 63:32 of the last record sent
-0x024   PAIR_CYCLES  RO   0            bits 15:0, core cycles from the start of pass 1 to the
-                                       end of pass 14 of the last pair, saturating
+0x01C   LAST_LO      RO   0            bits 31:0 of the last record taken
+0x020   LAST_HI      RO   0            bits 63:32 of the last record taken
+0x024   PAIR_CYCLES  RO   0            bits 15:0, core cycles from the last start of pass 1
+                                       to the end of pass 14 of the pair of the last record
+                                       taken, saturating; a pair restarted on a replacing
+                                       reference counts from its restart (11,642 with no
+                                       waits)
 ======= ============ ==== ============ ========================================================
+
+Register bits that the table does not name (CTRL 31:3, PEAK_MIN 31:16,
+STATUS 31:9, TILE_ERRORS 31:16 and PAIR_CYCLES 31:16) read 0 and ignore
+writes.
+
+PAIR_COUNT, LAST_LO, LAST_HI and PAIR_CYCLES take a record on the core_clk
+edge after the one that takes it at the port. That is the core cycle in
+which it is reported for CLEAR_COUNTS. TILE_ERRORS counts a short tile, a
+long tile, or a live tile that finds no reference, on the second core_clk
+edge after the edge that takes the deciding beat (the last beat, or the
+256th beat of a long tile). A tile of one beat is counted on the edge after
+it leaves the one-beat buffer, which is the third edge after it is taken
+while its slot is free.
 
 CTRL (EMPHASIS and WINDOW) and PEAK_MIN are copied into the engine's shadow registers when a pair
 starts, so a write during a pair takes effect at the next one. A CMD bit is a
@@ -185,6 +207,13 @@ valid, and STATUS.LIVE_VALID while a complete live tile is registered and its
 pair has not yet ended pass 11. A live tile is registered when it completes
 while REF_VALID is 1, and keeps that reference until its record is sent.
 
+REF_VALID rises, and a live tile is registered (LIVE_VALID rises), on the
+core_clk edge after the one that takes the tile's last beat. A pair then
+starts, or pass 5 leaves its wait, on the next edge. REF_VALID falls on the
+edge that writes a new reference's first beat into slot 0 (two edges after
+that beat is taken while the slot is free), whether or not that reference
+later completes.
+
 A pair starts (STATUS.BUSY rises, PASS reads 1) on the core_clk edge that
 ends a core cycle in which no pair runs, ENABLE is set, and REF_VALID or
 LIVE_VALID is 1. The next pair may also start on the edge at which pass 14
@@ -227,7 +256,17 @@ a later edge                     the same
 The record then depends on whether the command came before the last beat,
 and not on the cycle in which it landed. In either of the last two rows the
 record is that of the tile and the dropped reference, with WEAK judged
-against the PEAK_MIN copied when the pair started.
+against the PEAK_MIN copied when the pair started. The same edges decide for
+a reference tile: a DROP_REF accepted before the edge that takes the
+reference's last beat leaves that reference stored, and one accepted on that
+edge or later drops it.
+
+A pair that waits for its live tile is also abandoned when a new reference's
+first beat is written into slot 0: in pass 5 on that edge (BUSY, REF_VALID,
+LIVE_VALID and PASS read 0 while the reference is taken), in passes 1 to 4 at
+the end of the pass in progress. The next pair then starts as any pair does once a reference is
+stored, with a new copy of the configuration, so a reference that is
+discarded leaves no pair running, and the next live tile is discarded.
 
 REUSED is set when the pair's reference had been registered with an earlier
 live tile. A new reference tile clears that state when its first beat is written
@@ -410,7 +449,7 @@ core_clk edge, so it is 0 one core cycle after an AXI4-Lite reset has cleared
 the pulse. A command accepted before a2 has given its pulse by the time either
 reset takes effect, and no reset can give it again.
 
-LAST_LO and LAST_HI are read by two transfers, and a record sent between them
-gives halves of two records. Software that needs one whole record reads
+LAST_LO and LAST_HI are read by two transfers, and a record taken between
+them gives halves of two records. Software that needs one whole record reads
 PAIR_COUNT before and after the two halves and repeats the reads when it has
 changed.

@@ -317,8 +317,10 @@ In a sustained run, with the tiles ahead of the engine and ``m_res_tready``
 high, records leave exactly 11,642 cycles apart, 3,358 cycles (22%) inside
 the limit of 15,000. The count does not depend on W. Two waits can lengthen a
 pair beyond it: pass 5 waits for a complete live tile, and the end of pass 14
-waits while the previous record is still held by ``m_res_tready``. A change
-to any unit latency in the first table changes these figures.
+waits while the previous record is still held by ``m_res_tready``. After
+that second wait, pass 14 ends, and the new record rises, on the core_clk
+edge after the one that takes the previous record. A change to any unit
+latency in the first table changes these figures.
 
 Memories
 --------
@@ -383,7 +385,12 @@ rules below are those of revision 0x02 (releases 3.1 and 4.0).
 - A reference tile is written into slot 0 whenever pass 1 is not reading it.
   When it completes before the current pair has a complete live tile, it
   replaces the stored reference and the pair restarts at pass 1 once the
-  reference pass in progress (1 to 4) has ended.
+  reference pass in progress (1 to 4) has ended. A pair that waits for its
+  live tile is abandoned when the new reference's first beat is written into
+  slot 0, in pass 5 on that edge and in passes 1 to 4 at the end of the pass
+  in progress. The next pair then starts as any pair does once a reference
+  is stored, with a new copy of the configuration, so a reference that is
+  discarded leaves no pair running and the next live tile is discarded.
 - A reference tile is also held off while a complete live tile is registered
   and the pair that uses it has not yet ended pass 1, because that pass still
   has to read slot 0. This happens when a reference is reused, while ENABLE
@@ -400,7 +407,10 @@ rules below are those of revision 0x02 (releases 3.1 and 4.0).
   reads port 0 of the pixel store), during a core reset, and for the beats of
   a tile whose slot is not free. The first beat of a tile is taken into a
   one-beat buffer, which tells the writer the tile's kind, and waits there
-  until its slot is free.
+  until its slot is free. After a tile's first beat, ``s_tile_tready`` is
+  low for two cycles while that beat moves from the buffer into its slot,
+  and then one beat is taken a cycle, so a tile whose slot is free takes 258
+  cycles.
 
 A pair starts (pass 1) when the ENABLE bit is set and a reference is stored
 or a live tile is registered, and copies the configuration (EMPHASIS, WINDOW,
