@@ -28,7 +28,10 @@ of that plan as written, with the figures of the first 90 MHz trial layout
 RTL against the specification, of its interface specification and of its
 release records added R10-1 to R10-5, and a review of the release 3.1 plan
 added P8-1 to P8-5. A reading of release 3.1's records added R11-1 to
-R11-5, and a review of the release 4.0 plan added P9-1 to P9-5.
+R11-5, and a review of the release 4.0 plan added P9-1 to P9-5. Runs of
+revision 0x02 at its ports against the interface specification, the
+specification and the integration notes, and a reading of its reset paths,
+added R12-1 and R12-2.
 The table keeps each fault, the fix now in the specification, and the test
 or run that covers it.
 
@@ -626,3 +629,13 @@ or run that covers it.
      - CI would take about 23 minutes with the derivative's lock, design, placement, equivalence, early sign-off and checks.
      - The derivative's steps run in a second lane on cores of their own, and its levels' bench is that of the fixed levels, which read the same RTL copy and which CI already runs.
      - the CI record of release 4.0
+   * - R12-1
+     - high
+     - An AXI4-Lite reset alone sets CTRL and PEAK_MIN, which the core logic, still running, must see whole on one core_clk edge; its path through the set and reset arcs of the register block's registers into the sequencer was bounded by nothing, since sign-off times it only as recovery against axil_clk, two core periods.
+     - The tree figures measure the AXI4-Lite reset's assertion with preset and clear arcs on, from ``u_rst_axil``'s output flop to every core_clk endpoint that it reaches (135 register data pins on each layout), and hold it to a slack of at least 0 at each grade's period: +0.719 and +2.941 ns on release 3.0's base, +1.485 and +3.707 ns on release 3.1's fix, +1.372 and +3.594 ns on the derivative (90 and 75 MHz, ss).
+     - ``make tree-figures`` (``axil_reset_assert_slack``) on every layout at both grades, in ``make signoff`` and the release run; ``make tree-figures-fault`` and ``tree-figures-short-fault`` fail on it
+   * - R12-2
+     - medium
+     - The interface specification said that PAIR_COUNT, LAST_LO, LAST_HI and PAIR_CYCLES count a record when it is sent, whereas they take it one edge after the port takes it, and the reference model's notes described SCALE as a correction, while the record table gave no field's direction; it did not give when TILE_ERRORS counts, when REF_VALID and LIVE_VALID change, the abandonment of a waiting pair by a new reference, DROP_REF against a reference's last beat, the unnamed register bits, the rate of tile beats, the end of pass 14 after a waiting record, or PAIR_CYCLES of a restarted pair.
+     - The interface specification ("Result record", "Registers", "Tile pairing", "Crossings between the clocks") and the specification ("Cycle counts", "Tile input and pairing") state each of them as the RTL does it; the reference model's notes give each record field's direction.
+     - none: the documents alone changed, and their cycle-exact statements have no assertion of their own (R11-3)

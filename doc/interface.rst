@@ -438,6 +438,13 @@ PAIR_CYCLES                           the read data register
 Events cross only as counts and captured values, so no pulse made on core_clk
 has to be seen on axil_clk.
 
+An AXI4-Lite reset changes CTRL and PEAK_MIN, and the command pulse, through
+the set and reset pins of their registers just after a2, and the core
+logic, which keeps running, takes the change through the sequencer's start
+logic. That path is held to one core period, as a write is, at every
+core_clk register that it reaches, so the core sees the reset values whole
+on one core_clk edge.
+
 The command pulse register on the AXI4-Lite side and the edge detector's
 last-seen copy on the core side hold the state of the command crossing, and
 each is cleared by either reset and released on its own clock. The AXI4-Lite

@@ -728,11 +728,20 @@ mean arrival of axil_clk less core_clk, at ss and ff      within 0.1 ns
 cells from the core logic reset source to any reset pin   at most 16
 delay of that reset to any reset pin                      at most 5.0 ns
 slack of the reset's assertion at ports, gates and SRAMs  at least 0 ns
+slack of the AXI4-Lite reset's assertion in the core      at least 0 ns
 clock tree power on the sustained workload                below 9.823 mW
 ========================================================= ============
 
 Release 1.1 measures 5 and 11 cells, 3.166 ns, 0.184 ns, -0.063 and
 -0.055 ns, 7 cells, 4.213 ns, +1.163 ns and 9.304 mW (runs/clock_reset_tree.rst).
+
+The AXI4-Lite reset sets CTRL and PEAK_MIN through the set and reset pins of
+their registers while the core logic keeps running, and the sequencer must
+take the change on one core_clk edge. Sign-off times that path only as
+recovery against axil_clk, two core periods, so the tree figures time it,
+with preset and clear arcs on, from the output flop of ``u_rst_axil`` to
+every core_clk endpoint that it reaches, against one core period at each
+grade.
 
 RTL freeze
 ----------

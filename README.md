@@ -33,22 +33,17 @@ were, and `make check-base-repeat` rebuilds release 3.0's base and release
 3.1's fix and compares them with release 3.1's by SHA-256
 (runs/release_3_1.sha256).
 
-The figures below come from the release run on commit 796e29c
-(runs/release_4_0.rst): `make release FLOW_CPUS=0-14 FLOW_THREADS=7` on a
-clean checkout with an empty build folder and home, from 06:48 to 08:29
-UTC on 25 December 2026. It rebuilt release 3.0's base at seven threads and
-release 3.1's fix on it and found both equal to release 3.1's by SHA-256,
-built the derivative on eight threads beside them, ran the whole sign-off
-of all six levels with the release bars (all SIGNOFF PASS) and the
-project's own checks on the three layouts. Every own check passed but one:
-the derivative's two-state reset sweep was built with release 3.0's bench,
-which expects revision 0x01, and failed on the ID in all 300 starts. Commit
-b011d67 has the sweep build the bench of its design file, and the sweep
-then passed 300 of 300 on this tree; the release run was not repeated. The
-derivative's layout of the release run equals this tree's (SHA-256 of its
-DEF and netlist). Later commits change records, documents, the base-repeat
-check's folders (run again on this tree, runs/base_repeat.rst) and that
-sweep.
+The figures below come from the release run on commit 8f81b6d
+(runs/axil_reset.rst, "Release run"): `make release FLOW_CPUS=0-14
+FLOW_THREADS=7` on a clean checkout with an empty build folder and home,
+from 16:44 to 19:18 UTC on 25 December 2026. It rebuilt release 3.0's base
+at seven threads and release 3.1's fix on it and found both equal to
+release 3.1's by SHA-256, built the derivative on eight threads beside
+them, ran the whole sign-off of all six levels with the release bars (all
+SIGNOFF PASS, the lock check included) and the project's own checks on the
+three layouts, which all passed. The three layouts are those of the first
+release 4.0 run on 796e29c (runs/release_4_0.rst), by SHA-256. Later
+commits change records and documents only.
 
 Earlier releases are rebuilt from their own commits: release 3.1 is commit
 a79323c (run on 410f8c4, runs/release_3_1.rst), release 3.0 is 85eaf77 (run
@@ -78,8 +73,8 @@ derivative.
 
 | Target | Specification | 3.1, 90 MHz | 3.1, 75 MHz | 4.0, 90 MHz | 4.0, 75 MHz | Check |
 |---|---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | `make release` |
-| Release 3.0's levels on the base in the same run | SIGNOFF PASS | `albatross-90`: SIGNOFF PASS, 30 checks | `albatross`: SIGNOFF PASS, 31 checks | | | `make release` |
+| Sign-off with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | `make release` |
+| Release 3.0's levels on the base in the same run | SIGNOFF PASS | `albatross-90`: SIGNOFF PASS, 31 checks | `albatross`: SIGNOFF PASS, 32 checks | | | `make release` |
 | Base and fix rebuilt at seven threads | SHA-256 equal to release 3.1's | base DEF, fixed DEF and netlist equal | | | | `make check-base-repeat` |
 | Pairing after DROP_REF: sequences A, B (swept around the last beat) and C | the model's records, REUSED and WEAK included | 24 sequences pass | the same | 24 sequences pass | the same | bench `test=pairing` |
 | ID register | `0x464D5202` | `0x464D5202`; ties u_rev_0 and u_rev_1 moved in metal | | `0x464D5202`; ties from the revision 0x02 RTL | | `make check-revision`, bench |
@@ -98,6 +93,7 @@ derivative.
 | Gate enables, 4 unit and 14 macro port gates, both modes, ss and ff | slack >= 0 | all positive | all positive | all positive | all positive | `make check-gate-timing` |
 | Static IR drop, fed at the west and east edges | at most 3% (macros at 7.2 and 6 mW) | 0.64% | 0.54% | 0.59% | 0.49% | sign-off ir |
 | Slack of the reset's assertion at ports, gates and SRAM selects, ss | at least 0 | +0.059 ns (release 3.0: +0.025) | +2.281 ns | +0.747 ns | +2.969 ns | `make tree-figures` |
+| Slack of the AXI4-Lite reset's assertion at the core_clk registers it reaches (135), ss | at least 0 | +1.485 ns (release 3.0: +0.719) | +3.707 ns (release 3.0: +2.941) | +1.372 ns | +3.594 ns | `make tree-figures` |
 | Hand-off read-back | within 20 ps of sign-off at each port, ss, tt and ff | flat timing within 15 ps (ss), 2 ps (tt) and 2 ps (ff) | the same | flat timing within 2 ps (ss), 4 ps (tt) and 2 ps (ff) | the same | `make check-handoff` |
 | Die area | at most 4,932,932 um2; at most 3,946,000 um2 | 4,932,931 um2 (4,423.36 x 1,115.20 um) | | 3,945,934 um2 (3,538.32 x 1,115.20 um) | | sign-off goals |
 | Utilization, start and placed (project's count) | 45 to 47% and at most 60%; 56 to 58% and at most 63% | 46.12%, 47.83% (sign-off: 48.24%) | | 57.26%, 59.35% (sign-off: 59.85%) | | floorplan check |
@@ -106,7 +102,7 @@ derivative.
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 | | 0 markers, clean, 0 | | sign-off drc, lvs, antenna |
 | Global route overflow | at most release 2.1's 221 gcells | 124 gcells | | 48 gcells | | `make congestion-summary` |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 94.8% lines, 90.6% branches; 28 of 30 and 17 of 20 | | the same | | sign-off coverage, mutants |
-| Gated registers clocked in reset, from any start | four-state seeds 1 to 40 of each reset test, two-state `reset_min` starts 1 to 300, netlist seeds 7, 18, 25, 35 | 160 of 160, 300 of 300, 16 of 16 (on release 3.0's RTL and netlist) | | 160 of 160, 300 of 300 (on this tree, after b011d67; 0 of 300 in the release run, on the wrong bench), 16 of 16 (on the revision 0x02 RTL and the derivative's netlist) | | `make four-state-sweep`, `two-state-sweep`, `four-state-netlist` |
+| Gated registers clocked in reset, from any start | four-state seeds 1 to 40 of each reset test, two-state `reset_min` starts 1 to 300, netlist seeds 7, 18, 25, 35 | 160 of 160, 300 of 300, 16 of 16 (on release 3.0's RTL and netlist) | | 160 of 160, 300 of 300, 16 of 16 (on the revision 0x02 RTL and the derivative's netlist) | | `make four-state-sweep`, `two-state-sweep`, `four-state-netlist` |
 | Spare groups | a complete group within 250 um of every logic cell; at most 16 spare flops and 3,300 um away from a register | 64 groups, 3 cells of group 03 in use; worst cell 248.1 um from a complete group; 14 flops away, 2,750 um | | 64 groups, none in use; worst cell 241.7 um; 12 flops away, 2,580 um | | `make check-spares-routed` |
 | Scan | eight chains, shift at 25 MHz | eight chains of 692 to 694 flops, one lockup latch | | eight chains of 685 to 699 flops, one lockup latch | | scan shift check |
 | Cells from the core_clk port to a clock gate over registers | at most 8 | 5 | | 4 | | `make tree-figures` |
@@ -122,12 +118,29 @@ derivative.
 
 The clock and reset figures are read at ss (and ff for the gap) on sign-off's
 extraction by the project's own script, in the release run itself, the
-reset's assertion at each grade's period and the others once.
+assertion of each reset at each grade's period and the others once. The
+AXI4-Lite reset's figure is timed with preset and clear arcs on from the
+output flop of its synchronizer, through the registers that it clears, to
+the next core_clk edge.
 
 ## Status
 
 Closed in release 4.0:
 
+- The AXI4-Lite reset's assertion into the core logic (review row R12-1).
+  An AXI4-Lite reset alone sets CTRL and PEAK_MIN while the core runs on,
+  and the core must see the change on one core_clk edge. The tree figures
+  time the path with preset and clear arcs on, from the output flop of
+  `u_rst_axil` through the register block's set and reset arcs to each of
+  the 135 core_clk registers that it reaches, and hold it to a slack of at
+  least 0 at both grades on all three layouts, in `make signoff` and the
+  release run; every layout meets it as built (runs/axil_reset.rst).
+- The interface specification and the specification state when PAIR_COUNT,
+  LAST_LO, LAST_HI, PAIR_CYCLES and TILE_ERRORS take a record or a tile,
+  when REF_VALID and LIVE_VALID change, what a new reference does to a
+  waiting pair, DROP_REF against a reference's last beat, the unnamed
+  register bits, the tile beat rate, the end of pass 14 after a waiting
+  record and each record field's direction (review row R12-2).
 - The compact derivative (review rows R11 and P9): a die of 3,945,934 um2
   at the base's height, every signal pin as in release 1.2, built from the
   revision 0x02 RTL in flow/albatross_c with its own settings, and signed
@@ -192,9 +205,6 @@ Open and known limits:
   on-chip variation derates out; the chip applies its own (doc/integration.rst).
 - Registration quality on 32x32 tiles is coarse; model/README.rst gives what
   the model recovers on synthetic pairs.
-- The release clone had no copy of the locked files beside it, so sign-off's
-  lock check was not applicable there; `signoff lock` in the working tree
-  passed on the same commit.
 
 ## Building and testing
 
