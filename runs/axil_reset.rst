@@ -156,6 +156,9 @@ The ``FAIL 48 gcells over capacity (at most 0)`` in the run's log comes
 from the congestion summary's fault run, which holds the derivative's
 report to 0 gcells and must fail.
 
+The project's test (``.ci/run``, with an empty home) on a clean clone of
+commit 44c5c08, which holds these records: 18 passed, 0 failed, in 819 s.
+
 Not run
 -------
 
