@@ -221,7 +221,9 @@ of the pair before ends. A CTRL write changes ENABLE on the edge that
 accepts it, so a write that sets ENABLE starts a waiting pair on the next
 core_clk edge, one core cycle later. A core cycle that carries a DROP_REF
 pulse starts no pair, so a start that falls in it comes one core cycle
-later.
+later. Nor does a core cycle that writes a new reference's first beat into
+slot 0, after which REF_VALID is 0, so the next pair starts when that
+reference completes.
 
 DROP_REF clears REF_VALID on the core_clk edge that acts on the command. It
 does not touch a registered live tile:

@@ -413,7 +413,8 @@ rules below are those of revision 0x02 (releases 3.1 and 4.0).
   cycles.
 
 A pair starts (pass 1) when the ENABLE bit is set and a reference is stored
-or a live tile is registered, and copies the configuration (EMPHASIS, WINDOW,
+or a live tile is registered, except in a cycle that writes a new reference's
+first beat into slot 0, and copies the configuration (EMPHASIS, WINDOW,
 PEAK_MIN) into its shadow registers then. Passes 5 to 14 wait for a complete
 live tile. The record is sent at the end of pass 14; while an earlier record
 still waits for ``m_res_tready``, the end of pass 14 waits for it.

@@ -140,7 +140,9 @@ Closed in release 4.0:
   when REF_VALID and LIVE_VALID change, what a new reference does to a
   waiting pair, DROP_REF against a reference's last beat, the unnamed
   register bits, the tile beat rate, the end of pass 14 after a waiting
-  record and each record field's direction (review row R12-2).
+  record and each record field's direction (review row R12-2), and that a
+  core cycle which writes a new reference's first beat into slot 0 starts
+  no pair.
 - The compact derivative (review rows R11 and P9): a die of 3,945,934 um2
   at the base's height, every signal pin as in release 1.2, built from the
   revision 0x02 RTL in flow/albatross_c with its own settings, and signed
